@@ -1,0 +1,298 @@
+Orsayn-COE design review
+========================
+
+The design plan and the interface specification were reviewed against the
+block's requirements by working concrete cases through them step by step:
+area and pin counts against the floorplan, timing budgets across ports and
+corners, the clock and power plans, and the pipeline hazards. Rows DR-01
+to DR-12 come from the first review of the plan and rows R2-01 to R2-06 from
+a second one. Rows MAP-01 to MAP-14 apply the items of the Address Map
+Checklist (section 7) to the register window of the interface specification
+(section Register window). Severity is high for a wrong result, a loss or a
+hang in normal traffic, medium for a wrong budget or a fault in a corner case,
+low for a limitation, and none where the item holds. A bench run is a run of
+the top-level testbench under that name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 7 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-01
+     - Collective 1 has window base 8, so its chunk 0 is buffer chunk 8 in
+       row 4. The base came from the configuration macro after e2, too late
+       for the partial-sum address sampled at e2, so row 0 was read and
+       collective 0's sum was added.
+     - high
+     - The window bases and sizes are flip-flops, and IS forms the absolute
+       chunk, row and half before e1.
+     - bench run interleave, placed timing
+   * - DR-02
+     - A leaf with no children and a four-chunk window gets ``lc_`` beats
+       for chunks 0 to 3 in consecutive cycles. Each reads the progress word
+       before the previous one has written it, so chunks completed ends at 2
+       and the step never advances.
+     - high
+     - The OP write data of the two beats ahead is forwarded to a beat of the
+       same collective, and a read that meets a write of its row is
+       discarded.
+     - bench run workload
+   * - DR-03
+     - After idle a beat transfers at e0 while a registered gate enable opens
+       only for e1, so its data and tag are lost while the control records an
+       entry. The first AHB-Lite address phase after idle is lost alike.
+     - high
+     - The intake gates are enabled by the port transfer and the
+       address-phase gate by ``hsel``, ``htrans`` and ``hready``, timed as
+       clock-gating checks.
+     - bench run idle, placed timing
+   * - DR-04
+     - A reset during idle sees no clock edge behind closed gates, so
+       enables and counters keep their values, and gated registers stay
+       unknown in a four-state simulation.
+     - high
+     - Each gate is forced open while its domain's reset is asserted, and the
+       time is part of each reset's minimum length.
+     - bench run resets, four-state reset simulation
+   * - DR-05
+     - A collective needs three arrivals per chunk. After one child has
+       contributed to chunk 2, software disables it, rewrites its tree and
+       enables it, and the stale count completes chunk 2 one arrival early.
+     - high
+     - Configuration writes to an enabled collective answer ERROR. The enable
+       clears the window's counters before it completes, and a disable
+       completes after the collective's last beat has left WB.
+     - bench run abort
+   * - DR-06
+     - The credit rule needs nine entries in each queue, about 7,500
+       flip-flops. With hold multiplexers they take about 18,000 cells
+       against 9,500 budgeted and do not fit a 43 um east band beside the
+       84 um template macro.
+     - high
+     - Nine entries, each behind its own root gate instead of hold
+       multiplexers, in an east band of about 60 um with the template macro
+       flush with the south edge.
+     - bench run backpressure, floorplan check
+   * - DR-07
+     - ``rx_`` carries two children's beats interleaved chunk by chunk. Each
+       second beat waits four cycles for its chunk and holds the beats
+       behind it, so ``rx_`` runs at 0.25 to 0.4 beats per cycle.
+     - medium
+     - The intakes stay in order, the other intake issues while one waits,
+       and the specification states both rates, one beat per cycle and one
+       every four cycles for back-to-back beats of one chunk.
+     - bench run workload, bench run interleave
+   * - DR-08
+     - At the root the last send of a step and the step's completion are
+       queued in one cycle. With ``wr_ready`` low and ``cpl_ready`` high the
+       host sees the completion before the result has been sent.
+     - medium
+     - A completion is presented only after the send entries queued before
+       it, or in the same cycle, have transferred.
+     - bench run backpressure, bench run barrier
+   * - DR-09
+     - ``hresetn`` rises and the master starts a write in the next cycle.
+       Behind a reset synchronizer the address phase is lost and answered
+       OKAY, and an unmapped read also answers OKAY.
+     - medium
+     - The register window takes ``hresetn`` directly. Only its copy for the
+       core side is synchronized.
+     - bench run resets
+   * - DR-10
+     - The stage budget was stated as 790 ps where the derated
+       clock-to-output leaves about 750 ps. The macro read is 272 ps, not
+       259, the ``lc_`` and ``cpl_`` budgets were 28 and 27 ps too generous,
+       and the payload transfer at e9 leaves no spare cycle.
+     - medium
+     - The budgets are restated in the design plan (section Sizes and
+       margins).
+     - placed timing, bench run workload
+   * - DR-11
+     - The grid was sized for the macros' 84 mW alone. The clock and logic
+       power of about 19,000 flip-flops adds at least 40 mW, so a grid that
+       just met 2% would read about 3%.
+     - medium
+     - The grid is sized for about 130 mW, the macros plus the workload's
+       cell power.
+     - sign-off ir
+   * - DR-12
+     - Four macro pairs took 115 of 129 um in the middle of the north edge,
+       which left no room for the register window and crossing against the
+       edge.
+     - medium
+     - The register window, crossing and AHB-Lite pins are in the north-west
+       corner, and ``core_clk`` enters above the north macro row.
+     - floorplan check
+   * - R2-01
+     - Both copies of the block carried the same fixed window base, so the
+       DPU could not give them separate windows and one access reached both
+       engines.
+     - high
+     - A static 16-bit input ``hbase`` is compared with ``haddr[31:16]``, and
+       each instance gets its own value.
+     - bench run map
+   * - R2-02
+     - A beat of chunk X is rejected at OP, and a good beat of X issues four
+       cycles later, in the forward slot. It takes the rejected beat's S4
+       value as its partial sum, so the rejected data enters the result.
+     - high
+     - The forward is used only when the producing beat passed its OP
+       checks. Otherwise the macro value is used, which is already current.
+     - bench run rejects
+   * - R2-03
+     - A child that runs one step ahead sends its step s+1 beat before this
+       rank has completed step s. The beat is rejected, the child does not
+       send it again, and the collective hangs.
+     - medium
+     - None in the engine, because keeping the beat would need a second
+       partial sum per chunk. The specification makes this flow control
+       between ranks (step s+1 only after the parent completed step s,
+       separate collectives for overlapping operations), and the engine
+       rejects the early beat and reports it by an error completion.
+     - bench run rejects
+   * - R2-04
+     - A collective is disabled with two of its four chunks completed and
+       then enabled again. The progress word still counts two, so the next
+       step completes after two chunks.
+     - high
+     - The enable writes zero to chunks completed and steps completed in the
+       progress word. The step stays as written.
+     - bench run abort
+   * - R2-05
+     - A template write, a read-modify-write of the single-port macro, holds
+       the port for two cycles just as a completing chunk's lookup samples
+       its address at e7. The lanes cannot stall, so the lookup cannot wait.
+     - high
+     - Two issue bubbles are inserted at IS for each template
+       read-modify-write, and the port is granted when they reach S3. The
+       topology and step-state macros are served alike.
+     - bench run templates
+   * - R2-06
+     - ``rx_`` holds a beat for chunk Y at its head, waiting for Y's sum, and
+       behind it a beat for chunk X. ``lc_`` accepts a later beat for X and
+       issues it while ``rx_`` waits, so X's FP32 sum is formed out of
+       acceptance order.
+     - high
+     - A beat waits at IS while the other intake's buffer holds an
+       earlier-accepted beat for the same collective and chunk, ``rx_``
+       first on a tie.
+     - bench run interleave
+   * - MAP-01
+     - A region whose base is not a multiple of its size would let the low
+       offset bits select the wrong word.
+     - none
+     - Holds. The engine registers (0x0000, 256 B), collective region
+       (0x0800, 2 KiB), topology (0x2000, 2 KiB), templates (0x4000, 4 KiB)
+       and the 64 KiB window at ``hbase`` x 0x10000 are each aligned to
+       their size.
+     - bench run map
+   * - MAP-02
+     - Two targets claiming one address would hide one of them.
+     - low
+     - The four regions are disjoint and fixed in the decoder. The two
+       instances' windows overlap only if both ``hbase`` ties are equal,
+       which the block cannot detect, so the integration notes require
+       different values.
+     - bench run map
+   * - MAP-03
+     - A region boundary decoded one word off would go unseen without
+       probes at each edge.
+     - none
+     - The bench probes the first and last word of each region and the
+       words on either side of it (0x0000, 0x00FC, 0x0100, 0x07FC, 0x0800,
+       0x0FFC, 0x1000, 0x1FFC, 0x2000, 0x27FC, 0x2800, 0x3FFC, 0x4000,
+       0x4FFC, 0x5000), the last word of the window (0xFFFC), and
+       ``haddr[31:16]`` at ``hbase`` - 1 and ``hbase`` + 1.
+     - bench run map
+   * - MAP-04
+     - A truncated compare of the upper address bits would make the window
+       answer at more than one base.
+     - none
+     - Holds since R2-01. ``haddr[31:16]`` is compared in full with
+       ``hbase`` and ``haddr[15:0]`` is decoded in full.
+     - bench run map
+   * - MAP-05
+     - A wrong local offset would reach the right region at the wrong
+       collective, slot or template.
+     - none
+     - Holds. Because the regions are aligned, the local index is a bit
+       field: collective ``haddr[10:5]`` and word ``haddr[4:2]`` in the
+       collective and topology regions, template ``haddr[11:4]`` and word
+       ``haddr[3:2]``.
+     - bench run map, bench run templates
+   * - MAP-06
+     - Byte and word addresses mixed between the map and the decoder would
+       make the map four times denser than documented.
+     - none
+     - Holds. Addresses are byte addresses and only 32-bit word transfers
+       are accepted (``hsize`` 2, ``haddr[1:0]`` zero, SINGLE). The core side
+       receives the word address ``haddr[15:2]``.
+     - bench run map
+   * - MAP-07
+     - Two addresses reaching one resource would let a stray write change
+       it.
+     - none
+     - Holds. Each mapped word has one address and holes answer ERROR. The
+       current step can be read at two addresses by design (``STEP`` and
+       ``PROGRESS`` bits 7:0), and only ``STEP`` writes it.
+     - bench run map
+   * - MAP-08
+     - An unmapped address answered OKAY would hide a software fault.
+     - none
+     - Holds. The register window answers ERROR on the ``hclk`` side without
+       crossing to the core, and state is unchanged, as the interface
+       specification states.
+     - bench run map
+   * - MAP-09
+     - A reserved word that absorbs writes would hide a software fault.
+     - none
+     - Holds. Reserved words answer ERROR (the unnamed engine words, offsets
+       0x18 and 0x1C of each collective), as do writes to read-only
+       registers. Reserved bits in a mapped word read as zero and ignore
+       writes.
+     - bench run map
+   * - MAP-10
+     - The core side decodes the word address again, and a mismatch with the
+       register window's decode would store a word in the wrong place.
+     - none
+     - Holds by test. The bench writes a value unique to each mapped
+       core-side word (2,048 collective, topology and template words) and
+       reads all of them back.
+     - bench run map
+   * - MAP-11
+     - A decoder that agrees with itself but not with the document would
+       pass a test derived from the decoder.
+     - none
+     - The testbench takes the expected response of each offset from the
+       map's ranges as typed from the interface specification, and sweeps
+       all 16,384 word offsets of the window.
+     - bench run map
+   * - MAP-12
+     - A region that cannot grow in place would move when the engine grows.
+     - low
+     - The holes are 0x0100 to 0x07FF, 0x1000 to 0x1FFF, 0x2800 to 0x3FFF
+       and 0x5000 to 0xFFFF. The engine registers can grow to 2 KiB, the
+       topology to 4 KiB and the templates to 8 KiB in place. The collective
+       region cannot double in place, since 4 KiB at 0x0800 is unaligned, so
+       collectives 64 to 127 would take a second region at 0x1000. No fix,
+       because 64 collectives is the requirement.
+     - review only
+   * - MAP-13
+     - An interconnect that passes fewer address bits, or another unit,
+       would disagree with the block on the window.
+     - none
+     - Holds. Addresses are 32-bit byte addresses with 32-bit word access
+       only. The window is 64 KiB placed by ``hbase`` at bits 31:16, so a
+       fabric that truncates the upper bits gets ERROR rather than an alias.
+     - bench run map
+   * - MAP-14
+     - A sweep not rerun after a map change would pass a stale decoder.
+     - none
+     - The map is stated once, in the interface specification, and bench
+       run map runs in CI on every landing, so any change to the decoder or
+       its expected ranges is swept again.
+     - bench run map
