@@ -439,7 +439,7 @@ Collective ``c`` has eight words at 0x0800 + 32c.
    * - 0x08
      - ``WINDOW``
      - RW
-     - bits 7:0 base, bits 24:16 size in chunks (1 to 256)
+     - bits 7:0 base (even), bits 24:16 size in chunks (1 to 256)
    * - 0x0C
      - ``STEP``
      - RW
@@ -463,7 +463,8 @@ collective answers ERROR, as does a ``CFG`` write with operation 3. Reads are
 always served.
 
 Writing 1 to ``ENABLE`` of a disabled collective answers ERROR if the window
-size is 0 or above 256, or base plus size is above 256. Otherwise the engine
+base is odd, the size is 0 or above 256, or base plus size is above 256. An
+even base keeps the two chunks of one buffer row in one collective. Otherwise the engine
 holds that collective's beats at issue, clears the arrival counts of its
 window one chunk per cycle, sets chunks completed and steps completed to zero
 (the step stays as written), enables the collective, and then answers OKAY.
