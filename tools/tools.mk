@@ -1,0 +1,25 @@
+SYNTHESIS_EXE := $(shell command -v gatesyn)
+LAYOUT_EXE    := $(shell command -v laypnr)
+SIMULATOR_EXE := $(shell command -v poppy)
+EQUIVALENCE_EXE := $(shell command -v eqcheck)
+
+# synthesis of the block: the script reads its settings from the SYNTH_ variables
+run_synthesis = $(SYNTHESIS_EXE) tools/synth.tcl
+
+# the size line of the synthesis log, and a stop on any constraint it could not apply
+synth_summary = grep -h "FLOW-040" $(1)
+synth_sdc_check = ! grep "SDC-002" $(1) | grep -v "tools/synth.tcl"
+
+# the stock layout flow, run on the router
+run_layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) SDC_FILE=$(CURDIR)/$(SDC)
+
+# one script on the router
+run_layout_script = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS)
+
+tool_versions:
+	@$(SYNTHESIS_EXE) --version
+	@$(LAYOUT_EXE) -version
+	@$(SIMULATOR_EXE) --version
+	@$(EQUIVALENCE_EXE) --version
