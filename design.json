@@ -1,0 +1,57 @@
+{
+  "top": "coe",
+  "files": [
+    "rtl/coe.v",
+    "rtl/coe_arrival_counters.v",
+    "rtl/coe_cdc_handshake.v",
+    "rtl/coe_clock_gate.v",
+    "rtl/coe_fp32_gap.v",
+    "rtl/coe_intake.v",
+    "rtl/coe_psum_buffer.v",
+    "rtl/coe_reduce_lane.v",
+    "rtl/coe_regs.v",
+    "rtl/coe_reset_sync.v",
+    "rtl/coe_sram_1r1w_128x64.v",
+    "rtl/coe_sram_1r1w_64x64.v",
+    "rtl/coe_sram_sp_256x128.v",
+    "rtl/coe_sram_sp_64x256.v",
+    "rtl/coe_step_tracker.v",
+    "rtl/coe_sync.v",
+    "rtl/coe_wr_builder.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "hresetn", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "coe_tb",
+    "files": ["model/coe_model.sv", "tb/coe_tb.sv"],
+    "inc": ["tb"],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=rejects",
+      "+test=map",
+      "+test=barrier",
+      "+test=abort",
+      "+test=interleave",
+      "+test=resets",
+      "+test=idle",
+      "+test=templates"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/coe_model.sv",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_64x256", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/coe_func.sdc"]},
+  "goal": {"figure": "reduce_rate_pct", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
