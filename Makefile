@@ -1,0 +1,124 @@
+THREADS := 8
+BUILD := build/coe
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME
+
+RTL := $(sort $(wildcard rtl/*.v))
+SDC ?= constraints/coe_func.sdc
+CONSTRAINTS := $(sort $(wildcard constraints/*)) $(SDC)
+GRADE := build/grade/coe_grade.sdc
+
+include tools/tools.mk
+
+RESULTS := $(BUILD)/results/asap7/coe/base
+REPORTS := $(BUILD)/reports/asap7/coe/base
+KEYS := $(BUILD)/keys
+
+.PHONY: all synth floorplan place cts route final clean
+
+all: place
+
+# Each stage reruns only when the contents of its inputs change. A key holds the sums of the stage's
+# own files and settings and is rewritten only when they differ; each stage also rewrites the sum of
+# its result only when that differs, so a rerun that gives the same result leaves later stages alone.
+key = $(shell mkdir -p $(KEYS) && { sha256sum $(2) 2>&1; echo '$(3)'; } > $(KEYS)/$(1).new && \
+  if cmp -s $(KEYS)/$(1).new $(KEYS)/$(1).key; then rm $(KEYS)/$(1).new; else mv $(KEYS)/$(1).new $(KEYS)/$(1).key; fi; \
+  echo $(KEYS)/$(1).key)
+result_sum = sha256sum $(1) | cmp -s - $(KEYS)/$(2).sum || sha256sum $(1) > $(KEYS)/$(2).sum
+stage_time = echo "$(1) $$(( $$(date +%s) - $(2) )) s" >> $(BUILD)/runtime.txt
+
+# the long-life grade, which the constraints read
+grade_key := $(call key,grade,$(sort $(wildcard grade/*)) design.json,)
+
+$(BUILD)/grade.done: $(grade_key)
+	tclsh grade/grade.tcl
+	@$(call result_sum,$(GRADE),grade)
+	touch $@
+$(KEYS)/grade.sum: $(BUILD)/grade.done ;
+
+# synthesis: slow corner, LVT and SLVT, macros last as black boxes
+liberty := $(PLATFORM_DIR)/lib/NLDM
+SYNTH_LIBS := $(foreach vt,LVT SLVT,$(liberty)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(liberty)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(liberty)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(liberty)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz $(liberty)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACROS := fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256 fakeram_256x128
+SYNTH_LIBS += $(foreach macro,$(MACROS),$(liberty)/$(macro).lib)
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+SYNTH_UNITS := coe_intake coe_step_tracker coe_psum_buffer coe_reduce_lane coe_wr_builder coe_regs coe_cdc_handshake
+SYNTH_EFFORT := medium
+synth_settings := $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_UNITS) $(SYNTH_EFFORT) $(THREADS)
+
+synth_key := $(call key,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(synth_settings))
+
+$(BUILD)/synth.done: $(synth_key) $(KEYS)/grade.sum
+	@test -f $(SDC) || { echo "no constraints: $(SDC)"; exit 1; }
+	rm -rf $(BUILD)/synth
+	@start=$$(date +%s); \
+	DESIGN_DIR=$(CURDIR) SYNTH_TOP=coe SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC) SYNTH_SDC_DIRS="/opt/signoff $(realpath $(dir $(GRADE)))" \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_UNITS="$(SYNTH_UNITS)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_THREADS=$(THREADS) \
+	SYNTH_OUT=$(BUILD)/synth SYNTH_REPORTS=$(BUILD)/synth/reports \
+	$(run_synthesis) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }; \
+	$(call stage_time,synth,$$start)
+	@$(call synth_summary,$(BUILD)/synth.log)
+	@$(call synth_sdc_check,$(BUILD)/synth.log)
+	cp $(BUILD)/synth/coe.v $(BUILD)/synth.v
+	@$(call result_sum,$(BUILD)/synth/coe.v,synth)
+	touch $@
+$(KEYS)/synth.sum: $(BUILD)/synth.done ;
+
+synth: $(BUILD)/synth.done
+
+# floorplan: die, pins, macros, taps, power grid and the scan swap
+floorplan_files := flow/config.mk flow/lib/setup.tcl flow/lib/floorplan.tcl flow/lib/pins.tcl flow/lib/scan_swap.tcl \
+  flow/lib/macros.tcl flow/lib/taps.tcl flow/lib/power_grid.tcl flow/lib/grid_check.tcl tools/tools.mk
+floorplan_key := $(call key,floorplan,$(floorplan_files) $(CONSTRAINTS),$(THREADS))
+
+$(BUILD)/floorplan.done: $(floorplan_key) $(KEYS)/synth.sum $(KEYS)/grade.sum
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/[1-9]_*
+	cp $(BUILD)/synth/coe.v $(RESULTS)/1_2_yosys.v
+	echo "source $(CURDIR)/$(SDC)" > $(RESULTS)/1_2_yosys.sdc
+	@start=$$(date +%s); \
+	$(run_layout) do-1_synth do-floorplan > $(BUILD)/floorplan.log 2>&1 || { tail -30 $(BUILD)/floorplan.log; exit 1; }; \
+	$(call stage_time,floorplan,$$start)
+	@grep -h "^floorplan:\|^pins:\|^macros:\|^taps:\|^scan swap:" $(BUILD)/floorplan.log
+	@$(call result_sum,$(RESULTS)/2_floorplan.odb,floorplan)
+	touch $@
+$(KEYS)/floorplan.sum: $(BUILD)/floorplan.done ;
+
+floorplan: $(BUILD)/floorplan.done
+
+# placement: global, scan stitch, repair and detailed placement
+place_files := flow/config.mk flow/lib/setup.tcl flow/lib/scan_stitch.tcl flow/lib/placement.tcl flow/lib/picture.tcl tools/tools.mk
+place_key := $(call key,place,$(place_files) $(CONSTRAINTS),$(THREADS))
+
+$(BUILD)/place.done: $(place_key) $(KEYS)/floorplan.sum $(KEYS)/grade.sum
+	rm -f $(RESULTS)/3_*
+	@start=$$(date +%s); \
+	$(run_layout) do-place > $(BUILD)/place.log 2>&1 || { tail -30 $(BUILD)/place.log; exit 1; }; \
+	$(call stage_time,place,$$start)
+	@grep -h "^scan stitch:" $(BUILD)/place.log
+	cp $(RESULTS)/3_place.def $(BUILD)/placed.def
+	cp $(REPORTS)/placed.txt $(BUILD)/placed.txt
+	cat $(BUILD)/placed.txt
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE=$(CURDIR)/$(BUILD)/placed_full.png DEF=$(BUILD)/placed.def \
+	  LEFS="$(SYNTH_LEFS)" openroad -no_splash -exit flow/lib/picture.tcl > $(BUILD)/picture.log 2>&1
+	@! grep "Failed to write" $(BUILD)/picture.log
+	convert $(BUILD)/placed_full.png -resize 720x -strip runs/coe_placed.png
+	@$(call result_sum,$(RESULTS)/3_place.odb,place)
+	touch $@
+$(KEYS)/place.sum: $(BUILD)/place.done ;
+
+place: $(BUILD)/place.done
+
+cts route final:
+	@echo "$@: not built yet"
+	@exit 1
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,64 @@
+flow_dir := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+project_dir := $(patsubst %/,%,$(dir $(flow_dir)))
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = coe
+export DESIGN_NICKNAME = coe
+
+# design inputs
+export VERILOG_FILES = $(wildcard $(project_dir)/rtl/*.v)
+export SDC_FILE     ?= $(project_dir)/constraints/coe_func.sdc
+
+# the flow unsets SDC_FILE before the clock tree, where the constraints are read again
+export FLOW_SDC = $(SDC_FILE)
+
+# cells: LVT first, so taps, ties and fill are LVT
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+macros = fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach macro,$(macros),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(macros),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# the macros have a typical view only, which serves both corners
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# flops without a scan twin stay out, and scan flops and clock gates come only from the netlist
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+
+# every stage
+export LAYER_PARASITICS_FILE = $(flow_dir)/lib/setup.tcl
+export SKIP_REPORT_METRICS   = 1
+
+# floorplan
+export PRE_FLOORPLAN_TCL   = $(flow_dir)/lib/floorplan.tcl
+export FOOTPRINT_TCL       = $(flow_dir)/lib/pins.tcl
+export POST_FLOORPLAN_TCL  = $(flow_dir)/lib/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(flow_dir)/lib/macros.tcl
+export TAPCELL_TCL         = $(flow_dir)/lib/taps.tcl
+export PDN_TCL             = $(flow_dir)/lib/power_grid.tcl
+export POST_PDN_TCL        = $(flow_dir)/lib/grid_check.tcl
+export FLOORPLAN_UTILIZATION = 62
+export FLOORPLAN_ASPECT      = 1.5
+export REMOVE_ABC_BUFFERS  = 1
+
+# routing layers; M8 and M9 carry the power grid only
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export PLACE_DENSITY         = 0.68
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(flow_dir)/lib/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(flow_dir)/lib/placement.tcl
+export SCAN_CHAIN_MAX        = 600
+export SCAN_LAST_CLOCKS      = hclk
+
+# clock tree, routing and finishing come in later
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL          = $(flow_dir)/lib/clock.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(flow_dir)/lib/route.tcl
