@@ -18,6 +18,10 @@ run_layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # one script on the router
 run_layout_script = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS)
 
+# the reduce lane's unit testbench on the simulator; it exits non-zero on a failed check
+run_lane_test = $(SIMULATOR_EXE) sim tb/cells/ICGx2_ASAP7_75t_L.v rtl/coe_clock_gate.v rtl/coe_fp32_gap.v \
+  rtl/coe_reduce_lane.v tests/lane/coe_reduce_lane_tb.sv --top coe_reduce_lane_tb --seed 1
+
 tool_versions:
 	@$(SYNTHESIS_EXE) --version
 	@$(LAYOUT_EXE) -version
