@@ -122,3 +122,42 @@ cts route final:
 
 clean:
 	rm -rf $(BUILD)
+
+# checks that CI runs on every landing; each step writes one line to the summary
+comma := ,
+CHECKS := build/checks
+LAYOUT_LEFS = $(SYNTH_LEFS)
+check_step = mkdir -p $(CHECKS); if $(2) > $(CHECKS)/$(1).log 2>&1; then echo "$(1) passed" >> $(CHECKS)/summary; \
+  else echo "$(1) failed" >> $(CHECKS)/summary; tail -20 $(CHECKS)/$(1).log; fi
+
+.PHONY: ci check-sources check-lane check-flow check-early check-floorplan check-grade
+ci:
+	rm -rf $(CHECKS)
+	$(MAKE) --no-print-directory check-sources check-lane check-grade check-flow check-early check-floorplan
+	@cat $(CHECKS)/summary
+	@echo "ci: $$(grep -c ' passed$$' $(CHECKS)/summary) passed, $$(grep -c ' failed$$' $(CHECKS)/summary) failed"
+	@! grep -q ' failed$$' $(CHECKS)/summary
+
+# lock, design.json and the testbench on the RTL; an open item must stand in the pending lists
+check-sources:
+	@$(call check_step,signoff-sources,signoff run signoff/coe.toml --only lock$(comma)design$(comma)bench --out build/signoff-ci)
+
+check-lane:
+	@$(call check_step,lane-unit-test,$(run_lane_test))
+
+# the trunk layer check must fail on the bad layout and pass on the good one
+check-grade:
+	@$(call check_step,trunk-check-bad-case,sh -c 'CASE=bad openroad -no_init -exit tests/cases/trunk_layers.tcl && \
+	  ! LAYOUT=build/grade/cases/trunk_bad.def openroad -no_init -exit grade/check_trunk_layers.tcl')
+	@$(call check_step,trunk-check-good-case,sh -c 'CASE=good openroad -no_init -exit tests/cases/trunk_layers.tcl && \
+	  LAYOUT=build/grade/cases/trunk_good.def openroad -no_init -exit grade/check_trunk_layers.tcl')
+
+check-flow:
+	@$(call check_step,flow-to-placement,$(MAKE) --no-print-directory place)
+
+check-early:
+	@$(call check_step,signoff-early,signoff run signoff/coe.toml --early $(BUILD)/placed.def --out build/signoff-early)
+
+check-floorplan:
+	@$(call check_step,floorplan-check,env DEF=$(BUILD)/placed.def NETLIST=$(BUILD)/synth/coe.v LEFS="$(LAYOUT_LEFS)" \
+	  LIBS="$(SYNTH_LIBS)" CONFIG=flow/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl)

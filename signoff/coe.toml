@@ -42,8 +42,8 @@ reason = "scan flip-flops and chains are put in by the layout flow, and the RTL 
 [[allow]]
 what = "constant_output"
 names = [
-  "cpl_data[2]", "cpl_data[3]", "cpl_data[4]", "cpl_data[5]", "cpl_data[6]", "cpl_data[7]", "cpl_data[51]", "cpl_data[52]",
-  "cpl_data[53]", "cpl_data[54]", "cpl_data[55]", "cpl_data[57]", "cpl_data[58]", "cpl_data[59]", "cpl_data[60]", "cpl_data[61]",
+  "cpl_data[2]", "cpl_data[3]", "cpl_data[4]", "cpl_data[5]", "cpl_data[6]", "cpl_data[7]",
+  "cpl_data[57]", "cpl_data[58]", "cpl_data[59]", "cpl_data[60]", "cpl_data[61]",
   "cpl_data[62]", "cpl_data[63]", "cpl_data[64]", "cpl_data[65]", "cpl_data[66]", "cpl_data[67]", "cpl_data[68]", "cpl_data[69]",
   "cpl_data[70]", "cpl_data[71]", "cpl_data[72]", "cpl_data[73]", "cpl_data[74]", "cpl_data[75]", "cpl_data[76]", "cpl_data[77]",
   "cpl_data[78]", "cpl_data[79]", "cpl_data[80]", "cpl_data[81]", "cpl_data[82]", "cpl_data[83]", "cpl_data[84]", "cpl_data[85]",
