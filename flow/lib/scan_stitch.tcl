@@ -12,6 +12,12 @@ proc is_buffer {inst} {
   return [expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}]
 }
 
+# an inverter behind a port would invert scan_en for every flop, so only plain buffers are followed
+proc is_plain_buffer {inst} {
+  set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+  return [expr {$cell ne "NULL" && [$cell is_buffer]}]
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -61,7 +67,7 @@ proc inner_net {bterm} {
   set net [$bterm getNet]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [is_buffer $inst]} {
+    if {[$iterm isInputSignal] && [is_plain_buffer $inst]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal]} {
           return [$out getNet]
@@ -222,7 +228,7 @@ foreach chain $chains pair $pairs {
   set out [$block findBTerm "scan_out\[$index\]"]
   set old [$out getNet]
   set driver [driver_of $old]
-  if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+  if {$driver ne "NULL" && [is_plain_buffer [$driver getInst]]} {
     set input [[$driver getInst] findITerm A]
     set tie_net [$input getNet]
     $input disconnect
