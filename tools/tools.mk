@@ -13,7 +13,8 @@ synth_sdc_check = ! grep "SDC-002" $(1) | grep -v "tools/synth.tcl"
 # the stock layout flow, run on the router
 run_layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
-  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) SDC_FILE=$(CURDIR)/$(SDC)
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) SDC_FILE=$(CURDIR)/$(SDC) \
+  CLOCK_TRUNK_RULE_TCL=$(CURDIR)/tools/trunk_layers.tcl
 
 # one script on the router
 run_layout_script = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS)
