@@ -15,7 +15,7 @@ RESULTS := $(BUILD)/results/asap7/coe/base
 REPORTS := $(BUILD)/reports/asap7/coe/base
 KEYS := $(BUILD)/keys
 
-.PHONY: all synth floorplan place cts route final clean
+.PHONY: all synth floorplan place cts grt route final clean
 
 all: place
 
@@ -109,16 +109,71 @@ $(BUILD)/place.done: $(place_key) $(KEYS)/floorplan.sum $(KEYS)/grade.sum
 	QT_QPA_PLATFORM=offscreen PICTURE=$(CURDIR)/$(BUILD)/placed_full.png DEF=$(BUILD)/placed.def \
 	  LEFS="$(SYNTH_LEFS)" openroad -no_splash -exit flow/lib/picture.tcl > $(BUILD)/picture.log 2>&1
 	@! grep "Failed to write" $(BUILD)/picture.log
-	convert $(BUILD)/placed_full.png -resize 720x -strip runs/coe_placed.png
+	convert $(BUILD)/placed_full.png -resize 640x -colors 96 -strip PNG8:runs/coe_placed.png
 	@$(call result_sum,$(RESULTS)/3_place.odb,place)
 	touch $@
 $(KEYS)/place.sum: $(BUILD)/place.done ;
 
 place: $(BUILD)/place.done
 
-cts route final:
-	@echo "$@: not built yet"
-	@exit 1
+# clock tree: trunk to the root gates, trees below them, timing repair with the tree in place
+cts_files := flow/config.mk flow/lib/setup.tcl flow/lib/clock_trunk.tcl flow/lib/clock.tcl tools/tools.mk tools/trunk_layers.tcl
+cts_key := $(call key,cts,$(cts_files) $(CONSTRAINTS),$(THREADS))
+
+$(BUILD)/cts.done: $(cts_key) $(KEYS)/place.sum $(KEYS)/grade.sum
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	@start=$$(date +%s); \
+	$(run_layout) do-cts > $(BUILD)/cts.log 2>&1 || { tail -30 $(BUILD)/cts.log; exit 1; }; \
+	$(call stage_time,cts,$$start)
+	@grep -h "^clock trunk:" $(BUILD)/cts.log
+	@$(call result_sum,$(RESULTS)/4_cts.odb,cts)
+	touch $@
+$(KEYS)/cts.sum: $(BUILD)/cts.done ;
+
+cts: $(BUILD)/cts.done
+
+# global routing with its repairs; it stops on overflow
+grt_files := flow/config.mk flow/lib/setup.tcl flow/lib/route.tcl tools/tools.mk tools/trunk_layers.tcl
+grt_key := $(call key,grt,$(grt_files) $(CONSTRAINTS),$(THREADS))
+
+$(BUILD)/grt.done: $(grt_key) $(KEYS)/cts.sum $(KEYS)/grade.sum
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	@start=$$(date +%s); \
+	$(run_layout) do-grt > $(BUILD)/grt.log 2>&1 || { tail -30 $(BUILD)/grt.log; exit 1; }; \
+	$(call stage_time,grt,$$start)
+	@grep -h "^clock trunk:\|GRT-0096\|overflow" $(BUILD)/grt.log | tail -4
+	@$(call result_sum,$(RESULTS)/5_1_grt.odb,grt)
+	touch $@
+$(KEYS)/grt.sum: $(BUILD)/grt.done ;
+
+grt: $(BUILD)/grt.done
+
+# detailed routing, fill, the final views and the GDS merge; then the grade's layer check
+route_files := flow/config.mk flow/lib/setup.tcl flow/lib/picture.tcl tools/tools.mk
+route_key := $(call key,route,$(route_files) $(CONSTRAINTS),$(THREADS))
+
+$(BUILD)/route.done: $(route_key) $(KEYS)/grt.sum $(KEYS)/grade.sum
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
+	@start=$$(date +%s); \
+	$(run_layout) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(BUILD)/route.log 2>&1 || \
+	  { tail -30 $(BUILD)/route.log; exit 1; }; \
+	$(call stage_time,route,$$start)
+	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(RESULTS)/6_final.v $(BUILD)/final.v
+	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE=$(CURDIR)/$(BUILD)/routed_full.png DEF=$(BUILD)/final.def PICTURE_WIRES=1 \
+	  LEFS="$(SYNTH_LEFS)" openroad -no_splash -exit flow/lib/picture.tcl > $(BUILD)/picture_routed.log 2>&1
+	@! grep "Failed to write" $(BUILD)/picture_routed.log
+	convert $(BUILD)/routed_full.png -resize 640x -colors 96 -strip PNG8:runs/coe_routed.png
+	@$(call result_sum,$(BUILD)/final.def,route)
+	touch $@
+$(KEYS)/route.sum: $(BUILD)/route.done ;
+
+route final: $(BUILD)/route.done
+	@LAYOUT=$(BUILD)/final.def openroad -no_init -exit grade/check_trunk_layers.tcl > $(BUILD)/trunk_layers.log 2>&1; \
+	  status=$$?; grep "^trunk\|check_trunk_layers" $(BUILD)/trunk_layers.log; exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -25,8 +25,9 @@ export ADDITIONAL_LIBS = $(foreach macro,$(macros),$(PLATFORM_DIR)/lib/NLDM/$(ma
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# flops without a scan twin stay out, and scan flops and clock gates come only from the netlist
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+# flops without a scan twin stay out, and scan flops and clock gates come only from the netlist;
+# of the weak cells only the delay cells (HB*xp67) are free, for hold repair on the scan links
+override export DONT_USE_CELLS = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HA*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
 
 # every stage
 export LAYER_PARASITICS_FILE = $(flow_dir)/lib/setup.tcl
@@ -58,7 +59,22 @@ export POST_DETAIL_PLACE_TCL = $(flow_dir)/lib/placement.tcl
 export SCAN_CHAIN_MAX        = 600
 export SCAN_LAST_CLOCKS      = hclk
 
-# clock tree, routing and finishing come in later
+# clock tree: a buffered trunk from each clock port to the root gates, and the tree builder below them;
+# timing is repaired after the constraints are read again with the tree in place
+export PRE_CTS_TCL            = $(flow_dir)/lib/clock_trunk.tcl
+export CLOCK_TRUNK_BUFFER     = BUFx12f_ASAP7_75t_L
+export CLOCK_TRUNK_FANOUT     = 4
+export CLOCK_BALANCE_BUFFER   = BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_STEP     = 30
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL          = $(flow_dir)/lib/clock.tcl
+export POST_CTS_TCL           = $(flow_dir)/lib/clock.tcl
+export HOLD_SLACK_MARGIN      = 5
+
+# setup repair removes no buffers, so that every port keeps its own
+export SKIP_BUFFER_REMOVAL    = 1
+
+# routing
 export PRE_GLOBAL_ROUTE_TCL  = $(flow_dir)/lib/route.tcl
+
+# finishing: the fakeregfiles have no layout of their own
+export GDS_ALLOW_EMPTY = fake.*

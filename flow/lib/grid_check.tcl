@@ -1,3 +1,36 @@
 # every supply shape and pin must hang together before placement builds on the grid
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# each M8 strap over the cells must lie on a rail of its own net, or it cuts off the other net's rails
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set rails [dict create]
+set straps {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$layer eq "M1"} {
+        dict set rails $centre $name
+      } elseif {$layer eq "M8" && [$box dx] > 2 * $dbu && [$box dy] < 0.27 * $dbu} {
+        lappend straps [list $name $centre [$box dy]]
+      }
+    }
+  }
+}
+set misplaced 0
+foreach strap $straps {
+  lassign $strap name centre width
+  if {![dict exists $rails $centre] || [dict get $rails $centre] ne $name} {
+    incr misplaced
+  }
+}
+if {[llength $straps] == 0 || $misplaced > 0} {
+  error "grid check: [llength $straps] M8 straps over the cells, $misplaced of them off a rail of their own net"
+}
+puts "grid check: [llength $straps] M8 straps over the cells, each on a rail of its own net"

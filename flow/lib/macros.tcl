@@ -108,6 +108,36 @@ place_inside [lindex $step_state 0] $x [expr {$low + $state_height + 2.0}] MY
 set x [expr {$right - $east_band + 2.0}]
 place_inside [lindex $templates 0] $x $bottom MY
 
+# The regfiles' M4 pins end 0.024 um short of their own supply stripes, so a via dropped on a pin
+# breaks M4 spacing unless it sits at the pin's outer end. Each macro moves by under one M5 pitch
+# so that an M5 track runs 3 nm outside its pin edge, where the router then puts the via.
+set tracks [[$block findTrackGrid [[$block getTech] findLayer M5]] getGridX]
+set track_origin [lindex $tracks 0]
+set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+set outside 3
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match fakeregfile* [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {MY R180}} {
+    set target [expr {[$box xMax] + $outside}]
+  } else {
+    set target [expr {[$box xMin] - $outside}]
+  }
+  set shift [expr {($track_origin - $target) % $track_pitch}]
+  if {$shift > $track_pitch / 2} {
+    set shift [expr {$shift - $track_pitch}]
+  }
+  if {[$box xMax] + $shift > [$core xMax] || [$box xMin] + $shift < [$core xMin]} {
+    set shift [expr {$shift > 0 ? $shift - $track_pitch : $shift + $track_pitch}]
+  }
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $shift}] $y
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM

@@ -11,14 +11,30 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 # M9 repeats every 6.4 um, so each 8.36 um partial-sum macro has a strap of both nets over it
 add_pdn_stripe -grid core -layer M9 -width 0.8 -pitch 6.4 -offset 1.0
 
-# the rails reach M9 by stacks two cuts wide, which leave the routing layers between mostly free
-add_pdn_connect -grid core -layers {M1 M9} -max_columns 2
+# the rails reach M9 by stacks two cuts wide, which leave the routing layers between mostly free;
+# cuts at 0.114 um keep V6 and V8 apart by the deck's spacing, which the default arrays break
+add_pdn_connect -grid core -layers {M1 M9} -max_columns 2 -cut_pitch 0.114
 
-# M8 runs along the rails in this kit, and its straps would cut off rails of the other net below them,
-# so they lie over the macros alone, where they join the M9 straps
+# net of the rail at the bottom of the core: a row in R0 has VSS at its foot
+set block [ord::get_db_block]
+set lowest [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]] 0]
+set first_net [expr {[$lowest getOrient] eq "R0" ? "GROUND" : "POWER"}]
+
+# M8 runs along the rails in this kit. Each strap is centred on a rail of its own net and is
+# narrower than the 0.27 um rail pitch, so the stacks of the other net's rails beside it stay clear.
+# At a pitch of ten rows the strap of the other net sits five rows up, on a rail of that net.
+# The first strap starts one pitch up, because the vias of a strap on the rail at the core's
+# edge come out offset from those of the rail stacks there (V8 cut shorts).
+# The straps form a grid of their own, because rails under a grid layer of M8 would need vias
+# along their whole length. Their vias to M9 take the same single row of two cuts as the rail
+# stacks that meet them at every crossing, so that the cuts coincide instead of breaking V8 spacing.
+define_pdn_grid -name straps -voltage_domains CORE
+add_pdn_stripe -grid straps -layer M8 -width 0.2 -pitch 2.7 -spacing 1.15 -offset 2.7 -starts_with $first_net
+add_pdn_stripe -grid straps -layer M9 -width 0.8 -pitch 6.4 -offset 1.0
+add_pdn_connect -grid straps -layers {M8 M9} -max_rows 1 -max_columns 2 -cut_pitch 0.114
+
+# macros: M8 straps over each, whose M4 supply stripes reach them by stacks
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo 1.0
 add_pdn_stripe -grid macros -layer M8 -width 0.4 -pitch 4.8 -offset 1.0
-
-# the macros' M4 supply stripes reach M9 by stacks
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2
+add_pdn_connect -grid macros -layers {M4 M8} -max_columns 2 -cut_pitch 0.114
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114

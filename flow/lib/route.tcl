@@ -1,3 +1,6 @@
 # signals stay on M2 to M7; M8 and M9 belong to the power grid
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# the clock trunk keeps to M6 and M7; repairs since the tree may have buffered it anew
+source $::env(CLOCK_TRUNK_RULE_TCL)

@@ -148,22 +148,44 @@ for {} {$needed < $ports} {incr needed} {
   dict incr counts $longest
 }
 
-# each chain is a strip of flops in x order, run down its west half and up its east half,
-# so that both ends lie near the scan ports on the north edge
+# Flops are ordered by clock gate, the gates west to east, and each chain takes the next run of
+# that order. A link between two flops of one gate sees only the small skew inside its tree, so
+# the shift path needs no hold buffers there. Inside a gate's run the flops snake through columns
+# 5 um wide to keep the links short.
+set column [expr {5 * [$block getDbUnitsPerMicron]}]
 set chains {}
 dict for {root flops} $domains {
-  set items [lmap inst $flops {concat $inst [center $inst]}]
-  set items [lsort -integer -index 1 $items]
+  set branches [dict create]
+  foreach inst $flops {
+    dict lappend branches [[[$inst findITerm CLK] getNet] getName] [concat $inst [center $inst]]
+  }
+  set ranked {}
+  dict for {net items} $branches {
+    set x_sum 0
+    foreach item $items {
+      incr x_sum [lindex $item 1]
+    }
+    lappend ranked [list [expr {$x_sum / [llength $items]}] $items]
+  }
+  set items {}
+  foreach branch [lsort -integer -index 0 $ranked] {
+    set snake {}
+    foreach item [lindex $branch 1] {
+      set band [expr {[lindex $item 1] / $column}]
+      set y [expr {$band % 2 ? -[lindex $item 2] : [lindex $item 2]}]
+      lappend snake [list $band $y $item]
+    }
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $snake]] {
+      lappend items [lindex $entry 2]
+    }
+  }
   set count [dict get $counts $root]
   set total [llength $items]
   for {set strip 0} {$strip < $count} {incr strip} {
     set from [expr {$strip * $total / $count}]
     set to [expr {($strip + 1) * $total / $count - 1}]
     set members [lrange $items $from $to]
-    set half [expr {[llength $members] / 2}]
-    set down [lsort -integer -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
-    set up [lsort -integer -index 2 [lrange $members $half end]]
-    set order [lmap item [concat $down $up] {lindex $item 0}]
+    set order [lmap item $members {lindex $item 0}]
 
     # a chain must not end on a synchronizer's first stage
     set index [expr {[llength $order] - 1}]
@@ -254,10 +276,18 @@ foreach chain $chains pair $pairs {
 }
 close $report
 
-# scan_en reaches every SE pin through a tree of buffers placed among its loads
+# scan_en reaches every SE pin through a tree of buffers placed among its loads; the loads that
+# it had before the stitch (the clock gates' test enables) join the tree too, because the enable
+# is held by case analysis in the flow and no repair sees the slew of its net
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set enable [inner_net [$block findBTerm scan_en]]
 set items {}
+foreach iterm [$enable getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend items [concat $iterm [center [$iterm getInst]]]
+    $iterm disconnect
+  }
+}
 dict for {root flops} $domains {
   foreach inst $flops {
     lappend items [concat [$inst findITerm SE] [center $inst]]

@@ -1,0 +1,33 @@
+Runs
+====
+
+Slack is in ps, at the worse of the slow (SS) and fast (FF) corners, and is the flow's estimate
+unless the row says sign-off, whose rows give the functional mode at one corner. Area is the
+utilization of the core by cells, taps and macros. Overflow is what global routing left at its
+end. DRC is the count of the router's own checker.
+
+==========  ==========================  ===========  ======  ===  ========  ========  ======  =====
+Date        Run                         Stage        WNS     TNS  Hold WNS  Overflow  DRC     Area
+==========  ==========================  ===========  ======  ===  ========  ========  ======  =====
+2026-12-23  placement                   place        +51.0   0    n/a       n/a       n/a     70.7%
+2026-12-23  star trunk                  cts          +2.0    0    -148.3    n/a       n/a     n/r
+2026-12-23  fixed step balance          cts          -260.3  n/r  -141.2    n/a       n/a     n/r
+2026-12-23  measured balance            cts          -17.2   n/r  -21.3     n/a       n/a     n/r
+2026-12-23  stitch by gate              cts          +18.8   0    +9.9      n/a       n/a     n/r
+2026-12-23  leaf fanout 4               cts          +4.0    0    +10.0     n/a       n/a     n/r
+2026-12-24  grt1                        grt, failed  n/a     n/a  n/a       GRT-0232  n/a     78.6%
+2026-12-24  delay cells for hold        grt          +12.8   0    +6.8      0         n/a     75.4%
+2026-12-24  route1                      route        n/a     n/a  n/a       0         18,340  75%
+2026-12-24  route2, one-row V8 vias     route        n/a     n/a  n/a       0         1,585   75%
+2026-12-24  route2, sign-off, func SS   route        +25.0   0    +11.4     0         1,585   75%
+2026-12-24  route2, sign-off, func FF   route        +189.8  0    +3.9      0         1,585   75%
+2026-12-24  route3, regfiles on tracks  grt          +9.9    0    +6.4      0         n/a     73.6%
+2026-12-24  route3, sign-off, func SS   route        +16.0   0    +18.3     0         0       74%
+2026-12-24  route3, sign-off, func FF   route        +200.9  0    +3.9      0         0       74%
+2026-12-24  route4, enable repair       grt          +9.5    0    +5.2      0         n/a     74.6%
+2026-12-24  route4, sign-off, func SS   route        +16.1   0    +19.7     0         0       74%
+2026-12-24  route4, sign-off, func FF   route        +189.0  0    +2.6      0         0       74%
+==========  ==========================  ===========  ======  ===  ========  ========  ======  =====
+
+n/r: not recorded, because the next run of the stage overwrote its log. The records of the runs
+that decided something are in this folder.
