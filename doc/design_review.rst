@@ -5,7 +5,7 @@ The design plan and the interface specification were reviewed against the
 block's requirements by working concrete cases through them step by step:
 area and pin counts against the floorplan, timing budgets across ports and
 corners, the clock and power plans, and the pipeline hazards. Rows DR-01
-to DR-12 come from the first review of the plan and rows R2-01 to R2-06 from
+to DR-12 come from the first review of the plan and rows R2-01 to R2-07 from
 a second one. Rows MAP-01 to MAP-14 apply the items of the Address Map
 Checklist (section 7) to the register window of the interface specification
 (section Register window). Severity is high for a wrong result, a loss or a
@@ -181,6 +181,17 @@ the top-level testbench under that name.
        earlier-accepted beat for the same collective and chunk, ``rx_``
        first on a tie.
      - bench run interleave
+   * - R2-07
+     - A beat of chunk 2r issues six cycles after a non-last beat of chunk
+       2r+1, so the macro row r is read at the edge at which its other half
+       is written. The hazard rule compared chunks, not rows, and what the
+       macro returns then is not specified.
+     - medium
+     - Window bases are even, so the two chunks of a row belong to one
+       collective, and a beat waits one cycle while the other chunk of its
+       row is in S3 and will be written. ENABLE of an odd base answers ERROR.
+     - bench run map (odd base refused), bench run workload (odd window
+       sizes)
    * - MAP-01
      - A region whose base is not a multiple of its size would let the low
        offset bits select the wrong word.

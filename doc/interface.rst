@@ -405,7 +405,9 @@ Engine registers
    * - 0x0C
      - ``STATUS``
      - RO
-     - bit 0 the core side is in reset; bit 1 a core-side request is in flight
+     - bit 0 the core side is in reset; bit 1 a core-side request is in
+       flight, which stays set for a few ``hclk`` cycles after the answer
+       while the handshake closes
    * - 0x40 to 0x50
      - ``ERRCNT1`` to ``ERRCNT5``
      - RO, core side
@@ -448,7 +450,8 @@ Collective ``c`` has eight words at 0x0800 + 32c.
      - ``PROGRESS``
      - RO
      - bits 7:0 current step, bits 16:8 chunks completed in the step,
-       bits 31:24 steps completed since the enable, modulo 256
+       bits 31:24 steps completed since the enable, modulo 256; the two
+       counts are undefined until the collective is first enabled
    * - 0x14
      - ``ENABLE``
      - RW
@@ -531,7 +534,9 @@ templates, steps and partial sums are not cleared. ``rx_tready``,
 ``lc_tready``, ``wr_valid``, ``tx_tvalid`` and ``cpl_valid`` are low while
 the synchronized reset is asserted. During a core reset the register window
 answers fabric registers as usual and ERROR at every core-side offset, and a
-core-side access in flight when the reset is seen answers ERROR.
+core-side access in flight when the reset is seen answers ERROR. Such a
+write may already have been performed, which is the one case in which an
+ERROR does not leave the state unchanged.
 
 ``hresetn`` resets the register window directly, with no synchronizer. It
 clears ``SCRATCH`` and abandons any AHB-Lite transfer in progress. A

@@ -154,10 +154,13 @@ d           Earlier beat in  At IS    Reason
 
 Beats of one chunk therefore run at one every four cycles. The arrival
 counters need no forwarding, because two beats of one chunk are at least four
-cycles apart and the counter is written at e3. The rule compares chunks, not
-rows, so the other half of a row can be read at the edge at which the row is
-written. The write masks that half and the macro returns the stored row, and
-the wrapper's model must keep that behaviour.
+cycles apart and the counter is written at e4 from the OP register.
+
+The check compares collective and chunk, which stand for the absolute chunk
+while enabled windows do not overlap, and keeps the base lookup out of the
+issue decision. The two chunks of one buffer row must not be read and written
+at one edge either, so window bases are even and a beat also waits while the
+other chunk of its row is in S3 and will be written (d = 6 for the row).
 
 Forwarding
 ^^^^^^^^^^
