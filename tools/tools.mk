@@ -28,3 +28,27 @@ tool_versions:
 	@$(LAYOUT_EXE) -version
 	@$(SIMULATOR_EXE) --version
 	@$(EQUIVALENCE_EXE) --version
+
+# equivalence of a netlist with the RTL: $(1) the netlist, $(2) the run's folder, with the inputs one folder below it;
+# scan_en is held low, the scan outputs come off both sides, and the macros are compared at their pins
+run_equivalence = ( rm -rf $(2) && mkdir -p $(2)/in && \
+  $(SYNTHESIS_EXE) ref --top coe $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$(MACROS)) \
+    --remove-port scan_out --threads $(THREADS) -o $(2)/in/ref.v --findings $(2)/in/ref.findings $(RTL) \
+    > $(2)/reference.log 2>&1 && \
+  sed -f tools/remove_scan_out.sed $(1) > $(2)/in/net.v && \
+  cp -r $(BUILD)/synth/stages $(2)/in/stages && \
+  { cat tools/equiv.yaml.in; echo "threads: $(THREADS)"; echo "liberty_files:"; printf "  - '%s'\n" $(SYNTH_LIBS); } \
+    > $(2)/job.yaml && \
+  cd $(2) && $(EQUIVALENCE_EXE) --config job.yaml > summary.log 2>&1; \
+  status=$$?; grep -h "Verdict" $(CURDIR)/$(2)/summary.log 2>/dev/null | sed 's/.*Verdict/verdict/' | cut -c1-400; exit $$status )
+
+# exit status of a proof that found a difference
+equivalence_differs = test $(1) -eq 1
+
+# four-state simulation of the RTL, or of a copy of it, with the kit cells and macro models; exits 1 on a failed check
+run_four_state = $(SIMULATOR_EXE) sim $(wildcard tb/cells/*.v) $(wildcard macros/*.v) $(1) tests/four_state_tb.sv \
+  --top four_state_tb --seed 1
+
+# shift through every scan chain of a netlist at 10 ns: $(1) the netlist, $(2) the kit's cell models, $(3) the scan flop count
+run_scan_shift = $(SIMULATOR_EXE) sim -nospecify $(2) tb/cells/ICGx2_ASAP7_75t_L.v $(wildcard macros/*.v) $(1) \
+  tests/scan_shift_tb.sv --top scan_shift_tb --seed 1 +scan_flops=$(3)
