@@ -188,7 +188,8 @@ check_step = mkdir -p $(CHECKS); if $(2) > $(CHECKS)/$(1).log 2>&1; then echo "$
 .PHONY: ci check-sources check-lane check-flow check-early check-floorplan check-grade
 ci:
 	rm -rf $(CHECKS)
-	$(MAKE) --no-print-directory check-sources check-lane check-grade check-flow check-early check-floorplan
+	$(MAKE) --no-print-directory check-sources check-lane check-four-state check-grade check-flow check-early \
+	  check-floorplan check-equiv check-scan-shift
 	@cat $(CHECKS)/summary
 	@echo "ci: $$(grep -c ' passed$$' $(CHECKS)/summary) passed, $$(grep -c ' failed$$' $(CHECKS)/summary) failed"
 	@! grep -q ' failed$$' $(CHECKS)/summary
@@ -207,8 +208,9 @@ check-grade:
 	@$(call check_step,trunk-check-good-case,sh -c 'CASE=good openroad -no_init -exit tests/cases/trunk_layers.tcl && \
 	  LAYOUT=build/grade/cases/trunk_good.def openroad -no_init -exit grade/check_trunk_layers.tcl')
 
+# the flow at full size through detailed routing, with the trunk layer check on the routed layout
 check-flow:
-	@$(call check_step,flow-to-placement,$(MAKE) --no-print-directory place)
+	@$(call check_step,flow-to-route,$(MAKE) --no-print-directory route)
 
 check-early:
 	@$(call check_step,signoff-early,signoff run signoff/coe.toml --early $(BUILD)/placed.def --out build/signoff-early)
@@ -216,3 +218,79 @@ check-early:
 check-floorplan:
 	@$(call check_step,floorplan-check,env DEF=$(BUILD)/placed.def NETLIST=$(BUILD)/synth/coe.v LEFS="$(LAYOUT_LEFS)" \
 	  LIBS="$(SYNTH_LIBS)" CONFIG=flow/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl)
+
+# equivalence of the routed netlist with the RTL, and the same proof on a copy whose hreadyout buffer is an inverter
+.PHONY: equiv equiv-bad four-state four-state-bad check-equiv check-four-state
+EQUIV := build/equiv
+OWNSIM := build/ownsim
+
+equiv:
+	@test -f $(BUILD)/final.v || { echo "equivalence: no routed netlist $(BUILD)/final.v"; exit 1; }
+	@start=$$(date +%s); $(call run_equivalence,$(BUILD)/final.v,$(EQUIV)/coe); status=$$?; \
+	  echo "equivalence: exit $$status in $$(( $$(date +%s) - start )) s"; exit $$status
+
+equiv-bad:
+	@test -f $(BUILD)/final.v || { echo "equivalence: no routed netlist $(BUILD)/final.v"; exit 1; }
+	mkdir -p $(EQUIV)
+	sed '/^ BUF[A-Za-z0-9_]* [^ ]* (.A([^)]*),$$/{N;s/^ BUF\([A-Za-z0-9_]* .*\n *\.Y(hreadyout));\)/ INV\1/}' \
+	  $(BUILD)/final.v > $(EQUIV)/changed_gate.v
+	! cmp -s $(BUILD)/final.v $(EQUIV)/changed_gate.v
+	@$(call run_equivalence,$(EQUIV)/changed_gate.v,$(EQUIV)/changed_gate); status=$$?; \
+	  if $(call equivalence_differs,$$status); then echo "equivalence: the changed gate was found"; \
+	  else echo "equivalence: the changed gate was not found (exit $$status)"; exit 1; fi
+
+# four-state simulation: no control output unknown after both resets; it must fail on a copy with one reset taken out
+four-state:
+	$(call run_four_state,$(RTL))
+
+four-state-bad:
+	rm -rf $(OWNSIM)/four_state_bad
+	mkdir -p $(OWNSIM)/four_state_bad
+	cp $(RTL) $(OWNSIM)/four_state_bad/
+	sed -i '/^      valid <= 2.b00;$$/d' $(OWNSIM)/four_state_bad/coe_intake.v
+	! cmp -s rtl/coe_intake.v $(OWNSIM)/four_state_bad/coe_intake.v
+	! $(call run_four_state,$(OWNSIM)/four_state_bad/*.v) > $(OWNSIM)/four_state_bad.log 2>&1
+	grep "four-state: FAIL" $(OWNSIM)/four_state_bad.log
+
+check-equiv:
+	@$(call check_step,equivalence,$(MAKE) --no-print-directory equiv)
+	@$(call check_step,equivalence-bad-case,$(MAKE) --no-print-directory equiv-bad)
+
+check-four-state:
+	@$(call check_step,four-state,$(MAKE) --no-print-directory four-state)
+	@$(call check_step,four-state-bad-case,$(MAKE) --no-print-directory four-state-bad)
+
+# scan shift through every chain of the routed netlist, with the kit's cell models in both threshold flavours;
+# it must fail on a copy whose first chain has its input tied low
+.PHONY: scan-shift scan-shift-bad check-scan-shift
+CELL_MODELS := $(OWNSIM)/scan/cells.v
+scan_flops = $$(grep -c '^ *SDF[A-Za-z0-9]*_ASAP7_75t_[LSR]* ' $(1))
+
+$(CELL_MODELS): $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+	mkdir -p $(dir $@)
+	awk '/^primitive/ { name = $$2; sub(/\(.*/, "", name); keep = !(name in seen); seen[name] = 1; inside = 1 } \
+	  inside && keep { print } /^endprimitive/ { inside = 0 }' $^ > $@.new
+	for flavour in L SL; do \
+	  awk -v flavour=$$flavour '/^primitive/ { inside = 1 } /^module ICG/ { gate = 1 } \
+	    !gate && !inside { gsub(/_ASAP7_75t_R/, "_ASAP7_75t_" flavour); print } \
+	    /^endmodule/ { gate = 0 } /^endprimitive/ { inside = 0 }' $^ >> $@.new; \
+	done
+	mv $@.new $@
+
+scan-shift: $(CELL_MODELS)
+	@test -f $(BUILD)/final.v || { echo "scan shift: no routed netlist $(BUILD)/final.v"; exit 1; }
+	$(call run_scan_shift,$(BUILD)/final.v,$(CELL_MODELS),$(call scan_flops,$(BUILD)/final.v)) > $(OWNSIM)/scan_shift.log 2>&1 || \
+	  { grep "scan shift" $(OWNSIM)/scan_shift.log; exit 1; }
+	grep "scan shift" $(OWNSIM)/scan_shift.log
+
+scan-shift-bad: $(CELL_MODELS)
+	@test -f $(BUILD)/final.v || { echo "scan shift: no routed netlist $(BUILD)/final.v"; exit 1; }
+	sed 's/(scan_in\[0\])/(1'"'"'b0)/' $(BUILD)/final.v > $(OWNSIM)/scan/tied_chain.v
+	! cmp -s $(BUILD)/final.v $(OWNSIM)/scan/tied_chain.v
+	! $(call run_scan_shift,$(OWNSIM)/scan/tied_chain.v,$(CELL_MODELS),$(call scan_flops,$(BUILD)/final.v)) \
+	  > $(OWNSIM)/scan_shift_bad.log 2>&1
+	grep "does not shift\|FAIL" $(OWNSIM)/scan_shift_bad.log
+
+check-scan-shift:
+	@$(call check_step,scan-shift,$(MAKE) --no-print-directory scan-shift)
+	@$(call check_step,scan-shift-bad-case,$(MAKE) --no-print-directory scan-shift-bad)
