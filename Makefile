@@ -189,7 +189,7 @@ check_step = mkdir -p $(CHECKS); if $(2) > $(CHECKS)/$(1).log 2>&1; then echo "$
 ci:
 	rm -rf $(CHECKS)
 	$(MAKE) --no-print-directory check-sources check-lane check-four-state check-grade check-flow check-early \
-	  check-floorplan check-equiv check-scan-shift
+	  check-floorplan check-slvt check-equiv check-scan-shift
 	@cat $(CHECKS)/summary
 	@echo "ci: $$(grep -c ' passed$$' $(CHECKS)/summary) passed, $$(grep -c ' failed$$' $(CHECKS)/summary) failed"
 	@! grep -q ' failed$$' $(CHECKS)/summary
@@ -218,6 +218,9 @@ check-early:
 check-floorplan:
 	@$(call check_step,floorplan-check,env DEF=$(BUILD)/placed.def NETLIST=$(BUILD)/synth/coe.v LEFS="$(LAYOUT_LEFS)" \
 	  LIBS="$(SYNTH_LIBS)" CONFIG=flow/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl)
+
+check-slvt:
+	@$(call check_step,slvt-share,env LAYOUT=$(BUILD)/final.def openroad -no_init -no_splash -exit scripts/check_slvt_share.tcl)
 
 # equivalence of the routed netlist with the RTL, and the same proof on a copy whose hreadyout buffer is an inverter
 .PHONY: equiv equiv-bad four-state four-state-bad check-equiv check-four-state
