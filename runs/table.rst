@@ -2,7 +2,7 @@ Runs
 ====
 
 Slack is in ps, at the worse of the slow (SS) and fast (FF) corners, and is the flow's estimate
-unless the row says sign-off, whose rows give the functional mode at one corner. Area is the
+unless the row says sign-off. The whole sign-off row gives the worst hold over both modes. whose rows give the functional mode at one corner. Area is the
 utilization of the core by cells, taps and macros. Overflow is what global routing left at its
 end. DRC is the count of the router's own checker.
 
@@ -27,6 +27,7 @@ Date        Run                         Stage        WNS     TNS  Hold WNS  Over
 2026-12-24  route4, enable repair       grt          +9.5    0    +5.2      0         n/a     74.6%
 2026-12-24  route4, sign-off, func SS   route        +16.1   0    +19.7     0         0       74%
 2026-12-24  route4, sign-off, func FF   route        +189.0  0    +2.6      0         0       74%
+2026-12-24  whole sign-off, both modes  route        +16.1   0    -14.3     0         0       74%
 ==========  ==========================  ===========  ======  ===  ========  ========  ======  =====
 
 n/r: not recorded, because the next run of the stage overwrote its log. The records of the runs
