@@ -37,6 +37,7 @@ IR drop            22.3% and 22.9%                      each macro's M8 strap me
 DRC V1.S.3         92 markers in 66 of 330 windows      not read yet
 =================  ===================================  ===========================================
 
-Not judged in this run: clock skew and slew in the command's clocks check, gate-level simulation
-and goals had not reported when this record was written; they are in the run's report.json.
+Not reported: the run's clocks, gatesim, sdc, constrained, exceptions, goals, faults and record
+checks had not finished after an hour, when the session ended; the clocks check alone had run for
+over 30 minutes. The early run in CI passes sdc, constrained and exceptions on the placed layout.
 The project's own clock slew script reads 52.2 ps at SS on every pin of both trees.

@@ -17,7 +17,8 @@ constraints by mode, the grade and the flow through routing and GDS are in
 place, and the routed layout meets setup and hold in the functional mode at
 every corner. The first whole sign-off run still fails on IR drop, on slew at
 the top of the scan-enable tree, on one shift-mode hold path, on one DRC rule,
-and it judged mutants and coverage against an earlier testbench. Every open
+and it judged mutants and coverage against an earlier testbench. Its clock,
+gate-level and goal checks had not reported when the run was cut off. Every open
 item stands in `signoff/pending` with its figure. The RTL is not yet frozen.
 
 The figures below come from commit `7a68470` (layout and whole sign-off run)
