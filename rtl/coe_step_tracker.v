@@ -850,11 +850,17 @@ module coe_step_tracker (
       enabled[service_collective] <= 1'b0;
   end
 
+  // The window entries are written as fixed slices in a loop. A variable
+  // part-select as the target is elaborated by the mutation flow into a select
+  // with a negative start, which its simulator reads as all zeros.
+  integer w;
+
   always @(posedge table_clk) begin
-    if (window_write) begin
-      window_base[8*service_collective +: 8] <= service_wdata[7:0];
-      window_size[9*service_collective +: 9] <= service_wdata[24:16];
-    end
+    for (w = 0; w < 64; w = w + 1)
+      if (window_write & (service_collective == w[5:0])) begin
+        window_base[8*w +: 8] <= service_wdata[7:0];
+        window_size[9*w +: 9] <= service_wdata[24:16];
+      end
   end
 
   // words past ERRCNT5 are refused in decode
