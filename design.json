@@ -44,7 +44,8 @@
       "+test=interleave",
       "+test=resets",
       "+test=idle",
-      "+test=templates"
+      "+test=templates",
+      "+test=lanes"
     ]
   },
   "spec": "doc/interface.rst",

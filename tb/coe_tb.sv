@@ -996,6 +996,7 @@ module coe_tb;
       "resets": test_resets();
       "idle": test_idle();
       "templates": test_templates();
+      "lanes": test_lanes();
       default: fail($sformatf("no run named %s", test));
     endcase
     drain(3000, "end of run");

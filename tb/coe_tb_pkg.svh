@@ -115,6 +115,43 @@ package coe_tb_pkg;
       return data;
     endfunction
 
+    // two words equal above bit k, where below it the word with bit k set holds zeros and the other
+    // ones, so a comparator bit stuck either way flips their order (FP32 exponents stay below all ones)
+    static function void close_pair(bit fp, int k, output bit [31:0] high, output bit [31:0] low);
+      bit [31:0] top;
+      bit [31:0] below;
+      top = $urandom;
+      if (fp && k < 30) top[30] = 1'b0;
+      below = (32'd1 << k) - 32'd1;
+      top = top & ~below & ~(32'd1 << k);
+      high = top | (32'd1 << k);
+      low = top | below;
+    endfunction
+
+    // FP32 operands of opposite sign whose sum is normalized by exactly shift places (1 to 24), or
+    // of one sign for shift 0, where a tiny exponent lets the normalize limit cut the shift short
+    static function void cancel_pair(int shift, bit tiny, output bit [31:0] first, output bit [31:0] second);
+      bit sign;
+      int exponent;
+      bit [23:0] difference;
+      bit [23:0] rest;
+      sign = 1'($urandom);
+      exponent = int'($urandom_range(200, 40));
+      if (tiny) exponent = int'($urandom_range(shift, 1));
+      if (shift == 0) begin
+        first = {sign, 8'(exponent), 23'($urandom)};
+        second = {sign, 8'(exponent - 1), 23'($urandom)};
+      end else if (shift == 24) begin
+        first = {sign, 8'(exponent), 23'd0};
+        second = {~sign, 8'(exponent - 1), 23'h7F_FFFF};
+      end else begin
+        difference = 24'd1 << (23 - shift);
+        rest = 24'($urandom % (32'h80_0000 - 32'(difference)));
+        first = {sign, 8'(exponent), 23'(rest + difference)};
+        second = {~sign, 8'(exponent), 23'(rest)};
+      end
+    endfunction
+
     static function beat_t make_beat(bit [63:0] tag, bit [511:0] data, int gap = 0, int label = 0);
       beat_t b;
       b.tag = tag;

@@ -198,6 +198,15 @@
     step_completion_waits(single, 0, 0, 100);
     step_completion_waits(single, 1, 100, 0);
     step_completion_waits(single, 2, 0, 0);
+
+    // every stored completion counts the held sends ahead of it down as they leave
+    ready_percent = '{0, 100, 100};
+    for (int k = 0; k < single.size; k++) push(INTAKE_LC, stimulus::beat_for(single, INTAKE_LC, k, 0, 0, 3));
+    wait_cycles(30);
+    for (int k = 0; k < 12; k++) push(INTAKE_RX, stimulus::make_beat(stimulus::bad_tag(single, single, 1, k), stimulus::random_data(0)));
+    wait_cycles(100);
+    ready_percent = '{100, 100, 100};
+    drain(600, "completions behind held sends");
     check_progress(single.collective);
     check_error_counters();
   endtask
@@ -213,6 +222,9 @@
     int chunk;
     int spacing;
     bit [2:0] given [64];
+    setup_t wide;
+    bit [15:0] stranger;
+    bit clash;
 
     a = stimulus::new_setup(5, OP_SUM, 0, 2, 1, 100, 45);
     a.topology[3] = 16'h7A5E;
@@ -334,6 +346,23 @@
     end
     drain(2000, "completing the window");
     check_progress(a.collective);
+    check_error_counters();
+
+    // fifteen children: every slot is a source, and a rank in none of them is refused
+    wide = stimulus::new_setup(14, OP_SUM, 0, 15, 0, 230, 2);
+    do begin
+      stranger = 16'($urandom);
+      clash = 0;
+      foreach (wide.topology[j]) if (wide.topology[j] == stranger) clash = 1;
+    end while (clash);
+    configure(wide);
+    for (int child = 1; child <= 15; child++) begin
+      for (chunk = 0; chunk < 2; chunk++) push(INTAKE_RX, stimulus::beat_for(wide, INTAKE_RX, chunk, child));
+      push(INTAKE_RX, stimulus::make_beat(make_tag(wide.collective, wide.step, child % 2, stranger), stimulus::random_data(0)));
+    end
+    push(INTAKE_RX, stimulus::make_beat(make_tag(wide.collective, wide.step + 1, 0, wide.topology[0]), stimulus::random_data(0)));
+    drain(1000, "fifteen children");
+    check_progress(wide.collective);
     check_error_counters();
   endtask
 
@@ -559,6 +588,14 @@
     check_error_counters();
   endtask
 
+  // every collective's own window word, each holding a different value
+  task automatic map_windows();
+    ahb_t list [$];
+    for (int c = 0; c < 64; c++) list.push_back(write_op(16'h0800 + 16'(32 * c) + 16'h08, $urandom));
+    reg_batch(list);
+    for (int c = 0; c < 64; c++) reg_check(16'h0800 + 16'(32 * c) + 16'h08);
+  endtask
+
   task automatic test_map();
     bit [15:0] refused [$];
     bit [31:0] value;
@@ -573,6 +610,7 @@
     map_sizes_and_bursts();
     map_transfer_kinds();
     map_field_rules();
+    map_windows();
     check_seeded();
 
     // the same map at another base, changed under both resets; the configuration survives them
@@ -684,6 +722,10 @@
     bit seen_reject;
     longint okay_cycle;
     longint last_send_cycle;
+    setup_t wide;
+    setup_t other;
+    bit enable_done;
+    bit [63:0] tag;
 
     s = stimulus::new_setup(7, OP_SUM, 1, 2, 1, 40, 8);
     configure(s);
@@ -803,6 +845,42 @@
     ready_percent = '{100, 100, 100};
     drain(1000, "enable against held beats");
     check_progress(late.collective);
+    check_error_counters();
+
+    // beats that arrive while an enable clears its window: the collective's own beat waits,
+    // while a rejected beat and the beat behind it at lc go through
+    set_enable(s.collective, 0);
+    set_enable(filler.collective, 0);
+    set_enable(late.collective, 0);
+    wide = stimulus::new_setup(47, OP_SUM, 0, 1, 1, 0, 250);
+    configure(wide, 0);
+    other = stimulus::new_setup(48, OP_SUM, 0, 0, 1, 250, 2);
+    configure(other);
+    enable_done = 0;
+    fork
+      begin
+        set_enable(wide.collective, 1);
+        enable_done = 1;
+      end
+      begin
+        wait_cycles(40);
+        defer_model[INTAKE_RX] = 1;
+        push(INTAKE_RX, stimulus::beat_for(wide, INTAKE_RX, 3, 1));
+        tag = make_tag(wide.collective, wide.step, 3, wide.rank);
+        tag[47] = 1'b1;
+        push(INTAKE_LC, stimulus::make_beat(tag, stimulus::random_data(0)));
+        push(INTAKE_LC, stimulus::beat_for(other, INTAKE_LC, 0));
+        wait_cycles(40);
+        if (enable_done) fail("the enable answered before the beats arrived");
+        if (deferred.size() != 1) fail($sformatf("%0d beats of the collective being enabled held in the intake, expected 1", deferred.size()));
+        if (!nothing_expected()) fail("a rejected beat at lc, or the beat behind it, waited for the enable");
+      end
+    join
+    defer_model[INTAKE_RX] = 0;
+    flush_deferred();
+    push(INTAKE_LC, stimulus::beat_for(wide, INTAKE_LC, 3));
+    drain(600, "enable while clearing");
+    check_progress(wide.collective);
     check_error_counters();
   endtask
 
@@ -1227,6 +1305,27 @@
     configure(lc_side);
     stream(rx_side, lc_side, 64);
     drain(1000, "traffic after the sweeps");
+
+    // test mode bypasses the synchronizer, so the intakes follow core_rst_n within the cycle
+    test_mode = 1'b1;
+    wait_cycles(2);
+    #(0.1);
+    model.core_in_reset = 1;
+    core_rst_n = 1'b0;
+    #(0.05);
+    if (rx_tready || lc_tready) fail("test mode: intakes still ready after core_rst_n fell");
+    wait_cycles(5);
+    #(0.1);
+    core_rst_n = 1'b1;
+    #(0.05);
+    if (!(rx_tready && lc_tready)) fail("test mode: intakes not ready in the cycle core_rst_n rose");
+    wait_cycles(3);
+    test_mode = 1'b0;
+    wait_core_ready();
+    configure(rx_side);
+    configure(lc_side);
+    stream(rx_side, lc_side, 16);
+    drain(600, "traffic after test mode");
   endtask
 
   // 9: idle
@@ -1380,5 +1479,69 @@
     for (int w = 0; w < 8; w++) reg_check(16'h2000 + 16'(32 * idle_one.collective + 4 * w));
     progress_history.delete();
     template_versions.delete();
+    check_error_counters();
+  endtask
+
+  // 11: comparator and normalize corners in every lane
+
+  // the contribution at rx comes first in a step; together puts both at the ports in one
+  // cycle, so the lc one issues into the forward slot, and apart makes it read the buffer
+  task automatic lane_step(setup_t s, int step_offset, bit together, bit [511:0] rx_data [$], bit [511:0] lc_data [$]);
+    for (int chunk = 0; chunk < s.size; chunk++) begin
+      push(INTAKE_RX, stimulus::make_beat(make_tag(s.collective, (s.step + step_offset) % 256, chunk, s.topology[1]), rx_data[chunk]));
+      if (together) push(INTAKE_LC, stimulus::make_beat(make_tag(s.collective, (s.step + step_offset) % 256, chunk, s.rank), lc_data[chunk]));
+    end
+    if (!together) begin
+      drain(600, "first contributions");
+      for (int chunk = 0; chunk < s.size; chunk++) begin
+        push(INTAKE_LC, stimulus::make_beat(make_tag(s.collective, (s.step + step_offset) % 256, chunk, s.rank), lc_data[chunk]));
+      end
+    end
+    drain(600, "second contributions");
+  endtask
+
+  task automatic test_lanes();
+    setup_t set [6];
+    int ops [6] = '{OP_MIN, OP_MAX, OP_MIN, OP_MAX, OP_SUM, OP_SUM};
+    bit fps [6] = '{0, 0, 1, 1, 1, 1};
+    bit [511:0] first [$];
+    bit [511:0] second [$];
+    bit [511:0] high_data;
+    bit [511:0] low_data;
+    bit [31:0] high;
+    bit [31:0] low;
+    int bit_index;
+
+    for (int k = 0; k < 6; k++) begin
+      set[k] = stimulus::new_setup(24 + k, ops[k], fps[k], 1, 1, 32 * k, 31);
+      configure(set[k]);
+    end
+
+    // four steps each: apart and together, then both again with the words swapped
+    for (int k = 0; k < 6; k++) begin
+      for (int step = 0; step < 4; step++) begin
+        first.delete();
+        second.delete();
+        for (int chunk = 0; chunk < 31; chunk++) begin
+          for (int w = 0; w < 16; w++) begin
+            bit_index = (chunk + w) % 31;
+            if (k < 5) begin
+              stimulus::close_pair(fps[k], bit_index, high, low);
+              // the sums take both signs, so half of them subtract
+              if (k == 4 && $urandom_range(1, 0) == 1) low[31] = ~low[31];
+            end else begin
+              stimulus::cancel_pair(chunk < 25 ? (chunk + w) % 25 : int'($urandom_range(23, 1)), chunk >= 25, high, low);
+            end
+            high_data[32*w +: 32] = high;
+            low_data[32*w +: 32] = low;
+          end
+          first.push_back(step < 2 ? high_data : low_data);
+          second.push_back(step < 2 ? low_data : high_data);
+        end
+        lane_step(set[k], step, step % 2, first, second);
+      end
+      set[k].step = (set[k].step + 4) % 256;
+      check_progress(set[k].collective);
+    end
     check_error_counters();
   endtask
