@@ -5,7 +5,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME
 
 RTL := $(sort $(wildcard rtl/*.v))
-SDC ?= constraints/coe_func.sdc
+SDC ?= constraints/coe_flow.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*)) $(SDC)
 GRADE := build/grade/coe_grade.sdc
 
@@ -149,7 +149,7 @@ $(KEYS)/grt.sum: $(BUILD)/grt.done ;
 grt: $(BUILD)/grt.done
 
 # detailed routing, fill, the final views and the GDS merge; then the grade's layer check
-route_files := flow/config.mk flow/lib/setup.tcl flow/lib/picture.tcl tools/tools.mk
+route_files := flow/config.mk flow/lib/setup.tcl flow/lib/via_keepout.tcl flow/lib/via_keepout_clear.tcl flow/lib/picture.tcl tools/tools.mk
 route_key := $(call key,route,$(route_files) $(CONSTRAINTS),$(THREADS))
 
 $(BUILD)/route.done: $(route_key) $(KEYS)/grt.sum $(KEYS)/grade.sum

@@ -52,7 +52,7 @@
   "model": "model/coe_model.sv",
   "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_64x256", "fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/coe_func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/coe_flow.sdc"]},
   "goal": {"figure": "reduce_rate_pct", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -7,7 +7,7 @@ export DESIGN_NICKNAME = coe
 
 # design inputs
 export VERILOG_FILES = $(wildcard $(project_dir)/rtl/*.v)
-export SDC_FILE     ?= $(project_dir)/constraints/coe_func.sdc
+export SDC_FILE     ?= $(project_dir)/constraints/coe_flow.sdc
 
 # the flow unsets SDC_FILE before the clock tree, where the constraints are read again
 export FLOW_SDC = $(SDC_FILE)
@@ -52,6 +52,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # placement
 export PLACE_DENSITY         = 0.68
+
+# slew repair aims 20% under the grade's limits, since the routed wires come out longer than the estimate
+export SLEW_MARGIN           = 20
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(flow_dir)/lib/scan_stitch.tcl
@@ -75,6 +78,8 @@ export SKIP_BUFFER_REMOVAL    = 1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL  = $(flow_dir)/lib/route.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(flow_dir)/lib/via_keepout.tcl
+export POST_DETAIL_ROUTE_TCL = $(flow_dir)/lib/via_keepout_clear.tcl
 
 # finishing: the fakeregfiles have no layout of their own
 export GDS_ALLOW_EMPTY = fake.*

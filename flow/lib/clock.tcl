@@ -120,12 +120,8 @@ foreach port {core_clk hclk} {
 }
 puts "clock balance: $added delay buffers"
 
-# slew and load first, the scan nets that the stitch made among them. The scan and test enables
-# are held by case analysis, which hides the slew of their trees from repair, so it is lifted for
-# this repair and the constraints are read again after it.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# slew and load first, the scan nets that the stitch made among them
 repair_design_helper
-read_sdc $::env(FLOW_SDC)
 repair_timing_helper
 detailed_placement
 

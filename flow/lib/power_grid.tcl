@@ -8,8 +8,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 
-# M9 repeats every 6.4 um, so each 8.36 um partial-sum macro has a strap of both nets over it
-add_pdn_stripe -grid core -layer M9 -width 0.8 -pitch 6.4 -offset 1.0
+# M9 repeats every 3.2 um. A rail then meets a strap of its net every 3.2 um, and a row piece in a
+# channel between macros is fed near both of its ends, where its thin M1 would otherwise drop
+# several percent from a single stack.
+add_pdn_stripe -grid core -layer M9 -width 0.8 -pitch 3.2 -offset 1.0
 
 # the rails reach M9 by stacks two cuts wide, which leave the routing layers between mostly free;
 # cuts at 0.114 um keep V6 and V8 apart by the deck's spacing, which the default arrays break
@@ -30,11 +32,16 @@ set first_net [expr {[$lowest getOrient] eq "R0" ? "GROUND" : "POWER"}]
 # stacks that meet them at every crossing, so that the cuts coincide instead of breaking V8 spacing.
 define_pdn_grid -name straps -voltage_domains CORE
 add_pdn_stripe -grid straps -layer M8 -width 0.2 -pitch 2.7 -spacing 1.15 -offset 2.7 -starts_with $first_net
-add_pdn_stripe -grid straps -layer M9 -width 0.8 -pitch 6.4 -offset 1.0
+add_pdn_stripe -grid straps -layer M9 -width 0.8 -pitch 3.2 -offset 1.0
 add_pdn_connect -grid straps -layers {M8 M9} -max_rows 1 -max_columns 2 -cut_pitch 0.114
 
-# macros: M8 straps over each, whose M4 supply stripes reach them by stacks
+# macros: M5 straps across the macro's M4 supply stripes, M8 straps across those, and the M9 straps
+# above. M4 and M8 run the same way, so M5 is the layer that meets every M4 stripe. The straps
+# of the two nets are evenly spaced, at 1.0 um on M5 and 2.4 um on M8. Each M8 strap closes the M6
+# and M7 tracks under it wherever a stack from M5 meets it, so the M8 straps are narrow.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo 1.0
-add_pdn_stripe -grid macros -layer M8 -width 0.4 -pitch 4.8 -offset 1.0
-add_pdn_connect -grid macros -layers {M4 M8} -max_columns 2 -cut_pitch 0.114
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -pitch 2.0 -spacing 0.784 -offset 0.5
+add_pdn_stripe -grid macros -layer M8 -width 0.2 -pitch 4.8 -spacing 2.2 -offset 1.0
+add_pdn_connect -grid macros -layers {M4 M5} -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.114
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114

@@ -1,5 +1,5 @@
-# rows stop 2 um from every macro, which is the keep-out for cells; a piece under 7.5 um could miss
-# the M9 straps of one net, which repeat every 6.4 um, so it is dropped
+# rows stop 2 um from every macro, which is the keep-out for cells; a piece under 7.5 um would meet
+# too few M9 straps of each net, so it is dropped
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 7.5
 
