@@ -178,6 +178,21 @@ route final: $(BUILD)/route.done
 clean:
 	rm -rf $(BUILD)
 
+# sign-off of the level: the layout from the sources, the sign-off command, and the project's own
+# checks on the routed layout (the clock slew check reads the parasitics that the sign-off run extracts)
+.PHONY: signoff check-clock-slew
+signoff:
+	$(MAKE) --no-print-directory route
+	signoff run signoff/coe.toml 2>&1 | tee build/signoff.log
+	rm -rf $(CHECKS)
+	$(MAKE) --no-print-directory check-routed check-slvt check-clock-slew check-equiv check-scan-shift check-four-state
+	@cat $(CHECKS)/summary
+	@! grep -q ' failed$$' $(CHECKS)/summary
+	@tail -1 build/signoff.log | grep -q "^SIGNOFF PASS"
+
+check-clock-slew:
+	@$(call check_step,clock-slew,tclsh scripts/check_clock_slew.tcl)
+
 # checks that CI runs on every landing; each step writes one line to the summary
 comma := ,
 CHECKS := build/checks
@@ -185,18 +200,18 @@ LAYOUT_LEFS = $(SYNTH_LEFS)
 check_step = mkdir -p $(CHECKS); if $(2) > $(CHECKS)/$(1).log 2>&1; then echo "$(1) passed" >> $(CHECKS)/summary; \
   else echo "$(1) failed" >> $(CHECKS)/summary; tail -20 $(CHECKS)/$(1).log; fi
 
-.PHONY: ci check-sources check-lane check-flow check-early check-floorplan check-grade
+.PHONY: ci check-sources check-lane check-flow check-early check-floorplan check-grade check-routed routed-bad
 ci:
 	rm -rf $(CHECKS)
 	$(MAKE) --no-print-directory check-sources check-lane check-four-state check-grade check-flow check-early \
-	  check-floorplan check-slvt check-equiv check-scan-shift
+	  check-floorplan check-routed check-slvt check-equiv check-scan-shift
 	@cat $(CHECKS)/summary
 	@echo "ci: $$(grep -c ' passed$$' $(CHECKS)/summary) passed, $$(grep -c ' failed$$' $(CHECKS)/summary) failed"
 	@! grep -q ' failed$$' $(CHECKS)/summary
 
-# lock, design.json and the testbench on the RTL; an open item must stand in the pending lists
+# lock, design.json, the testbench, its coverage and the mutants on the RTL; an open item must stand in the pending list
 check-sources:
-	@$(call check_step,signoff-sources,signoff run signoff/coe.toml --only lock$(comma)design$(comma)bench --out build/signoff-ci)
+	@$(call check_step,signoff-sources,signoff run signoff/coe.toml -j 8 --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out build/signoff-ci)
 
 check-lane:
 	@$(call check_step,lane-unit-test,$(run_lane_test))
@@ -218,6 +233,40 @@ check-early:
 check-floorplan:
 	@$(call check_step,floorplan-check,env DEF=$(BUILD)/placed.def NETLIST=$(BUILD)/synth/coe.v LEFS="$(LAYOUT_LEFS)" \
 	  LIBS="$(SYNTH_LIBS)" CONFIG=flow/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl)
+
+# the routed layout in each mode: macros, supplies, routing, constraints and slack that the pending list does not hold
+FAST_LIBS := $(subst _SS_,_FF_,$(filter-out $(foreach macro,$(MACROS),%/$(macro).lib),$(SYNTH_LIBS))) \
+  $(foreach macro,$(MACROS),$(liberty)/$(macro).lib)
+ROUTED_SPEF := $(RESULTS)/6_final.spef
+ROUTED_DRC := $(REPORTS)/5_route_drc.rpt
+routed_check = env MODE=$(1) SDC=$(2) ODB=$(3) DRC_REPORT=$(4) SPEF=$(ROUTED_SPEF) PENDING=signoff/pending \
+  LIBS_SLOW="$(SYNTH_LIBS)" LIBS_FAST="$(FAST_LIBS)" $(run_layout_script) scripts/check_routed.tcl
+
+check-routed:
+	@$(call check_step,routed-func,$(call routed_check,func,constraints/coe_func.sdc,$(BUILD)/final.odb,$(ROUTED_DRC)))
+	@$(call check_step,routed-shift,$(call routed_check,shift,constraints/coe_shift.sdc,$(BUILD)/final.odb,$(ROUTED_DRC)))
+	@$(call check_step,routed-bad-cases,$(MAKE) --no-print-directory routed-bad)
+
+# the same check on a damaged copy of the layout, a constraint that matches nothing, a clock
+# too fast for the layout and a router violation; each must fail
+ROUTED_BAD := build/routed-bad
+routed-bad:
+	@rm -rf $(ROUTED_BAD) && mkdir -p $(ROUTED_BAD)
+	@ODB=$(BUILD)/final.odb DAMAGED=$(ROUTED_BAD)/damaged.odb $(run_layout_script) tests/cases/routed_damage.tcl > $(ROUTED_BAD)/damage.log 2>&1
+	@! $(call routed_check,func,constraints/coe_func.sdc,$(ROUTED_BAD)/damaged.odb,$(ROUTED_DRC)) > $(ROUTED_BAD)/damaged.log 2>&1
+	@grep -q "is PLACED, not fixed" $(ROUTED_BAD)/damaged.log
+	@grep -q "nets have no wires" $(ROUTED_BAD)/damaged.log
+	@grep -q "supply pin .* is not on VDD" $(ROUTED_BAD)/damaged.log
+	@sed 's/^set_load 10 \[all_outputs\]$$/&\nset_load 10 [get_ports no_such_port]/' constraints/coe_common.sdc > constraints/.bad_common.sdc
+	@sed 's/coe_common.sdc/.bad_common.sdc/; s/-period 909 /-period 600 /' constraints/coe_func.sdc > constraints/.bad_func.sdc
+	@! $(call routed_check,func,constraints/.bad_func.sdc,$(BUILD)/final.odb,$(ROUTED_DRC)) > $(ROUTED_BAD)/sdc.log 2>&1; \
+	  status=$$?; rm -f constraints/.bad_common.sdc constraints/.bad_func.sdc; exit $$status
+	@grep -q "constraint matches nothing" $(ROUTED_BAD)/sdc.log
+	@grep -q "func setup at slow: -.*not in the pending list" $(ROUTED_BAD)/sdc.log
+	@printf 'violation type: Short\n  srcs: net1 net2\n' > $(ROUTED_BAD)/drc.rpt
+	@! $(call routed_check,func,constraints/coe_func.sdc,$(BUILD)/final.odb,$(ROUTED_BAD)/drc.rpt) > $(ROUTED_BAD)/drc.log 2>&1
+	@grep -q "the router left 1 violations" $(ROUTED_BAD)/drc.log
+	@echo "routed check: failed on every bad case"
 
 check-slvt:
 	@$(call check_step,slvt-share,env LAYOUT=$(BUILD)/final.def openroad -no_init -no_splash -exit scripts/check_slvt_share.tcl)
