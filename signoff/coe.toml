@@ -1,6 +1,9 @@
 include = "signoff/coe.limits.toml"
 design = "design.json"
 
+# an 80,000-cell flat block, whose timing audits and gate simulations run long, so every time-out is tripled
+patience = 3
+
 [vars]
 layout = "build/coe"
 
