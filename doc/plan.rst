@@ -40,7 +40,11 @@ Lanes          ``LANES``                        16, only 16 is built (8 to 16 ac
                                                 takes 16/``LANES`` cycles)
 =============  ===============================  ==========================================================
 
-SDC clock names are the port names.
+SDC clock names are the port names. The layout flow reads constraints of its
+own, the functional clocks with ``scan_en`` free and bounded to the shift
+period, so that repair sees the scan-enable tree and the shift paths, and with
+a hold check on ``core_rst_n`` from a zero external delay, which the shift mode
+needs. Sign-off reads the two modes' constraints.
 
 Units
 -----
@@ -311,11 +315,25 @@ idle on each side, with margin.
 Power grid
 ----------
 
-The standard-cell rows have M1 rails. The straps are on M8 (horizontal) and
-M9 (vertical) only, because M2 to M7 carry the signals and the clock trunk.
-Via stacks join the M1 rails to the M8 straps at each crossing, and join the
-macros' M4 supply stripes to the M8 straps above them. The block's supply pins
-are its M9 straps.
+The standard-cell rows have M1 rails, and the block's supply pins are its M9
+straps, 0.8 um wide and repeated every 3.2 um for each net. Via stacks join
+each rail to every M9 strap of its net that crosses it, so no point of a rail
+is more than about 1.6 um of M1 from a stack. This matters in the channels
+between macros, where the rows stop 2 um short of each macro and a rail fed
+from one end only dropped more than 2%. M8 straps 0.2 um wide lie on every
+tenth rail of their net and join the M9 straps. M2 to M7 carry the signals and
+the clock trunk.
+
+Over each macro, M5 straps 0.216 um wide, one every 1.0 um with the nets
+alternating, cross all of the macro's M4 supply stripes, and M8 straps 0.2 um
+wide, one every 2.4 um, cross the M5 straps and reach the M9 straps. The M8
+straps are kept narrow, because the stacks from M5 to M8 close the M6 and M7
+tracks under them.
+
+The rail vias from M1 to M2 keep 30 nm from the V1 cuts inside scan flip-flops
+and clock gates (rule V1.S.3). Where a cell's cut is closer, the rail via keeps
+its one clear cut or, if both cuts are close, is removed, as long as the rail
+piece keeps another via.
 
 The grid is sized for about 130 mW (planned), derived below. The macros' part
 sits in the two rows along the north and south edges, so the M8 straps over

@@ -2,9 +2,11 @@ Runs
 ====
 
 Slack is in ps, at the worse of the slow (SS) and fast (FF) corners, and is the flow's estimate
-unless the row says sign-off. The whole sign-off row gives the worst hold over both modes. whose rows give the functional mode at one corner. Area is the
+unless the row says sign-off. Sign-off rows give the functional mode at one corner, except the whole
+sign-off rows, which give the worst hold over both modes. Area is the
 utilization of the core by cells, taps and macros. Overflow is what global routing left at its
-end. DRC is the count of the router's own checker.
+end. A cts+grt row gives slack after the clock tree and overflow after global routing. DRC is
+the count of the router's own checker.
 
 ==========  ==========================  ===========  ======  ===  ========  ========  ======  =====
 Date        Run                         Stage        WNS     TNS  Hold WNS  Overflow  DRC     Area
@@ -28,6 +30,11 @@ Date        Run                         Stage        WNS     TNS  Hold WNS  Over
 2026-12-24  route4, sign-off, func SS   route        +16.1   0    +19.7     0         0       74%
 2026-12-24  route4, sign-off, func FF   route        +189.0  0    +2.6      0         0       74%
 2026-12-24  whole sign-off, both modes  route        +16.1   0    -14.3     0         0       74%
+2026-12-24  route5, grid, flow SDC      cts+grt      +6.7    0    +5.2      79        n/a     n/r
+2026-12-24  route5, sign-off, both      route        +15.3   0    +6.2      79        0       n/r
+2026-12-24  route6, M9 3.2 um           cts+grt      +5.6    0    +5.3      76        n/a     n/r
+2026-12-24  route6, sign-off, both      route        +24.2   0    +5.1      76        0       71.0%
+2026-12-24  route7, one-cut rail vias   route        +24.2   0    +5.1      76        0       71.0%
 ==========  ==========================  ===========  ======  ===  ========  ========  ======  =====
 
 n/r: not recorded, because the next run of the stage overwrote its log. The records of the runs
