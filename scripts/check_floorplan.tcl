@@ -846,10 +846,17 @@ check power_layers {
   set grid [setting_file PDN_TCL]
   set rails {}
   set straps {}
+  set macro_straps {}
+  set macro_grid 0
   foreach line [split $grid \n] {
+    if {[regexp {^\s*define_pdn_grid\s} $line]} {
+      set macro_grid [string match {*-macro*} $line]
+    }
     if {[regexp {^\s*add_pdn_stripe\s.*-layer\s+(\S+)} $line -> layer]} {
       if {[string match *-followpins* $line]} {
         lappend rails $layer
+      } elseif {$macro_grid && $layer eq "M5"} {
+        lappend macro_straps $layer
       } else {
         lappend straps $layer
       }
@@ -870,8 +877,19 @@ check power_layers {
     }
   }
 
+  # M5 carries power only over a macro (with the 1 um halo of its grid), where M5 crosses the
+  # macro's M4 supply stripes
   design
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
+        [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
+    }
+  }
   set long [dict create]
+  set stray_m5 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
       continue
@@ -879,20 +897,36 @@ check power_layers {
     foreach swire [$net getSWires] {
       foreach wire [$swire getWires] {
         if {![$wire isVia] && max([$wire getDX], [$wire getDY]) > 5 * $dbu} {
-          dict incr long [[$wire getTechLayer] getName]
+          set layer [[$wire getTechLayer] getName]
+          dict incr long $layer
+          if {$layer eq "M5"} {
+            set inside 0
+            foreach box $macro_boxes {
+              lassign $box x0 y0 x1 y1
+              if {[$wire xMin] >= $x0 && [$wire xMax] <= $x1 && [$wire yMin] >= $y0 && [$wire yMax] <= $y1} {
+                set inside 1
+              }
+            }
+            if {!$inside} {
+              incr stray_m5
+            }
+          }
         }
       }
     }
+  }
+  if {$stray_m5 > 0} {
+    lappend errors "$stray_m5 M5 power shapes outside the macros"
   }
   if {[dict size $long] == 0} {
     lappend errors "no power straps in the design"
   }
   foreach layer [dict keys $long] {
-    if {$layer ni {M1 M8 M9}} {
+    if {$layer ni {M1 M5 M8 M9}} {
       lappend errors "power shapes along $layer in the design"
     }
   }
-  verdict [expr {[llength $errors] == 0}] "grid script straps [lsort -unique $straps], rails [lsort -unique $rails],\
+  verdict [expr {[llength $errors] == 0}] "grid script straps [lsort -unique $straps], macro straps [lsort -unique $macro_straps], rails [lsort -unique $rails],\
     design rails and straps $long[expr {[llength $errors] ? ": [join $errors ", "]" : ""}]"
 }
 
