@@ -52,3 +52,9 @@ run_four_state = $(SIMULATOR_EXE) sim $(wildcard tb/cells/*.v) $(wildcard macros
 # shift through every scan chain of a netlist at 10 ns: $(1) the netlist, $(2) the kit's cell models, $(3) the scan flop count
 run_scan_shift = $(SIMULATOR_EXE) sim -nospecify $(2) tb/cells/ICGx2_ASAP7_75t_L.v $(wildcard macros/*.v) $(1) \
   tests/scan_shift_tb.sv --top scan_shift_tb --seed 1 +scan_flops=$(3)
+
+# idle power: the top-level testbench on a routed netlist, from X with the kit's cell models and no timing, on one
+# thread; $(1) the cell models, $(2) the top module; the caller adds the netlist, the file of its top and the plusargs
+run_gate_bench = $(SIMULATOR_EXE) sim -nospecify --seed 1 --threads 1 --build-threads 1 -I $(CURDIR)/tb \
+  $(CURDIR)/model/coe_model.sv $(abspath $(1)) $(CURDIR)/tb/cells/ICGx2_ASAP7_75t_L.v $(abspath $(wildcard macros/*.v)) \
+  $(CURDIR)/tb/coe_tb.sv --top $(2)
