@@ -185,7 +185,7 @@ signoff:
 	$(MAKE) --no-print-directory route
 	signoff run signoff/coe.toml 2>&1 | tee build/signoff.log
 	rm -rf $(CHECKS)
-	$(MAKE) --no-print-directory check-routed check-slvt check-clock-slew check-equiv check-scan-shift check-four-state
+	$(MAKE) --no-print-directory check-routed check-slvt check-clock-slew check-idle-power check-equiv check-scan-shift check-four-state
 	@cat $(CHECKS)/summary
 	@! grep -q ' failed$$' $(CHECKS)/summary
 	@tail -1 build/signoff.log | grep -q "^SIGNOFF PASS"
@@ -346,3 +346,27 @@ scan-shift-bad: $(CELL_MODELS)
 check-scan-shift:
 	@$(call check_step,scan-shift,$(MAKE) --no-print-directory scan-shift)
 	@$(call check_step,scan-shift-bad-case,$(MAKE) --no-print-directory scan-shift-bad)
+
+# idle power ratio: the routed netlist simulated through the bench's idle and workload runs, with standard-cell
+# power at TT from the sign-off parasitics; it must fail on an activity dump cut short
+.PHONY: idle-power idle-power-bad check-idle-power
+IDLE_POWER := build/idle-power
+
+idle-power: $(CELL_MODELS)
+	SIMULATE='$(call run_gate_bench,$(CELL_MODELS),idle_power_top)' ANALYZE='openroad -no_init -no_splash -threads 1 -exit' WORK=$(IDLE_POWER) \
+	  python3 scripts/idle_power_ratio.py
+
+idle-power-bad:
+	rm -rf $(IDLE_POWER)/cut
+	mkdir -p $(IDLE_POWER)/cut/idle $(IDLE_POWER)/cut/workload
+	ln -s $(CURDIR)/$(IDLE_POWER)/inputs $(IDLE_POWER)/cut/inputs
+	cp $(IDLE_POWER)/idle/full.log $(IDLE_POWER)/cut/idle/
+	cp $(IDLE_POWER)/workload/full.log $(IDLE_POWER)/cut/workload/
+	ln -s $(CURDIR)/$(IDLE_POWER)/workload/nets.vcd $(IDLE_POWER)/cut/workload/nets.vcd
+	head -c $$(( $$(stat -c %s $(IDLE_POWER)/idle/nets.vcd) * 3 / 4 )) $(IDLE_POWER)/idle/nets.vcd > $(IDLE_POWER)/cut/idle/nets.vcd
+	! ANALYZE='openroad -no_init -no_splash -threads 1 -exit' WORK=$(IDLE_POWER)/cut python3 scripts/idle_power_ratio.py --power-only > $(IDLE_POWER)/cut.log 2>&1
+	grep "idle_power_ratio: FAIL the idle activity covers" $(IDLE_POWER)/cut.log
+
+check-idle-power:
+	@$(call check_step,idle-power,$(MAKE) --no-print-directory idle-power)
+	@$(call check_step,idle-power-bad-case,$(MAKE) --no-print-directory idle-power-bad)
