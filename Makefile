@@ -270,6 +270,14 @@ routed-bad:
 
 check-slvt:
 	@$(call check_step,slvt-share,env LAYOUT=$(BUILD)/final.def openroad -no_init -no_splash -exit scripts/check_slvt_share.tcl)
+	@$(call check_step,slvt-share-bad-case,$(MAKE) --no-print-directory slvt-bad)
+
+# the SLVT check on a copy of the layout with every LVT cell turned SLVT, which it must fail
+slvt-bad:
+	@mkdir -p build/slvt-bad
+	@sed '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(BUILD)/final.def > build/slvt-bad/final.def
+	@! env LAYOUT=build/slvt-bad/final.def openroad -no_init -no_splash -exit scripts/check_slvt_share.tcl > build/slvt-bad/check.log 2>&1
+	@grep "check_slvt_share: FAIL" build/slvt-bad/check.log
 
 # equivalence of the routed netlist with the RTL, and the same proof on a copy whose hreadyout buffer is an inverter
 .PHONY: equiv equiv-bad four-state four-state-bad check-equiv check-four-state
