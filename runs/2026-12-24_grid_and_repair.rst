@@ -59,3 +59,9 @@ All sign-off checks of this table pass on it.
 Global routing now ends with a small overflow (76 gcells, 55 of them on M6) at the mouths of
 the partial-sum channels and at the west edge; detailed routing clears it and ends with no
 violation.
+
+A trial with the macros' M8 straps at half the density (9.6 um pitch, built in a separate build
+folder and not kept) still left 64 gcells over at global routing (41 on M6, 14 on M4), mostly at
+the pin edge of partial-sum word 7 (x 150 um) and along the west edge (x 0 to 10 um, y 40 to
+60 um). The M8 straps over the macros are therefore not the main cause. The overflow is still
+open.

@@ -35,6 +35,8 @@ Date        Run                         Stage        WNS     TNS  Hold WNS  Over
 2026-12-24  route6, M9 3.2 um           cts+grt      +5.6    0    +5.3      76        n/a     n/r
 2026-12-24  route6, sign-off, both      route        +24.2   0    +5.1      76        0       71.0%
 2026-12-24  route7, one-cut rail vias   route        +24.2   0    +5.1      76        0       71.0%
+2026-12-24  whole sign-off 2 (route7)   route        +24.2   0    +5.1      76        0       71.0%
+2026-12-24  whole sign-off 3, PASS      route        +24.2   0    +5.1      76        0       71.0%
 ==========  ==========================  ===========  ======  ===  ========  ========  ======  =====
 
 n/r: not recorded, because the next run of the stage overwrote its log. The records of the runs

@@ -12,50 +12,86 @@ at a 1.1 GHz core clock with the long-life grade applied.
 
 ## Status
 
-The block is **not signed off**. The RTL, reference model, testbench,
-constraints by mode, the grade and the flow through routing and GDS are in
-place, and the routed layout meets setup and hold in the functional mode at
-every corner. The first whole sign-off run still fails on IR drop, on slew at
-the top of the scan-enable tree, on one shift-mode hold path, on one DRC rule,
-and it judged mutants and coverage against an earlier testbench. Its clock,
-gate-level and goal checks had not reported when the run was cut off. Every open
-item stands in `signoff/pending` with its figure. The RTL is not yet frozen.
+The block is **signed off**: the whole sign-off run of the layout of commit
+`bbabaa9` ended with `SIGNOFF PASS coe: 29 passed`
+(`runs/2026-12-24_signoff3.rst`), with the configuration of commit
+`f1b6082`. Both modes meet setup and hold at SS, TT and FF, and the layout
+passes slew, DRC, IR drop, LVS, routing, equivalence, gate-level simulation,
+coverage and mutants. A clean clone of commit `1ce1f09` rebuilds the same
+routed layout byte for byte and passes `make ci` (17 of 17 steps, 20 min 48 s
+with an empty HOME). One item of the project's own stays open in
+`signoff/pending`: global routing ends with a small overflow, which detailed
+routing clears.
 
-The figures below come from commit `7a68470` (layout and whole sign-off run)
-and commit `4104b89` (testbench), unless a row says otherwise.
+**RTL freeze.** The RTL is frozen at commit `748d8ae`, on the floorplan of a
+211.410 x 140.940 um die and a 209.250 x 138.780 um core. Later RTL changes
+need a reason from a report, a review or a failing test, given in the commit.
+
+The figures below come from the layout of commit `bbabaa9` and its sign-off
+runs, recorded in `runs/2026-12-24_grid_and_repair.rst`,
+`runs/2026-12-24_signoff2.rst` and `runs/2026-12-24_signoff3.rst`, unless a
+row says otherwise.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with the grade | 909 ps, slack >= 0 | +16.1 ps | sign-off slack, func SS |
-| Hold at FF | slack >= 0 | +2.6 ps in func; -10 ps in shift (one path, open) | sign-off slack |
+| Core clock, setup at SS with the grade | 909 ps, slack >= 0 | +24.2 ps | sign-off slack, func SS |
+| Hold at every corner, both modes | slack >= 0 | +5.1 ps (FF) | sign-off slack |
 | Fabric clock | 2.0 ns | met in both modes | sign-off slack |
 | Sustained reduce rate | >= 95% of one beat per cycle | 100% (1,000 beats per 1,000 cycles) | bench run workload |
 | Last contribution to first payload beat | <= 9 cycles | 9 cycles | bench run workload |
 | Chunk-interleaved rate | stated, not bounded | 400 beats per 1,000 cycles | bench run interleave |
-| Size | about 78,000 cells, 20 macros | 64,765 synthesized, 78,431 placed, 20 macros | sign-off size; floorplan check |
-| Outline | 1.5:1, 62% starting utilization | 211.4 x 140.9 um, 1.500, 62.2% | floorplan check |
-| SLVT share | <= 35% of cells | 5.39% of logic cells | `scripts/check_slvt_share.tcl`, routed layout |
-| Clock slew at every tree pin | <= 60 ps at SS | 52.2 ps (FF 44.8, TT 46.4), both modes | `scripts/check_clock_slew.tcl`, sign-off extraction |
-| Clock trunk below M6 | 0 um outside vias and pin access | 0.000 um | grade layer check, routed layout |
-| Router DRC, overflow | 0 | 0, 0 | routing |
-| Data transition at SS | <= 110 ps | 90 pins over, worst 431 ps (open) | sign-off electrical |
-| Static IR drop | <= 2% per rail | 22.3% VDD, 22.9% VSS (open) | sign-off ir |
-| DRC, LVS | clean | LVS passes; DRC V1.S.3 92 markers (open) | sign-off drc, lvs |
+| Size | about 78,000 cells, 20 macros | 65,055 synthesized, 80,808 placed, 92,489 logic cells routed, 20 macros | sign-off size; placement report; SLVT check |
+| Outline | 1.5:1, 62% starting utilization | 211.4 x 140.9 um, 1.500, 62.2% | floorplan |
+| SLVT share | <= 35% of cells | 1.65% of 92,489 logic cells | `scripts/check_slvt_share.tcl`, routed layout |
+| Data transition at SS | <= 110 ps | 0 pins over, worst 104.7 ps | sign-off electrical |
+| Static IR drop | <= 2% per rail | 1.02% VDD, 0.98% VSS | sign-off ir |
+| DRC, LVS | clean | clean in the sampled windows; LVS passes | sign-off drc, lvs |
+| Router DRC, overflow | 0 | 0 after detailed routing (76 gcells over at global routing) | routing |
+| Clock trunk below M6 | 0 um outside vias and pin access | 0.000 um | grade layer check |
 | Equivalence | routed netlist equal to the RTL | proved | sign-off equiv, rtl; `make equiv` |
-| Idle power ratio | <= 15% of full load | not measured (open) | `scripts/idle_power_ratio.py` fails on low annotation |
+| Coverage | 90% of lines and branches | 98.9% lines, 98.1% branches | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | sign-off mutants |
+| Clock slew at every tree pin | <= 60 ps at SS | 54.7 ps (FF 44.2, TT 47.0), both modes | `scripts/check_clock_slew.tcl`, sign-off extraction |
+| Idle power ratio | <= 15% of full load | 2.22% (idle 1.118 mW, workload 50.293 mW, standard cells at TT) | `make idle-power`, routed netlist simulated |
 
 ## Building
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench through the sign-off command, the lane unit test, the four-state simulation, the trunk layer check on its bad and good cases, the flow through routing, the early sign-off, the floorplan and scan check, equivalence and the scan-shift simulation, each with its bad case; it ends with one `ci: N passed, N failed` line |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through the sign-off command, the lane unit test, the four-state simulation, the trunk layer check on its bad and good cases, the flow through routing, the early sign-off, the floorplan and scan check, the routed-layout check in both modes with its bad cases, the SLVT share, equivalence and the scan-shift simulation, each with its bad case where it has one; it ends with one `ci: N passed, N failed` line |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route` | the flow stages; each reruns only when its inputs' content changes |
-| `make equiv`, `four-state`, `scan-shift` | the project's own checks on the RTL and the routed netlist |
-| `signoff run signoff/coe.toml` | the whole sign-off, after `make route` |
+| `make signoff` | the layout from the sources, the whole sign-off command, and the own checks on the routed layout |
+| `make check-routed`, `equiv`, `four-state`, `scan-shift`, `check-clock-slew` | the project's own checks on the RTL and the routed layout |
 
-Results go to `build/`, which may be a link to a cache folder.
+Results go to `build/`, which may be a link to a cache folder. A whole
+sign-off run of the block takes over an hour on ten cores.
+
+## Open items and known weaknesses
+
+- Five mutants survive the bench (27 of 30 and 18 of 20 are caught, above
+  the bars). Each is listed with its reason in
+  `runs/2026-12-24_signoff2.rst`. Two of them (a hold term in the decode
+  cycle, and the wait states of ERROR for reserved words) could be caught by
+  a bench that steps through the synchronizer's phases or by a specified
+  ERROR latency.
+- Seven lines and six branches of `coe_step_tracker.v` are not covered
+  (98.9% and 98.1% are). No input reaches them: an idle service state with
+  no request, a PROGRESS write that the window refuses before it crosses,
+  word codes 6 and 7 that the decoder refuses, and a release state in which
+  the handshake holds the request low.
+- Global routing ends with 76 gcells over capacity (55 on M6) at the
+  mouths of the partial-sum channels and at the west edge. Detailed routing
+  clears them with no violation.
+- The idle-power check leaves out the switching of the 1,536 nets on the
+  macros' read ports, which the power reader ignores even when annotated
+  (about 0.2% of workload power, so the ratio is slightly pessimistic), and
+  the simulation starts from unknown values.
+- The DRC deck runs on 66 of the die's 330 windows in each sign-off run.
+- `make signoff` has not been run as one command. Its parts (`make route`,
+  the whole sign-off run and each own check) were run one by one on the same
+  layout.
 
 ## Required tools
 
