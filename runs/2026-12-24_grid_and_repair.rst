@@ -63,5 +63,8 @@ violation.
 A trial with the macros' M8 straps at half the density (9.6 um pitch, built in a separate build
 folder and not kept) still left 64 gcells over at global routing (41 on M6, 14 on M4), mostly at
 the pin edge of partial-sum word 7 (x 150 um) and along the west edge (x 0 to 10 um, y 40 to
-60 um). The M8 straps over the macros are therefore not the main cause. The overflow is still
-open.
+60 um). The M8 straps over the macros are therefore not the main cause. A second trial, the same
+layout built with the functional constraints in place of the flow's own (scan_en held by case
+analysis), left 67 gcells over (61 on M6), so the flow's constraints are not the cause either.
+Of this round's changes that leaves the M5 straps over the macros and their stacks to M8, which
+were not tried apart. The overflow is still open.
