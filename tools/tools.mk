@@ -14,7 +14,7 @@ synth_sdc_check = ! grep "SDC-002" $(1) | grep -v "tools/synth.tcl"
 run_layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) SDC_FILE=$(CURDIR)/$(SDC) \
-  CLOCK_TRUNK_RULE_TCL=$(CURDIR)/tools/trunk_layers.tcl
+  CLOCK_TRUNK_RULE_TCL=$(CURDIR)/tools/trunk_layers.tcl ROUTED_REPAIR_TCL=$(CURDIR)/tools/routed_repair.tcl
 
 # one script on the router
 run_layout_script = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS)
