@@ -149,7 +149,8 @@ $(KEYS)/grt.sum: $(BUILD)/grt.done ;
 grt: $(BUILD)/grt.done
 
 # detailed routing, fill, the final views and the GDS merge; then the grade's layer check
-route_files := flow/config.mk flow/lib/setup.tcl flow/lib/via_keepout.tcl flow/lib/via_keepout_clear.tcl flow/lib/picture.tcl tools/tools.mk
+route_files := flow/config.mk flow/lib/setup.tcl flow/lib/via_keepout.tcl flow/lib/post_route.tcl \
+  flow/lib/via_keepout_clear.tcl flow/lib/picture.tcl tools/tools.mk tools/routed_repair.tcl
 route_key := $(call key,route,$(route_files) $(CONSTRAINTS),$(THREADS))
 
 $(BUILD)/route.done: $(route_key) $(KEYS)/grt.sum $(KEYS)/grade.sum

@@ -330,6 +330,16 @@ wide, one every 2.4 um, cross the M5 straps and reach the M9 straps. The M8
 straps are kept narrow, because the stacks from M5 to M8 close the M6 and M7
 tracks under them.
 
+The specification puts power on M8 and M9, and the M5 straps over the macros
+depart from it. The macros' supply pins are M4 stripes, which run the same way
+as M8, so an M8 strap can reach a stripe only through a stack from a layer that
+crosses it. Stacks from every stripe straight to the M9 straps close M5 to M7
+at each crossing. Built that way, with the flow's settings otherwise unchanged,
+the layout's global routing ended with 73 gcell edges over its reserve (310
+after the first pass), against 5 (76) with the M5 straps. The M5 straps stay
+inside each macro's outline, where M5 carries no pin, and take about a fifth of
+its tracks there. This departure needs the chip's agreement.
+
 The rail vias from M1 to M2 keep 30 nm from the V1 cuts inside scan flip-flops
 and clock gates (rule V1.S.3). Where a cell's cut is closer, the rail via keeps
 its one clear cut or, if both cuts are close, is removed, as long as the rail
@@ -400,7 +410,8 @@ South  none
 =====  ==========================================================  ==========
 
 Signals use M1 to M7. The macros block M1 to M4 over their area, so M5 to M7
-cross them. Power uses M8 and M9.
+cross them. Power uses M1 rails, M8 and M9, and M5 straps over the macros (see
+Power grid).
 
 Sizes and margins
 -----------------

@@ -57,6 +57,10 @@ export PLACE_DENSITY         = 0.68
 export SLEW_MARGIN           = 20
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# the placer swells cells where its trial routes pass 80% of capacity, which leaves room at the
+# macros' pin edges and the west pins for the buffers that repair adds after the tree
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export POST_GLOBAL_PLACE_TCL = $(flow_dir)/lib/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(flow_dir)/lib/placement.tcl
 export SCAN_CHAIN_MAX        = 600
@@ -79,7 +83,8 @@ export SKIP_BUFFER_REMOVAL    = 1
 # routing
 export PRE_GLOBAL_ROUTE_TCL  = $(flow_dir)/lib/route.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(flow_dir)/lib/via_keepout.tcl
-export POST_DETAIL_ROUTE_TCL = $(flow_dir)/lib/via_keepout_clear.tcl
+export POST_DETAIL_ROUTE_TCL = $(flow_dir)/lib/post_route.tcl
+export FLOW_LIB              = $(flow_dir)/lib
 
 # finishing: the fakeregfiles have no layout of their own
 export GDS_ALLOW_EMPTY = fake.*

@@ -3,12 +3,11 @@ Global routing: hold buffers and congestion
 
 The first global route met its capacity after ten rounds (48 gcell edges over the adjusted
 capacity, all with free tracks). The repair that follows it then inserted 5,563 buffers for slew,
-utilization reached 78.6%, and the route stopped::
-
-  [WARNING GRT-9012] 18% of the die asks for more than detailed routing can fill, up to 423% near (25.1, 69.5) um.
-  [WARNING GRT-1285] 5724 nets must cross the edge of the area from (26.8, 47.3) to (41.0, 102.6) um ...
-  Macros there: u_tracker/u_config.u_macro, u_tracker/u_progress.u_macro, u_tracker/u_topology.u_macro.
-  [ERROR GRT-0232] Routing congestion too high.
+utilization reached 78.6%, and the route stopped with GRT-0232 (routing congestion too high).
+The router reported 18% of the die over what detailed routing can fill, up to 423% near
+(25.1, 69.5) um, and 5,724 nets that had to cross the edge of the area from (26.8, 47.3) to
+(41.0, 102.6) um, beside the step-state and topology macros. Its lines are kept with the other
+log excerpts in ``tools/``.
 
 Most of the growth came from hold repair after the tree, which had added 13,737 ``BUFx2`` cells,
 nearly all on scan links at the fast corner. The delay cells ``HB*xp67`` were barred by the

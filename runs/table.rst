@@ -37,7 +37,19 @@ Date        Run                         Stage        WNS     TNS  Hold WNS  Over
 2026-12-24  route7, one-cut rail vias   route        +24.2   0    +5.1      76        0       71.0%
 2026-12-24  whole sign-off 2 (route7)   route        +24.2   0    +5.1      76        0       71.0%
 2026-12-24  whole sign-off 3, PASS      route        +24.2   0    +5.1      76        0       71.0%
+2026-12-24  trial, stacks to M9         cts+grt      n/r     n/r  n/r       73        n/a     n/r
+2026-12-24  trial, placement aim 90%    cts+grt      n/r     n/r  n/r       21        n/a     n/r
+2026-12-24  trial, west strip           grt, halted  n/a     n/a  n/a       1,221     n/a     n/r
+2026-12-24  trial, placement aim 80%    cts+grt      +20.0   0    +6.0      1         n/a     n/r
+2026-12-24  trial, reserve 15% M4-M7    cts+grt      +15.0   0    +6.1      1         n/a     75.0%
+2026-12-24  route8, aim and reserve     cts+grt      +12.7   0    +5.6      0         n/a     75.6%
+2026-12-24  route8, sign-off, 6 slew    route        +20.0   0    +4.9      0         0       75.6%
+2026-12-24  route8 repaired, sign-off   route        +17.7   0    +4.9      0         0       75.6%
 ==========  ==========================  ===========  ======  ===  ========  ========  ======  =====
+
+Up to route7 the overflow is that of global routing's first pass. From the trials on, it is that
+of the end of the stage, after the reroutes that follow the repairs, except for the stopped trial,
+which never got there (its figure is the first pass). The first pass of route8 left 11.
 
 n/r: not recorded, because the next run of the stage overwrote its log. The records of the runs
 that decided something are in this folder.
