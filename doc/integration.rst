@@ -97,9 +97,12 @@ North   AHB-Lite, ``hbase``, ``core_clk``, ``hclk``, resets, scan   M5, M7
 South   none
 ======  ==========================================================  ==========
 
-The block routes signals on M1 to M7 and its power grid on M8 and M9. Its
-supply pins ``VDD`` and ``VSS`` are its M9 straps, and the chip grid must join
-them there. The block may be placed in R0, MX, MY or R180, and a mirrored
+The block routes signals on M1 to M7 and its power grid on M8 and M9, with
+M1 rails and, inside the outline of each macro only, M5 straps that join the
+macro's M4 supply stripes. The M5 straps depart from the specification's power
+layers and need the chip's agreement (see the plan's Power grid section). The
+block's supply pins ``VDD`` and ``VSS`` are its M9 straps, and the chip grid
+must join them there. The block may be placed in R0, MX, MY or R180, and a mirrored
 copy must stay on the routing grid.
 
 The static IR-drop limit of 2% per rail is divided between the levels, since

@@ -45,6 +45,7 @@ Date        Run                         Stage        WNS     TNS  Hold WNS  Over
 2026-12-24  route8, aim and reserve     cts+grt      +12.7   0    +5.6      0         n/a     75.6%
 2026-12-24  route8, sign-off, 6 slew    route        +20.0   0    +4.9      0         0       75.6%
 2026-12-24  route8 repaired, sign-off   route        +17.7   0    +4.9      0         0       75.6%
+2026-12-24  whole sign-off 4, PASS      route        +17.7   0    +4.9      0         0       75.4%
 ==========  ==========================  ===========  ======  ===  ========  ========  ======  =====
 
 Up to route7 the overflow is that of global routing's first pass. From the trials on, it is that

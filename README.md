@@ -12,49 +12,48 @@ at a 1.1 GHz core clock with the long-life grade applied.
 
 ## Status
 
-The block is **signed off**: the whole sign-off run of the layout of commit
-`bbabaa9` ended with `SIGNOFF PASS coe: 29 passed`
-(`runs/2026-12-24_signoff3.rst`), with the configuration of commit
-`f1b6082`. Both modes meet setup and hold at SS, TT and FF, and the layout
+The block is **signed off**: `make signoff`, run as one command in a fresh
+clone of commit `9b7eec2` with an empty HOME, rebuilt the layout to GDS, ran
+the whole sign-off command to `SIGNOFF PASS coe: 28 passed` and passed every
+own check after it, in 106 min (`runs/2026-12-24_signoff4.rst`). Lock is not
+applicable in such a clone, and it passes in a working tree beside the
+locked originals. Both modes meet setup and hold at SS, TT and FF, and the layout
 passes slew, DRC, IR drop, LVS, routing, equivalence, gate-level simulation,
-coverage and mutants. A clean clone of commit `1ce1f09` rebuilds the same
-routed layout byte for byte and passes `make ci` (17 of 17 steps, 20 min 48 s
-with an empty HOME). One item of the project's own stays open in
-`signoff/pending`: global routing ends with a small overflow, which detailed
-routing clears.
+coverage and mutants. Global routing ends with no overflow and detailed routing
+with no violation. `signoff/pending` is empty. One departure from the
+specification stays open: M5 straps over the macros (see below).
 
 **RTL freeze.** The RTL is frozen at commit `748d8ae`, on the floorplan of a
 211.410 x 140.940 um die and a 209.250 x 138.780 um core. Later RTL changes
 need a reason from a report, a review or a failing test, given in the commit.
 
-The figures below come from the layout of commit `bbabaa9` and its sign-off
-runs, recorded in `runs/2026-12-24_grid_and_repair.rst`,
-`runs/2026-12-24_signoff2.rst` and `runs/2026-12-24_signoff3.rst`, unless a
-row says otherwise.
+The figures below come from the layout of commit `9b7eec2` (layout 8) and
+its whole sign-off run, recorded in `runs/2026-12-24_signoff4.rst` and
+`runs/2026-12-24_routing_reserve.rst`, unless a row says otherwise.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with the grade | 909 ps, slack >= 0 | +24.2 ps | sign-off slack, func SS |
-| Hold at every corner, both modes | slack >= 0 | +5.1 ps (FF) | sign-off slack |
+| Core clock, setup at SS with the grade | 909 ps, slack >= 0 | +17.7 ps | sign-off slack, func SS |
+| Hold at every corner, both modes | slack >= 0 | +4.9 ps (FF) | sign-off slack |
 | Fabric clock | 2.0 ns | met in both modes | sign-off slack |
 | Sustained reduce rate | >= 95% of one beat per cycle | 100% (1,000 beats per 1,000 cycles) | bench run workload |
 | Last contribution to first payload beat | <= 9 cycles | 9 cycles | bench run workload |
 | Chunk-interleaved rate | stated, not bounded | 400 beats per 1,000 cycles | bench run interleave |
-| Size | about 78,000 cells, 20 macros | 65,055 synthesized, 80,808 placed, 92,489 logic cells routed, 20 macros | sign-off size; placement report; SLVT check |
+| Size | about 78,000 cells, 20 macros | 65,055 synthesized, 80,902 placed, 94,233 logic cells routed, 20 macros | sign-off size; placement report; SLVT check |
 | Outline | 1.5:1, 62% starting utilization | 211.4 x 140.9 um, 1.500, 62.2% | floorplan |
-| SLVT share | <= 35% of cells | 1.65% of 92,489 logic cells | `scripts/check_slvt_share.tcl`, routed layout |
-| Data transition at SS | <= 110 ps | 0 pins over, worst 104.7 ps | sign-off electrical |
+| SLVT share | <= 35% of cells | 1.48% of 94,233 logic cells | `scripts/check_slvt_share.tcl`, routed layout |
+| Data transition at SS | <= 110 ps | 0 pins over, worst 105.2 ps | sign-off electrical |
 | Static IR drop | <= 2% per rail | 1.02% VDD, 0.98% VSS | sign-off ir |
 | DRC, LVS | clean | clean in the sampled windows; LVS passes | sign-off drc, lvs |
-| Router DRC, overflow | 0 | 0 after detailed routing (76 gcells over at global routing) | routing |
+| Router DRC, overflow | 0 | 0 after detailed routing; 0 at the end of global routing (11 after its first pass) | routing; `runs/2026-12-24_routing_reserve.rst` |
 | Clock trunk below M6 | 0 um outside vias and pin access | 0.000 um | grade layer check |
 | Equivalence | routed netlist equal to the RTL | proved | sign-off equiv, rtl; `make equiv` |
 | Coverage | 90% of lines and branches | 98.9% lines, 98.1% branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | sign-off mutants |
-| Clock slew at every tree pin | <= 60 ps at SS | 54.7 ps (FF 44.2, TT 47.0), both modes | `scripts/check_clock_slew.tcl`, sign-off extraction |
-| Idle power ratio | <= 15% of full load | 2.22% (idle 1.118 mW, workload 50.293 mW, standard cells at TT) | `make idle-power`, routed netlist simulated |
+| Clock slew at every tree pin | <= 60 ps at SS | 51.1 ps (FF 42.7, TT 44.6), both modes | `scripts/check_clock_slew.tcl`, sign-off extraction |
+| Idle power ratio | <= 15% of full load | 2.21% (idle 1.129 mW, workload 51.141 mW, standard cells at TT) | `make idle-power`, routed netlist simulated |
 
 ## Building
 
@@ -62,7 +61,7 @@ row says otherwise.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through the sign-off command, the lane unit test, the four-state simulation, the trunk layer check on its bad and good cases, the flow through routing, the early sign-off, the floorplan and scan check, the routed-layout check in both modes with its bad cases, the SLVT share, equivalence and the scan-shift simulation, each with its bad case where it has one; it ends with one `ci: N passed, N failed` line |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route` | the flow stages; each reruns only when its inputs' content changes |
-| `make signoff` | the layout from the sources, the whole sign-off command, and the own checks on the routed layout |
+| `make signoff` | the layout from the sources, the whole sign-off command, and the own checks on the routed layout (106 min from a fresh clone) |
 | `make check-routed`, `equiv`, `four-state`, `scan-shift`, `check-clock-slew` | the project's own checks on the RTL and the routed layout |
 
 Results go to `build/`, which may be a link to a cache folder. A whole
@@ -81,17 +80,21 @@ sign-off run of the block takes over an hour on ten cores.
   no request, a PROGRESS write that the window refuses before it crosses,
   word codes 6 and 7 that the decoder refuses, and a release state in which
   the handshake holds the request low.
-- Global routing ends with 76 gcells over capacity (55 on M6) at the
-  mouths of the partial-sum channels and at the west edge. Detailed routing
-  clears them with no violation.
+- Over each macro the power grid has M5 straps that join the macro's M4
+  supply stripes, where the specification puts power on M8 and M9 only. A
+  grid that joins each stripe straight to M9 overflowed global routing
+  (73 gcell edges against 5, `runs/2026-12-24_routing_reserve.rst`), so the
+  straps stay, inside the macros' outlines, as a departure that needs the
+  chip's agreement.
+- Global routing's first pass leaves 11 gcell edges one track over the
+  reserve (on M6 at the pin edges of partial-sum word 7 and the template
+  macro); the reroutes after the repairs clear them, and the stage ends
+  with none.
 - The idle-power check leaves out the switching of the 1,536 nets on the
   macros' read ports, which the power reader ignores even when annotated
   (about 0.2% of workload power, so the ratio is slightly pessimistic), and
   the simulation starts from unknown values.
 - The DRC deck runs on 66 of the die's 330 windows in each sign-off run.
-- `make signoff` has not been run as one command. Its parts (`make route`,
-  the whole sign-off run and each own check) were run one by one on the same
-  layout.
 
 ## Required tools
 
