@@ -20,7 +20,9 @@ applicable in such a clone, and it passes in a working tree beside the
 locked originals. Both modes meet setup and hold at SS, TT and FF, and the layout
 passes slew, DRC, IR drop, LVS, routing, equivalence, gate-level simulation,
 coverage and mutants. Global routing ends with no overflow and detailed routing
-with no violation. `signoff/pending` is empty. One departure from the
+with no violation. `signoff/pending` is empty. A fresh clone of commit
+`02913f4` passes `.ci/run` with an empty HOME (`make ci`: 18 of 18 steps,
+22 min). One departure from the
 specification stays open: M5 straps over the macros (see below).
 
 **RTL freeze.** The RTL is frozen at commit `748d8ae`, on the floorplan of a
