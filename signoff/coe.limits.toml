@@ -106,3 +106,8 @@ min = 95.0
 [[goal]]
 figure = "bench_max_last_to_send_cycles"
 max = 9.0
+
+# outline frozen with the RTL: a 211.410 x 140.940 um die, 1.5:1 at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 29797.0
