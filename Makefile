@@ -379,3 +379,75 @@ idle-power-bad:
 check-idle-power:
 	@$(call check_step,idle-power,$(MAKE) --no-print-directory idle-power)
 	@$(call check_step,idle-power-bad-case,$(MAKE) --no-print-directory idle-power-bad)
+
+# hand-off views
+# Every view comes from the routed database and nothing here reruns the layout. Each timing session loads one
+# corner alone, because a session with several gives every view the slow corner's clock-to-output.
+.PHONY: views check-views views-bad
+VIEWS := $(BUILD)/views
+VIEW_LIBS = $(subst _SS_,_$(1)_,$(SYNTH_LIBS))
+view_session = env ODB=$(BUILD)/final.odb PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LIB=$(CURDIR)/flow/lib VIEWS=$(VIEWS) \
+  WORK=$(VIEWS)/work $(2) $(run_layout_script) flow/views/$(1).tcl > $(VIEWS)/work/$(3).log 2>&1 || \
+  { tail -20 $(VIEWS)/work/$(3).log; exit 1; }
+
+# four threads a session
+$(VIEWS)/%: THREADS = 4
+
+views: $(VIEWS)/coe.gds $(VIEWS)/layout.done $(VIEWS)/coe_func.sdc $(VIEWS)/coe_shift.sdc \
+  $(VIEWS)/coe_SS.lib $(VIEWS)/coe_TT.lib $(VIEWS)/coe_FF.lib
+	@cd $(VIEWS) && ls -l coe*
+
+# the flow's GDS already holds the fill and decap cells, and the kit's flow has no metal fill
+$(VIEWS)/coe.gds: $(BUILD)/final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# abstract, netlists and parasitics
+$(VIEWS)/layout.done: $(BUILD)/final.odb flow/views/layout.tcl flow/lib/setup.tcl
+	rm -rf $(VIEWS)/work && mkdir -p $(VIEWS)/work
+	@$(call view_session,layout,LIBS="$(SYNTH_LIBS)",layout)
+	touch $@
+$(VIEWS)/coe.lef $(VIEWS)/coe.v $(VIEWS)/coe_pg.v $(VIEWS)/coe_SS.spef $(VIEWS)/coe_TT.spef $(VIEWS)/coe_FF.spef: $(VIEWS)/layout.done ;
+
+# constraints of each mode, written out with every budget resolved on the routed layout at SS
+$(VIEWS)/coe_func.sdc $(VIEWS)/coe_shift.sdc: $(VIEWS)/coe_%.sdc: constraints/coe_%.sdc $(CONSTRAINTS) $(GRADE) \
+  flow/views/constraints.tcl $(VIEWS)/layout.done
+	@$(call view_session,constraints,LIBS="$(SYNTH_LIBS)" SPEF=$(VIEWS)/coe_SS.spef SDC=$(CURDIR)/$< OUT=$@,sdc_$*)
+
+# timing models of the functional mode, one corner to a session
+$(VIEWS)/coe_SS.lib $(VIEWS)/coe_TT.lib $(VIEWS)/coe_FF.lib: $(VIEWS)/coe_%.lib: $(VIEWS)/coe_func.sdc \
+  flow/views/timing_model.tcl $(VIEWS)/layout.done
+	@$(call view_session,timing_model,CORNER=$* LIBS="$(call VIEW_LIBS,$*)" SPEF=$(VIEWS)/coe_$*.spef SDC=$< OUT=$@,model_$*)
+
+# the views against the RTL ports, the die, the pin edges and the placed cells, and each mode's constraints read
+# on the netlist
+view_check = python3 scripts/check_views.py --rtl rtl/coe.v --def $(BUILD)/final.def --views $(1) --libs "$(SYNTH_LIBS)" \
+  --work $(1)/check
+
+check-views:
+	@$(call view_check,$(VIEWS))
+
+# the check on a copy of the views with a pin taken out of the abstract, another moved to the north edge,
+# the slow model in place of the fast one, a sourced file in the functional constraints and a port that
+# matches nothing in the shift constraints, and it must fail on each
+VIEWS_BAD := $(BUILD)/views-bad
+views-bad:
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	@for view in $(VIEWS)/coe*; do ln -s $(abspath $$view) $(VIEWS_BAD)/; done
+	@rm $(VIEWS_BAD)/coe.lef $(VIEWS_BAD)/coe_FF.lib $(VIEWS_BAD)/coe_func.sdc $(VIEWS_BAD)/coe_shift.sdc
+	@ln -s $(abspath $(VIEWS)/coe_SS.lib) $(VIEWS_BAD)/coe_FF.lib
+	@awk '/^  PIN hresp$$/ { skip = 1 } !skip { print } /^  END hresp$$/ { skip = 0 }' $(VIEWS)/coe.lef | \
+	  awk '$$1 == "SIZE" { top = $$4 } /^  PIN rx_tvalid$$/ { moved = 1 } \
+	    moved && $$1 == "RECT" { $$0 = sprintf("        RECT  100 %.3f 100.032 %.3f ;", top - 0.07, top); moved = 0 } { print }' \
+	  > $(VIEWS_BAD)/coe.lef
+	@! cmp -s $(VIEWS)/coe.lef $(VIEWS_BAD)/coe.lef
+	@{ echo "source $(abspath $(GRADE))"; cat $(VIEWS)/coe_func.sdc; } > $(VIEWS_BAD)/coe_func.sdc
+	@{ cat $(VIEWS)/coe_shift.sdc; echo "set_load 10 [get_ports {no_such_port}]"; } > $(VIEWS_BAD)/coe_shift.sdc
+	@! $(call view_check,$(VIEWS_BAD)) > $(VIEWS_BAD)/check.log 2>&1
+	@grep "port hresp" $(VIEWS_BAD)/check.log
+	@grep "pin rx_tvalid" $(VIEWS_BAD)/check.log
+	@grep "insertion delays .* do not fall" $(VIEWS_BAD)/check.log
+	@grep "coe_func.sdc.*source" $(VIEWS_BAD)/check.log
+	@grep "coe_shift.sdc.*no_such_port" $(VIEWS_BAD)/check.log
+	@grep "^check_views: FAIL" $(VIEWS_BAD)/check.log
+	@echo "view check: failed on every bad case"
