@@ -841,93 +841,109 @@ check routing_layers {
     [setting MIN_CLK_ROUTING_LAYER], $wired routed signal nets checked[expr {[llength $errors] ? ": [join $errors ", "]" : ""}]"
 }
 
-# power shapes longer than 5 um are rails or straps; shorter ones are the pads of via stacks
+# Supplies run on M1 rails and on M8 and M9. On M2 to M7 the block's own supply shapes may only be
+# the pads of via stacks, none longer than 1 um; the macros' pins are not the block's shapes. A
+# supply wire there fails the check unless the pending list holds the row power_layers.
 check power_layers {
   set grid [setting_file PDN_TCL]
-  set rails {}
-  set straps {}
-  set macro_straps {}
-  set macro_grid 0
+  set stripe_layers {}
   foreach line [split $grid \n] {
-    if {[regexp {^\s*define_pdn_grid\s} $line]} {
-      set macro_grid [string match {*-macro*} $line]
-    }
     if {[regexp {^\s*add_pdn_stripe\s.*-layer\s+(\S+)} $line -> layer]} {
-      if {[string match *-followpins* $line]} {
-        lappend rails $layer
-      } elseif {$macro_grid && $layer eq "M5"} {
-        lappend macro_straps $layer
-      } else {
-        lappend straps $layer
-      }
+      lappend stripe_layers [expr {[string match *-followpins* $line] ? "$layer rails" : $layer}]
     }
   }
-  if {[llength $straps] == 0} {
-    error "no add_pdn_stripe straps in [setting PDN_TCL]"
+  if {[llength $stripe_layers] == 0} {
+    error "no add_pdn_stripe in [setting PDN_TCL]"
   }
   set errors {}
-  foreach layer $straps {
-    if {$layer ni {M8 M9}} {
-      lappend errors "strap on $layer in the grid script"
-    }
-  }
-  foreach layer $rails {
-    if {$layer ne "M1"} {
-      lappend errors "rails on $layer in the grid script"
+  set departures {}
+  foreach layer [lsort -unique $stripe_layers] {
+    if {[regexp {^M[2-7]$} $layer]} {
+      lappend departures "grid script stripes on $layer"
+    } elseif {$layer ni {{M1 rails} M8 M9}} {
+      lappend errors "grid script has stripes on $layer"
     }
   }
 
-  # M5 carries power only over a macro (with the 1 um halo of its grid), where M5 crosses the
-  # macro's M4 supply stripes
   design
+  set pending_rows {}
+  set pending [open [input PENDING]]
+  foreach line [split [read $pending] \n] {
+    if {[regexp {^\s*(\S+)} $line -> key] && ![string match #* $key]} {
+      lappend pending_rows $key
+    }
+  }
+  close $pending
+  set listed [expr {"power_layers" in $pending_rows}]
+
   set macro_boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend macro_boxes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
-        [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
+      lappend macro_boxes [$inst getBBox]
     }
   }
-  set long [dict create]
-  set stray_m5 0
+  set wire_length [dict create]
+  set covered [dict create]
+  set pads 0
+  set straps [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
       continue
     }
     foreach swire [$net getSWires] {
       foreach wire [$swire getWires] {
-        if {![$wire isVia] && max([$wire getDX], [$wire getDY]) > 5 * $dbu} {
-          set layer [[$wire getTechLayer] getName]
-          dict incr long $layer
-          if {$layer eq "M5"} {
-            set inside 0
-            foreach box $macro_boxes {
-              lassign $box x0 y0 x1 y1
-              if {[$wire xMin] >= $x0 && [$wire xMax] <= $x1 && [$wire yMin] >= $y0 && [$wire yMax] <= $y1} {
-                set inside 1
-              }
-            }
-            if {!$inside} {
-              incr stray_m5
-            }
+        if {[$wire isVia]} {
+          continue
+        }
+        set layer [[$wire getTechLayer] getName]
+        set level [[$wire getTechLayer] getRoutingLevel]
+        set long [expr {max([$wire getDX], [$wire getDY])}]
+        if {$level < 2 || $level > 7} {
+          dict incr straps $layer
+          continue
+        }
+        if {$long <= $dbu} {
+          incr pads
+          continue
+        }
+        if {![dict exists $wire_length $layer]} {
+          dict set wire_length $layer 0.0
+        }
+        dict set wire_length $layer [expr {[dict get $wire_length $layer] + double($long) / $dbu}]
+        foreach box $macro_boxes {
+          if {[$wire xMax] > [$box xMin] && [$wire xMin] < [$box xMax] && [$wire yMax] > [$box yMin] && [$wire yMin] < [$box yMax]} {
+            dict set covered $box 1
           }
         }
       }
     }
   }
-  if {$stray_m5 > 0} {
-    lappend errors "$stray_m5 M5 power shapes outside the macros"
+  if {[dict size $straps] == 0} {
+    lappend errors "no supply rails or straps in the design"
   }
-  if {[dict size $long] == 0} {
-    lappend errors "no power straps in the design"
-  }
-  foreach layer [dict keys $long] {
-    if {$layer ni {M1 M5 M8 M9}} {
-      lappend errors "power shapes along $layer in the design"
+  foreach layer [dict keys $straps] {
+    if {$layer ni {M1 M8 M9}} {
+      lappend errors "supply shapes on $layer"
     }
   }
-  verdict [expr {[llength $errors] == 0}] "grid script straps [lsort -unique $straps], macro straps [lsort -unique $macro_straps], rails [lsort -unique $rails],\
-    design rails and straps $long[expr {[llength $errors] ? ": [join $errors ", "]" : ""}]"
+  if {[dict size $wire_length]} {
+    set total 0.0
+    set parts {}
+    dict for {layer length} $wire_length {
+      set total [expr {$total + $length}]
+      lappend parts [format "%s %.1f um" $layer $length]
+    }
+    lappend departures [format "supply wire on M2 to M7 of %.1f um (%s) over %d of %d macros" $total [join $parts ", "] \
+      [dict size $covered] [llength $macro_boxes]]
+  }
+  set found ""
+  if {[llength $departures] && !$listed} {
+    lappend errors "[join $departures ", "], not in the pending list"
+  } elseif {[llength $departures]} {
+    set found ", [join $departures ", "], listed as power_layers in the pending list"
+  }
+  verdict [expr {[llength $errors] == 0}] "grid script stripes [lsort -unique $stripe_layers], design rails and straps $straps,\
+    $pads stack pads on M2 to M7$found[expr {[llength $errors] ? ": [join $errors ", "]" : ""}]"
 }
 
 puts "floorplan check: $passed passed, $failed failed"
