@@ -451,3 +451,9 @@ views-bad:
 	@grep "coe_shift.sdc.*no_such_port" $(VIEWS_BAD)/check.log
 	@grep "^check_views: FAIL" $(VIEWS_BAD)/check.log
 	@echo "view check: failed on every bad case"
+
+# insertion delay and skew of each clock, both modes at SS, TT and FF, on the parasitics that the sign-off run extracts
+.PHONY: clock-report
+clock-report: THREADS := 4
+clock-report:
+	ANALYZE='$(run_layout_script)' NETLIST=$(BUILD)/final.v WORK=build/clock-report tclsh scripts/clock_report.tcl
