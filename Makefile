@@ -74,7 +74,8 @@ synth: $(BUILD)/synth.done
 
 # floorplan: die, pins, macros, taps, power grid and the scan swap
 floorplan_files := flow/config.mk flow/lib/setup.tcl flow/lib/floorplan.tcl flow/lib/pins.tcl flow/lib/scan_swap.tcl \
-  flow/lib/macros.tcl flow/lib/taps.tcl flow/lib/power_grid.tcl flow/lib/grid_check.tcl tools/tools.mk
+  flow/lib/macros.tcl flow/lib/taps.tcl flow/lib/power_grid.tcl flow/lib/macro_stacks.tcl flow/lib/post_grid.tcl \
+  flow/lib/grid_check.tcl tools/tools.mk
 floorplan_key := $(call key,floorplan,$(floorplan_files) $(CONSTRAINTS),$(THREADS))
 
 $(BUILD)/floorplan.done: $(floorplan_key) $(KEYS)/synth.sum $(KEYS)/grade.sum
@@ -451,6 +452,18 @@ views-bad:
 	@grep "coe_shift.sdc.*no_such_port" $(VIEWS_BAD)/check.log
 	@grep "^check_views: FAIL" $(VIEWS_BAD)/check.log
 	@echo "view check: failed on every bad case"
+
+# static drop estimate on the global-routed layout, to judge a power grid before detailed routing; the standard
+# cells share the workload power that sign-off read for them on layout 8 (35.4 mW of 196.5 mW)
+.PHONY: ir-estimate
+IR_ESTIMATE := $(BUILD)/ir-estimate
+ir-estimate:
+	@test -f $(RESULTS)/5_1_grt.odb || { echo "ir estimate: no global-routed layout $(RESULTS)/5_1_grt.odb"; exit 1; }
+	@rm -rf $(IR_ESTIMATE) && mkdir -p $(IR_ESTIMATE)
+	@env ODB=$(RESULTS)/5_1_grt.odb OUT=$(IR_ESTIMATE) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LIB=$(CURDIR)/flow/lib \
+	  LIBS="$(SYNTH_LIBS)" CELL_POWER_MW=35.4 MACRO_POWER_MW="$(shell sed -n 's/^export MACRO_POWER_MW *= *//p' flow/config.mk)" \
+	  $(run_layout_script) flow/lib/ir_estimate.tcl > $(IR_ESTIMATE)/estimate.log 2>&1 || { tail -5 $(IR_ESTIMATE)/estimate.log; exit 1; }
+	@grep "^ir estimate:" $(IR_ESTIMATE)/estimate.log
 
 # insertion delay and skew of each clock, both modes at SS, TT and FF, on the parasitics that the sign-off run extracts
 .PHONY: clock-report

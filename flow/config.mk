@@ -40,7 +40,14 @@ export POST_FLOORPLAN_TCL  = $(flow_dir)/lib/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(flow_dir)/lib/macros.tcl
 export TAPCELL_TCL         = $(flow_dir)/lib/taps.tcl
 export PDN_TCL             = $(flow_dir)/lib/power_grid.tcl
-export POST_PDN_TCL        = $(flow_dir)/lib/grid_check.tcl
+export POST_PDN_TCL        = $(flow_dir)/lib/post_grid.tcl
+
+# the macros' supply stacks: the specification's macro powers, the current that one stack may
+# carry, and the band along each pin edge that is cleared of stacks where the current allows
+export MACRO_POWER_MW        = fakeregfile_128x64 4.0 fakeregfile_64x64 4.0 fakeram7_64x256 6.0 fakeram_256x128 6.0
+export MACRO_STACK_CURRENT   = 0.065
+export MACRO_STACK_CLEARANCE = 2.5
+
 export FLOORPLAN_UTILIZATION = 62
 export FLOORPLAN_ASPECT      = 1.5
 export REMOVE_ABC_BUFFERS  = 1

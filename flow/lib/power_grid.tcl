@@ -35,13 +35,7 @@ add_pdn_stripe -grid straps -layer M8 -width 0.2 -pitch 2.7 -spacing 1.15 -offse
 add_pdn_stripe -grid straps -layer M9 -width 0.8 -pitch 3.2 -offset 1.0
 add_pdn_connect -grid straps -layers {M8 M9} -max_rows 1 -max_columns 2 -cut_pitch 0.114
 
-# macros: M5 straps across the macro's M4 supply stripes, M8 straps across those, and the M9 straps
-# above. M4 and M8 run the same way, so M5 is the layer that meets every M4 stripe. The straps
-# of the two nets are evenly spaced, at 1.0 um on M5 and 2.4 um on M8. Each M8 strap closes the M6
-# and M7 tracks under it wherever a stack from M5 meets it, so the M8 straps are narrow.
+# macros: a stack from each M4 supply stripe to every M9 strap of its net that crosses it, two
+# cuts wide like the rail stacks; the hook after the grid thins them (macro_stacks.tcl)
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo 1.0
-add_pdn_stripe -grid macros -layer M5 -width 0.216 -pitch 2.0 -spacing 0.784 -offset 0.5
-add_pdn_stripe -grid macros -layer M8 -width 0.2 -pitch 4.8 -spacing 2.2 -offset 1.0
-add_pdn_connect -grid macros -layers {M4 M5} -cut_pitch 0.114
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.114
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
