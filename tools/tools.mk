@@ -58,3 +58,8 @@ run_scan_shift = $(SIMULATOR_EXE) sim -nospecify $(2) tb/cells/ICGx2_ASAP7_75t_L
 run_gate_bench = $(SIMULATOR_EXE) sim -nospecify --seed 1 --threads 1 --build-threads 1 -I $(CURDIR)/tb \
   $(CURDIR)/model/coe_model.sv $(abspath $(1)) $(CURDIR)/tb/cells/ICGx2_ASAP7_75t_L.v $(abspath $(wildcard macros/*.v)) \
   $(CURDIR)/tb/coe_tb.sv --top $(2)
+
+# the top-level testbench's idle run on the RTL, or on a copy of it, with the probe bound into every clock gate cell;
+# the bench prints BENCH PASS or BENCH FAIL, which the caller reads
+run_idle_gates = $(SIMULATOR_EXE) sim +define+COE_GATE_PROBE --seed 1 --threads 4 --build-threads 4 -I tb \
+  $(wildcard tb/cells/*.v) $(wildcard macros/*.v) $(1) model/coe_model.sv tb/coe_tb.sv --top coe_tb +test=idle
