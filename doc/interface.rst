@@ -335,6 +335,23 @@ only when each queue has room for it and for every beat already between issue
 and write-back. A full queue therefore stops issue, and then the intakes,
 whose ready falls once their two-entry buffers are full. Nothing is lost.
 
+Idle
+----
+
+The engine is busy at a clock edge when a valid is high at ``rx_``, ``lc_``,
+``wr_``, ``tx_`` or ``cpl_``, when an AHB-Lite transfer is in its address or
+data phase, or when either reset is asserted. Otherwise it is idle.
+
+Every register and macro takes its clock through one of 64 root clock gates,
+59 on ``core_clk`` and 5 on ``hclk``. Eight of them are always open: they
+clock the core reset synchronizer and the control registers of the intakes,
+the tracker, the builder, the register window and the crossing, six on
+``core_clk`` and two on ``hclk``. Every other gate passes no edge after the
+32nd ``core_clk`` edge that follows the last busy edge, for as long as the
+engine stays idle. The 32 cycles cover both intake buffers full of beats for
+one chunk, which issue one every four cycles, and the pipeline behind the last
+of them.
+
 Register window
 ---------------
 

@@ -503,8 +503,23 @@ module coe_tb;
   bit cpl_shown_flag = 0;
   bit outputs_judged = 0;
 
+  real core_edge_ns = 0.0;
+
+`ifdef COE_GATE_PROBE
+  // the last core_clk edge at or before which the engine was busy
+  longint busy_cycle = 0;
+  real busy_edge_ns = 0.0;
+`endif
+
   always @(posedge core_clk) begin
     cycle++;
+    core_edge_ns = $realtime;
+`ifdef COE_GATE_PROBE
+    if (rx_tvalid || lc_tvalid || wr_valid || tx_tvalid || cpl_valid || !core_rst_n) begin
+      busy_cycle = cycle;
+      busy_edge_ns = core_edge_ns;
+    end
+`endif
 
     // intake transfers, rx first
     if (rx_tvalid && rx_tready) begin
@@ -637,6 +652,12 @@ module coe_tb;
 
   always @(posedge hclk) begin
     hcycle++;
+`ifdef COE_GATE_PROBE
+    if (!hresetn || ahb_in_data_phase || (hsel && htrans[1])) begin
+      busy_cycle = cycle;
+      busy_edge_ns = core_edge_ns;
+    end
+`endif
     if (!hresetn) begin
       ahb_in_data_phase = 0;
       ahb_error_first = 0;
@@ -961,6 +982,57 @@ module coe_tb;
     reg_check(16'h0004);
   endtask
 
+`ifdef COE_GATE_PROBE
+  // clock gates of an idle engine
+
+  // The gate cells are seen through coe_tb_gate_probe, bound into every instance of the kit's gate
+  // cell, so this check reaches inside dut and is built only with COE_GATE_PROBE. A model whose gate
+  // cells were flattened away leaves nothing to bind to, and the check then fails.
+  int gate_total = 64;
+  int gate_always_open = 8;
+  int gate_close_cycles = 32;
+
+  task automatic check_gates_closed(int window, string where);
+    longint quiet_from;
+    longint edges [$];
+    int open;
+    int closing;
+    int latest;
+    string names;
+    if (coe_tb_pkg::gate_names.size() != gate_total) begin
+      fail($sformatf("%s: %0d root clock gates found, expected %0d", where, coe_tb_pkg::gate_names.size(), gate_total));
+      return;
+    end
+    quiet_from = busy_cycle;
+    while (cycle < quiet_from + gate_close_cycles) @(posedge core_clk);
+    #(period_ns / 4);
+    edges = coe_tb_pkg::gate_edges;
+    wait_cycles(window);
+    #(period_ns / 4);
+    if (busy_cycle != quiet_from) begin
+      fail($sformatf("%s: the engine did not stay idle for the gate check", where));
+      return;
+    end
+    open = 0;
+    latest = 0;
+    names = "";
+    foreach (coe_tb_pkg::gate_edges[g]) begin
+      if (coe_tb_pkg::gate_edges[g] != edges[g]) begin
+        open++;
+        names = {names, " ", coe_tb_pkg::gate_names[g]};
+      end else begin
+        closing = int'((coe_tb_pkg::gate_last_ns[g] - busy_edge_ns) / period_ns);
+        if (closing > latest) latest = closing;
+      end
+    end
+    if (open != gate_always_open)
+      fail($sformatf("%s: %0d root clock gates still open %0d cycles after the engine fell idle, expected the %0d always-open ones:%s",
+                     where, open, gate_close_cycles, gate_always_open, names));
+    else
+      note($sformatf("%s: the gated clocks stopped %0d cycles after the engine fell idle", where, latest));
+  endtask
+`endif
+
   `include "coe_tb_tests.svh"
 
   // run selection
@@ -1000,6 +1072,9 @@ module coe_tb;
       default: fail($sformatf("no run named %s", test));
     endcase
     drain(3000, "end of run");
+`ifdef COE_GATE_PROBE
+    check_gates_closed(64, "end of run");
+`endif
 
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", errors);
@@ -1007,3 +1082,25 @@ module coe_tb;
   end
 
 endmodule
+
+`ifdef COE_GATE_PROBE
+// counts the edges that one clock gate passes
+module coe_tb_gate_probe (
+  input wire gated_clk
+);
+
+  int index = -1;
+
+  initial index = coe_tb_pkg::add_gate($sformatf("%m"));
+
+  always @(posedge gated_clk) begin
+    if (index >= 0) begin
+      coe_tb_pkg::gate_edges[index]++;
+      coe_tb_pkg::gate_last_ns[index] = $realtime;
+    end
+  end
+
+endmodule
+
+bind ICGx2_ASAP7_75t_L coe_tb_gate_probe gate_probe (.gated_clk(GCLK));
+`endif

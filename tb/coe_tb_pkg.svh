@@ -201,4 +201,18 @@ package coe_tb_pkg;
 
   endclass
 
+`ifdef COE_GATE_PROBE
+  // root clock gates, each seen through a probe bound into its gate cell
+  string gate_names [$];
+  longint gate_edges [$];
+  real gate_last_ns [$];
+
+  function automatic int add_gate(string name);
+    gate_names.push_back(name);
+    gate_edges.push_back(0);
+    gate_last_ns.push_back(0.0);
+    return gate_names.size() - 1;
+  endfunction
+`endif
+
 endpackage

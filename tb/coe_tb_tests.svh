@@ -882,6 +882,80 @@
     drain(600, "enable while clearing");
     check_progress(wide.collective);
     check_error_counters();
+
+    enable_sweep();
+  endtask
+
+  // one beat of a disabled collective against an enable write, presented delay cycles after an hclk
+  // edge in the given fifth of the core_clk period; the outcome is 1 for a send and 2 for a refusal
+  task automatic enable_race(setup_t s, int delay, int phase, int group, bit enable, output int outcome,
+                             output longint latency);
+    beat_t item;
+    item = stimulus::beat_for(s, INTAKE_RX, 0, 1);
+    item.group = group;
+    item.label = group;
+    do @(posedge hclk);
+    while (int'($floor(5.0 * ($realtime - core_edge_ns) / period_ns)) != phase);
+    fork
+      if (enable) set_enable(s.collective, 1);
+      begin
+        wait_cycles(delay);
+        push(INTAKE_RX, item);
+      end
+    join
+    drain(300, "enable race");
+    outcome = group_outcome.exists(group) ? group_outcome[group] : 0;
+    latency = outcome == 2 ? group_cycle[group] - label_accept_cycle[group] : -1;
+    if (outcome == 2) model.count_error(2);
+    else if (outcome == 1) model.chunks_done[s.collective] = 1;
+    else fail($sformatf("enable race %0d gave no output", group));
+  endtask
+
+  // a refused beat must have issued before the enable write reached the core side; with nothing else
+  // in the engine a beat waits at issue only for that write and must then see the collective enabled,
+  // so a refusal that comes later than one with no write in flight is a beat that slipped past it
+  task automatic enable_sweep();
+    setup_t s;
+    int outcome;
+    longint latency;
+    longint plain;
+    int group;
+    int refused;
+    int sent;
+
+    s = stimulus::new_setup(49, OP_SUM, 0, 1, 0, 252, 2);
+    configure(s, 0);
+    group = 3000;
+    plain = -1;
+    for (int phase = 0; phase < 5; phase++) begin
+      enable_race(s, 0, phase, group, 0, outcome, latency);
+      group++;
+      if (outcome != 2) fail("a beat of a disabled collective was not refused");
+      else if (plain >= 0 && latency != plain) fail($sformatf("refusal took %0d cycles, and %0d before", latency, plain));
+      plain = latency;
+    end
+
+    refused = 0;
+    sent = 0;
+    for (int delay = 0; delay < 16; delay++) begin
+      for (int phase = 0; phase < 5; phase++) begin
+        enable_race(s, delay, phase, group, 1, outcome, latency);
+        group++;
+        if (outcome == 2) begin
+          refused++;
+          if (latency != plain)
+            fail($sformatf("enable sweep, delay %0d, phase %0d: refused after %0d cycles where a refusal takes %0d, so it waited at issue for the enable write",
+                           delay, phase, latency, plain));
+        end else if (outcome == 1) begin
+          sent++;
+        end
+        set_enable(s.collective, 0);
+      end
+    end
+    note($sformatf("enable sweep: %0d beats refused, %0d sent", refused, sent));
+    if (refused == 0 || sent == 0) fail("the enable sweep did not cross the enable write");
+    check_progress(s.collective);
+    check_error_counters();
   endtask
 
   // 7: interleaved traffic and the order of contributions
@@ -1334,6 +1408,7 @@
     setup_t rx_side;
     setup_t lc_side;
     setup_t mixed;
+    setup_t crowd;
     longint outputs_before;
 
     rx_side = stimulus::new_setup(30, OP_SUM, 1, 1, 0, 0, 8);
@@ -1349,9 +1424,29 @@
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
     outputs_before = wr_transfers + tx_transfers + cpl_transfers;
     cpl_shown_flag = 0;
+`ifdef COE_GATE_PROBE
+    fork
+      wait_cycles(3000);
+      check_gates_closed(2900, "idle");
+    join
+`else
     wait_cycles(3000);
+`endif
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
     if (cpl_shown_flag || wr_transfers + tx_transfers + cpl_transfers != outputs_before) fail("output during idle");
+
+    // the longest drain after the ports fall quiet: both intake buffers full of beats for one chunk,
+    // which issue one every four cycles; a second local beat counts as another arrival
+    crowd = stimulus::new_setup(33, OP_SUM, 0, 15, 1, 24, 2);
+    configure(crowd);
+    for (int k = 1; k <= 6; k++) begin
+      push(INTAKE_RX, stimulus::beat_for(crowd, INTAKE_RX, 1, k));
+      push(INTAKE_LC, stimulus::beat_for(crowd, INTAKE_LC, 1));
+    end
+    drain(200, "beats for one chunk");
+`ifdef COE_GATE_PROBE
+    check_gates_closed(64, "after beats for one chunk");
+`endif
 
     // the first beat on each intake and the first access after idle
     push(INTAKE_RX, stimulus::beat_for(rx_side, INTAKE_RX, 0, 1));
