@@ -205,8 +205,8 @@ check_step = mkdir -p $(CHECKS); if $(2) > $(CHECKS)/$(1).log 2>&1; then echo "$
 .PHONY: ci check-sources check-lane check-flow check-early check-floorplan check-grade check-routed routed-bad
 ci:
 	rm -rf $(CHECKS)
-	$(MAKE) --no-print-directory check-sources check-lane check-four-state check-grade check-flow check-early \
-	  check-floorplan check-routed check-slvt check-equiv check-scan-shift
+	$(MAKE) --no-print-directory check-sources check-lane check-four-state check-idle-gates check-grade check-flow \
+	  check-early check-floorplan check-routed check-slvt check-equiv check-scan-shift check-handoff
 	@cat $(CHECKS)/summary
 	@echo "ci: $$(grep -c ' passed$$' $(CHECKS)/summary) passed, $$(grep -c ' failed$$' $(CHECKS)/summary) failed"
 	@! grep -q ' failed$$' $(CHECKS)/summary
@@ -428,6 +428,13 @@ view_check = python3 scripts/check_views.py --rtl rtl/coe.v --def $(BUILD)/final
 check-views:
 	@$(call view_check,$(VIEWS))
 
+# the views built from the routed layout, their check, and the check on the damaged copy
+.PHONY: check-handoff
+check-handoff:
+	@$(call check_step,views,$(MAKE) --no-print-directory views)
+	@$(call check_step,view-check,$(MAKE) --no-print-directory check-views)
+	@$(call check_step,view-check-bad-case,$(MAKE) --no-print-directory views-bad)
+
 # the check on a copy of the views with a pin taken out of the abstract, another moved to the north edge,
 # the slow model in place of the fast one, a sourced file in the functional constraints and a port that
 # matches nothing in the shift constraints, and it must fail on each
@@ -470,3 +477,30 @@ ir-estimate:
 clock-report: THREADS := 4
 clock-report:
 	ANALYZE='$(run_layout_script)' NETLIST=$(BUILD)/final.v WORK=build/clock-report tclsh scripts/clock_report.tcl
+
+# idle clock gates
+# The idle run with a probe in every root clock gate, which reaches inside the block and so is left out of the
+# sign-off bench. It must fail on a copy whose first partial-sum gate has its enable tied high.
+.PHONY: idle-gates idle-gates-bad check-idle-gates
+IDLE_GATES_BAD := $(OWNSIM)/idle_gates_bad
+bench_passed = { test "$$(tail -1 $(1))" = "BENCH PASS" && ! grep -q "BENCH FAIL" $(1); }
+
+idle-gates:
+	mkdir -p $(OWNSIM)
+	$(call run_idle_gates,$(RTL)) > $(OWNSIM)/idle_gates.log 2>&1 || { tail -20 $(OWNSIM)/idle_gates.log; exit 1; }
+	grep "root clock gates\|gated clocks" $(OWNSIM)/idle_gates.log
+	$(call bench_passed,$(OWNSIM)/idle_gates.log)
+
+idle-gates-bad:
+	rm -rf $(IDLE_GATES_BAD)
+	mkdir -p $(IDLE_GATES_BAD)
+	cp $(RTL) $(IDLE_GATES_BAD)/
+	sed -i 's/(rd_en | wr_en | rst)/((g == 0) | rd_en | wr_en | rst)/' $(IDLE_GATES_BAD)/coe_psum_buffer.v
+	! cmp -s rtl/coe_psum_buffer.v $(IDLE_GATES_BAD)/coe_psum_buffer.v
+	-$(call run_idle_gates,$(IDLE_GATES_BAD)/*.v) > $(IDLE_GATES_BAD).log 2>&1
+	! $(call bench_passed,$(IDLE_GATES_BAD).log)
+	grep "idle: 9 root clock gates still open .*u_psum.group\[0\]\.u_gate\." $(IDLE_GATES_BAD).log
+
+check-idle-gates:
+	@$(call check_step,idle-gates,$(MAKE) --no-print-directory idle-gates)
+	@$(call check_step,idle-gates-bad-case,$(MAKE) --no-print-directory idle-gates-bad)
