@@ -10,18 +10,39 @@ a second one. Rows MAP-01 to MAP-14 apply the items of the Address Map
 Checklist (section 7) to the register window of the interface specification
 (section Register window). Severity is high for a wrong result, a loss or a
 hang in normal traffic, medium for a wrong budget or a fault in a corner case,
-low for a limitation, and none where the item holds. A bench run is a run of
-the top-level testbench under that name.
+low for a limitation, and none where the item holds.
+
+A bench run is a run of the top-level testbench under that name. The sign-off
+command runs every bench run on the RTL and again, from three random start
+states and from all ones, on the synthesized and the routed netlists. A
+sign-off check is an item of that command, and an own check is a check of
+the project's Makefile. The last column names the run in which the covering
+test was seen passing.
+
+=====================  ==============================================  ==========================================
+Run                    Record                                          What ran
+=====================  ==============================================  ==========================================
+whole sign-off 4       Whole sign-off of layout 8 by make signoff      ``make signoff`` in a fresh clone of
+                                                                       commit ``9b7eec2``: every bench run, the
+                                                                       whole sign-off command (``SIGNOFF PASS``,
+                                                                       28 passed) and the own checks on the
+                                                                       routed layout
+CI at ``02913f4``      none (README, section Status)                   ``make ci`` in a fresh clone of commit
+                                                                       ``02913f4``, the same layout: 18 of 18
+                                                                       steps passed, the floorplan check among
+                                                                       them
+=====================  ==============================================  ==========================================
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 36 7 32 18
+   :widths: 6 30 6 26 20 12
 
    * - Id
      - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
+     - State
    * - DR-01
      - Collective 1 has window base 8, so its chunk 0 is buffer chunk 8 in
        row 4. The base came from the configuration macro after e2, too late
@@ -30,7 +51,9 @@ the top-level testbench under that name.
      - high
      - The window bases and sizes are flip-flops, and IS forms the absolute
        chunk, row and half before e1.
-     - bench run interleave, placed timing
+     - bench runs interleave (two bases beat by beat) and barrier; sign-off
+       slack
+     - fixed, passed in whole sign-off 4
    * - DR-02
      - A leaf with no children and a four-chunk window gets ``lc_`` beats
        for chunks 0 to 3 in consecutive cycles. Each reads the progress word
@@ -40,7 +63,8 @@ the top-level testbench under that name.
      - The OP write data of the two beats ahead is forwarded to a beat of the
        same collective, and a read that meets a write of its row is
        discarded.
-     - bench run workload
+     - bench runs workload and templates
+     - fixed, passed in whole sign-off 4
    * - DR-03
      - After idle a beat transfers at e0 while a registered gate enable opens
        only for e1, so its data and tag are lost while the control records an
@@ -49,7 +73,9 @@ the top-level testbench under that name.
      - The intake gates are enabled by the port transfer and the
        address-phase gate by ``hsel``, ``htrans`` and ``hready``, timed as
        clock-gating checks.
-     - bench run idle, placed timing
+     - bench run idle; sign-off slack, whose worst setup path at SS ends at
+       a gate enable (+17.7 ps)
+     - fixed, passed in whole sign-off 4
    * - DR-04
      - A reset during idle sees no clock edge behind closed gates, so
        enables and counters keep their values, and gated registers stay
@@ -57,7 +83,9 @@ the top-level testbench under that name.
      - high
      - Each gate is forced open while its domain's reset is asserted, and the
        time is part of each reset's minimum length.
-     - bench run resets, four-state reset simulation
+     - bench runs idle (reset while idle with a count pending) and resets;
+       own check four-state
+     - fixed, passed in whole sign-off 4
    * - DR-05
      - A collective needs three arrivals per chunk. After one child has
        contributed to chunk 2, software disables it, rewrites its tree and
@@ -67,6 +95,7 @@ the top-level testbench under that name.
        clears the window's counters before it completes, and a disable
        completes after the collective's last beat has left WB.
      - bench run abort
+     - fixed, passed in whole sign-off 4
    * - DR-06
      - The credit rule needs nine entries in each queue, about 7,500
        flip-flops. With hold multiplexers they take about 18,000 cells
@@ -76,7 +105,10 @@ the top-level testbench under that name.
      - Nine entries, each behind its own root gate instead of hold
        multiplexers, in an east band of about 60 um with the template macro
        flush with the south edge.
-     - bench run backpressure, floorplan check
+     - bench run backpressure (9 to 13 sends held while the outputs are
+       stalled); own check floorplan (bands, placed utilization 71.1%)
+     - fixed, bench passed in whole sign-off 4, floorplan in CI at
+       ``02913f4``
    * - DR-07
      - ``rx_`` carries two children's beats interleaved chunk by chunk. Each
        second beat waits four cycles for its chunk and holds the beats
@@ -85,7 +117,9 @@ the top-level testbench under that name.
      - The intakes stay in order, the other intake issues while one waits,
        and the specification states both rates, one beat per cycle and one
        every four cycles for back-to-back beats of one chunk.
-     - bench run workload, bench run interleave
+     - bench runs workload (1,000 beats per 1,000 cycles) and interleave
+       (400); sign-off goal reduce rate
+     - fixed, passed in whole sign-off 4
    * - DR-08
      - At the root the last send of a step and the step's completion are
        queued in one cycle. With ``wr_ready`` low and ``cpl_ready`` high the
@@ -93,7 +127,8 @@ the top-level testbench under that name.
      - medium
      - A completion is presented only after the send entries queued before
        it, or in the same cycle, have transferred.
-     - bench run backpressure, bench run barrier
+     - bench runs backpressure and barrier
+     - fixed, passed in whole sign-off 4
    * - DR-09
      - ``hresetn`` rises and the master starts a write in the next cycle.
        Behind a reset synchronizer the address phase is lost and answered
@@ -102,6 +137,7 @@ the top-level testbench under that name.
      - The register window takes ``hresetn`` directly. Only its copy for the
        core side is synchronized.
      - bench run resets
+     - fixed, passed in whole sign-off 4
    * - DR-10
      - The stage budget was stated as 790 ps where the derated
        clock-to-output leaves about 750 ps. The macro read is 272 ps, not
@@ -110,15 +146,20 @@ the top-level testbench under that name.
      - medium
      - The budgets are restated in the design plan (section Sizes and
        margins).
-     - placed timing, bench run workload
+     - sign-off slack (+17.7 ps setup at SS, +4.9 ps hold at FF) and clocks
+       (port skew); bench run workload (9 cycles), sign-off goal latency
+     - fixed, passed in whole sign-off 4
    * - DR-11
      - The grid was sized for the macros' 84 mW alone. The clock and logic
        power of about 19,000 flip-flops adds at least 40 mW, so a grid that
        just met 2% would read about 3%.
      - medium
-     - The grid is sized for about 130 mW, the macros plus the workload's
-       cell power.
-     - sign-off ir
+     - The grid is derived for the power that sign-off reads, the macros
+       plus the workload's cell power (196.5 mW).
+     - sign-off ir on layout 9 (1.29% VDD, 1.26% VSS, with the macros fed
+       on M8 and M9 only)
+     - fixed, passed within 2% on layout 9 (Macro supplies on M8 and M9);
+       over the plan's 1% share of the block, listed as open
    * - DR-12
      - Four macro pairs took 115 of 129 um in the middle of the north edge,
        which left no room for the register window and crossing against the
@@ -126,7 +167,8 @@ the top-level testbench under that name.
      - medium
      - The register window, crossing and AHB-Lite pins are in the north-west
        corner, and ``core_clk`` enters above the north macro row.
-     - floorplan check
+     - own check floorplan (pin sides and macro regions)
+     - fixed, passed in CI at ``02913f4``
    * - R2-01
      - Both copies of the block carried the same fixed window base, so the
        DPU could not give them separate windows and one access reached both
@@ -134,7 +176,8 @@ the top-level testbench under that name.
      - high
      - A static 16-bit input ``hbase`` is compared with ``haddr[31:16]``, and
        each instance gets its own value.
-     - bench run map
+     - bench run map (the map again at another base)
+     - fixed, passed in whole sign-off 4
    * - R2-02
      - A beat of chunk X is rejected at OP, and a good beat of X issues four
        cycles later, in the forward slot. It takes the rejected beat's S4
@@ -142,7 +185,9 @@ the top-level testbench under that name.
      - high
      - The forward is used only when the producing beat passed its OP
        checks. Otherwise the macro value is used, which is already current.
-     - bench run rejects
+     - bench run rejects (a bad then a good beat on one chunk at every
+       spacing)
+     - fixed, passed in whole sign-off 4
    * - R2-03
      - A child that runs one step ahead sends its step s+1 beat before this
        rank has completed step s. The beat is rejected, the child does not
@@ -153,7 +198,8 @@ the top-level testbench under that name.
        between ranks (step s+1 only after the parent completed step s,
        separate collectives for overlapping operations), and the engine
        rejects the early beat and reports it by an error completion.
-     - bench run rejects
+     - bench run rejects (class 4, step)
+     - no fix, the rejection passed in whole sign-off 4
    * - R2-04
      - A collective is disabled with two of its four chunks completed and
        then enabled again. The progress word still counts two, so the next
@@ -162,6 +208,7 @@ the top-level testbench under that name.
      - The enable writes zero to chunks completed and steps completed in the
        progress word. The step stays as written.
      - bench run abort
+     - fixed, passed in whole sign-off 4
    * - R2-05
      - A template write, a read-modify-write of the single-port macro, holds
        the port for two cycles just as a completing chunk's lookup samples
@@ -170,7 +217,9 @@ the top-level testbench under that name.
      - Two issue bubbles are inserted at IS for each template
        read-modify-write, and the port is granted when they reach S3. The
        topology and step-state macros are served alike.
-     - bench run templates
+     - bench run templates (register accesses against back-to-back last
+       beats)
+     - fixed, passed in whole sign-off 4
    * - R2-06
      - ``rx_`` holds a beat for chunk Y at its head, waiting for Y's sum, and
        behind it a beat for chunk X. ``lc_`` accepts a later beat for X and
@@ -180,7 +229,9 @@ the top-level testbench under that name.
      - A beat waits at IS while the other intake's buffer holds an
        earlier-accepted beat for the same collective and chunk, ``rx_``
        first on a tie.
-     - bench run interleave
+     - bench run interleave (FP32 sums that only acceptance order gets
+       right)
+     - fixed, passed in whole sign-off 4
    * - R2-07
      - A beat of chunk 2r issues six cycles after a non-last beat of chunk
        2r+1, so the macro row r is read at the edge at which its other half
@@ -190,8 +241,8 @@ the top-level testbench under that name.
      - Window bases are even, so the two chunks of a row belong to one
        collective, and a beat waits one cycle while the other chunk of its
        row is in S3 and will be written. ENABLE of an odd base answers ERROR.
-     - bench run map (odd base refused), bench run workload (odd window
-       sizes)
+     - bench runs map (odd base refused) and workload (odd window sizes)
+     - fixed, passed in whole sign-off 4
    * - MAP-01
      - A region whose base is not a multiple of its size would let the low
        offset bits select the wrong word.
@@ -201,6 +252,7 @@ the top-level testbench under that name.
        and the 64 KiB window at ``hbase`` x 0x10000 are each aligned to
        their size.
      - bench run map
+     - holds, passed in whole sign-off 4
    * - MAP-02
      - Two targets claiming one address would hide one of them.
      - low
@@ -208,7 +260,9 @@ the top-level testbench under that name.
        instances' windows overlap only if both ``hbase`` ties are equal,
        which the block cannot detect, so the integration notes require
        different values.
-     - bench run map
+     - bench run map; the chip's address map
+     - holds inside the block, passed in whole sign-off 4; the ties are the
+       chip's
    * - MAP-03
      - A region boundary decoded one word off would go unseen without
        probes at each edge.
@@ -219,6 +273,7 @@ the top-level testbench under that name.
        0x4FFC, 0x5000), the last word of the window (0xFFFC), and
        ``haddr[31:16]`` at ``hbase`` - 1 and ``hbase`` + 1.
      - bench run map
+     - holds, passed in whole sign-off 4
    * - MAP-04
      - A truncated compare of the upper address bits would make the window
        answer at more than one base.
@@ -226,6 +281,7 @@ the top-level testbench under that name.
      - Holds since R2-01. ``haddr[31:16]`` is compared in full with
        ``hbase`` and ``haddr[15:0]`` is decoded in full.
      - bench run map
+     - holds, passed in whole sign-off 4
    * - MAP-05
      - A wrong local offset would reach the right region at the wrong
        collective, slot or template.
@@ -234,7 +290,8 @@ the top-level testbench under that name.
        field: collective ``haddr[10:5]`` and word ``haddr[4:2]`` in the
        collective and topology regions, template ``haddr[11:4]`` and word
        ``haddr[3:2]``.
-     - bench run map, bench run templates
+     - bench runs map and templates
+     - holds, passed in whole sign-off 4
    * - MAP-06
      - Byte and word addresses mixed between the map and the decoder would
        make the map four times denser than documented.
@@ -243,6 +300,7 @@ the top-level testbench under that name.
        are accepted (``hsize`` 2, ``haddr[1:0]`` zero, SINGLE). The core side
        receives the word address ``haddr[15:2]``.
      - bench run map
+     - holds, passed in whole sign-off 4
    * - MAP-07
      - Two addresses reaching one resource would let a stray write change
        it.
@@ -251,6 +309,7 @@ the top-level testbench under that name.
        current step can be read at two addresses by design (``STEP`` and
        ``PROGRESS`` bits 7:0), and only ``STEP`` writes it.
      - bench run map
+     - holds, passed in whole sign-off 4
    * - MAP-08
      - An unmapped address answered OKAY would hide a software fault.
      - none
@@ -258,6 +317,7 @@ the top-level testbench under that name.
        crossing to the core, and state is unchanged, as the interface
        specification states.
      - bench run map
+     - holds, passed in whole sign-off 4
    * - MAP-09
      - A reserved word that absorbs writes would hide a software fault.
      - none
@@ -266,6 +326,7 @@ the top-level testbench under that name.
        registers. Reserved bits in a mapped word read as zero and ignore
        writes.
      - bench run map
+     - holds, passed in whole sign-off 4
    * - MAP-10
      - The core side decodes the word address again, and a mismatch with the
        register window's decode would store a word in the wrong place.
@@ -274,6 +335,7 @@ the top-level testbench under that name.
        core-side word (2,048 collective, topology and template words) and
        reads all of them back.
      - bench run map
+     - holds, passed in whole sign-off 4
    * - MAP-11
      - A decoder that agrees with itself but not with the document would
        pass a test derived from the decoder.
@@ -282,6 +344,7 @@ the top-level testbench under that name.
        map's ranges as typed from the interface specification, and sweeps
        all 16,384 word offsets of the window.
      - bench run map
+     - holds, passed in whole sign-off 4
    * - MAP-12
      - A region that cannot grow in place would move when the engine grows.
      - low
@@ -291,7 +354,8 @@ the top-level testbench under that name.
        region cannot double in place, since 4 KiB at 0x0800 is unaligned, so
        collectives 64 to 127 would take a second region at 0x1000. No fix,
        because 64 collectives is the requirement.
-     - review only
+     - review only, no test
+     - accepted
    * - MAP-13
      - An interconnect that passes fewer address bits, or another unit,
        would disagree with the block on the window.
@@ -300,10 +364,12 @@ the top-level testbench under that name.
        only. The window is 64 KiB placed by ``hbase`` at bits 31:16, so a
        fabric that truncates the upper bits gets ERROR rather than an alias.
      - bench run map
+     - holds, passed in whole sign-off 4
    * - MAP-14
      - A sweep not rerun after a map change would pass a stale decoder.
      - none
      - The map is stated once, in the interface specification, and bench
        run map runs in CI on every landing, so any change to the decoder or
        its expected ranges is swept again.
-     - bench run map
+     - bench run map, in CI
+     - holds, passed in CI at ``02913f4`` and in whole sign-off 4

@@ -1,118 +1,447 @@
 Orsayn-COE integration notes
 ============================
 
-The DPU carries two instances of ``coe``, one for each 400G port. Each is a
-hardened block with its own register window, clocks and resets, and its
-behaviour at the ports is given in the interface specification (Orsayn-COE
-interface). These notes list what the chip must supply and what the block
-hands over.
+``coe`` is the collective offload engine of the DPU, hardened as one block of
+211.410 x 140.940 um in ASAP7 with 20 SRAM macros. The DPU carries two
+instances, one for each 400G port. Each has its own register window, clocks,
+resets and scan chains, and both are built from the same views. What the
+block does at its ports and registers is given in the interface
+specification (Orsayn-COE interface), and how it is built in the design plan
+(Orsayn-COE design plan).
 
-Ports to tie
-------------
+These notes describe layout 9, whose macros are fed on M8 and M9 only. Its
+routed layout passed the sign-off command's layout checks and the own checks
+on the routed layout; the whole run of the release from a clean checkout is
+recorded with the release in the README. Each figure below names the run that
+made it, by its name in the table of runs (Runs), where what was not run is
+also listed.
 
-===================  ==========================================================
-Port                 Connection
-===================  ==========================================================
-``hbase[15:0]``      constant, the window base address bits 31:16, with a
-                     different value for each instance
-``test_mode``        the chip's test-mode control, 0 in functional operation
-``scan_en``          the chip's scan enable, 0 in functional operation
-``scan_in[K-1:0]``   the chip's scan inputs, or 0 where a chain is not accessed
-``scan_out[K-1:0]``  the chip's scan outputs, or left open
-===================  ==========================================================
+Instances
+---------
 
-``hbase`` must not change while the fabric can select the block. In
-functional operation ``scan_en`` and ``test_mode`` are timed at 40% of the
-core period, so they must be driven from registers or constants. K is fixed
-at the first synthesis (36 planned). Each chain is clocked by ``core_clk`` or
-by ``hclk`` alone, so both clocks are pulsed during shift. ``hprot``,
-``hmastlock``, ``rx_tlast`` and ``lc_tlast`` are ignored but should be
-connected.
+The two instances differ only in the ties that the chip makes outside them.
 
-Clocks and resets
------------------
+=====================================  ===================================================  ==============
+Port                                   Connection                                           Per instance
+=====================================  ===================================================  ==============
+``hbase[15:0]``                        constant, the window base, ``haddr[31:16]``          different
+``scan_in[35:0]``, ``scan_out[35:0]``  the chip's scan network, or ``scan_in`` tied 0 and   as the chip's
+                                       ``scan_out`` left open                               test plan
+``scan_en``, ``test_mode``             the chip's test controls, 0 in functional operation  same
+``hprot``, ``hmastlock``,              connected as usual, ignored by the block             same
+``htrans[0]``, ``rx_tlast``,
+``lc_tlast``
+=====================================  ===================================================  ==============
 
-==============  =============================================  ===============================
-Port            Kind                                           Minimum length
-==============  =============================================  ===============================
-``core_clk``    1.1 GHz in function, 100 MHz in shift
-``hclk``        500 MHz in function, 100 MHz in shift,
-                asynchronous to ``core_clk``
-``core_rst_n``  active low, asserted and deasserted            32 ``core_clk`` and 8 ``hclk``
-                asynchronously, synchronized inside            cycles
-``hresetn``     active low, deasserted synchronously to        8 ``hclk`` and 16 ``core_clk``
-                ``hclk`` as AHB-Lite requires                  cycles
-==============  =============================================  ===============================
+Each instance answers a 64 KiB window at ``hbase`` x 0x10000 and compares the
+full ``haddr[31:16]`` with ``hbase``, so the fabric must pass all 32 address
+bits. The two ``hbase`` values must differ, because neither instance can see
+the other's window (Orsayn-COE design review, MAP-02). ``hbase`` is read in
+the ``hclk`` domain only and must not change while the fabric can select the
+block. Sign-off takes it as a static input and times it at 800 ps on
+``hclk``. Its pins lie on the north edge between 36.6 and 41.1 um, so the
+tie cells belong near the north-west corner.
 
-The minimum lengths are those of the interface specification (section
-Resets). They count cycles of both clocks, so both clocks must run while
-either reset is asserted. The resets may be asserted together or apart, in
-any order. ``test_mode`` bypasses the core reset synchronizer, so it must be
-0 whenever ``core_rst_n`` is driven asynchronously.
-
-Register window
----------------
-
-Each instance answers a 64 KiB window at ``hbase`` x 0x10000 and accepts only
-32-bit aligned single transfers. The fabric must pass the full 32-bit
-``haddr`` with ``hsel``, because the block compares ``haddr[31:16]`` with
-``hbase`` and answers ERROR on a mismatch. The map is given in the interface
-specification (section Register window).
+Some outputs are constant and may be left open: ``tx_tlast`` (1),
+``tx_tuser[63:40]``, ``wr_desc[15:10]``, and ``cpl_data`` bits 7:2, 55:51 and
+127:57 (0).
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database into
-``build/handoff/``, which is never committed.
+``make views`` builds the views from the routed database of the signed-off
+layout into ``build/coe/views/``, which is never committed.
 
-==========  ============================  =====================================
-View        File                          Contents
-==========  ============================  =====================================
-GDS         ``coe.gds``                   layout, cells and macros merged
-LEF         ``coe.lef``                   abstract with pins and obstructions
-Liberty     ``coe_slow.lib``              SS, 0.63 V, 100 C
-Liberty     ``coe_fast.lib``              FF, 0.77 V, 0 C
-Netlist     ``coe.v``                     routed netlist with scan chains
-SPEF        ``coe.spef``                  extracted parasitics
-SDC         ``coe_func.sdc``,             constraints of the two modes, with
-            ``coe_shift.sdc``             the port budgets the block was
-                                          closed against
-==========  ============================  =====================================
+==================  =============================================  ==============================================
+View                Contents                                       Use
+==================  =============================================  ==============================================
+GDS                 the layout with its fill and decap cells,      chip assembly, DRC and LVS
+                    merged with the cells' layouts
+LEF                 abstract: outline, pins, obstructions, the     chip floorplan and routing
+                    M9 supply pins
+Liberty, SS         0.63 V, 100 C, with the long-life grade's      chip setup timing
+                    derates in its arcs
+Liberty, TT and FF  0.7 V, 25 C and 0.77 V, 0 C                    power at TT, hold at FF
+Netlist             routed netlist without supply pins, and a      timing and simulation, and LVS or
+                    copy with them                                 power-aware checks
+SPEF                extracted parasitics at SS, TT and FF, the     timing the block flat from its netlist
+                    sign-off extraction corners
+SDC                 one standalone file per mode (``func``,        timing the block alone, and the port
+                    ``shift``), sourcing no other file             budgets that it was closed against
+==================  =============================================  ==============================================
 
-The macros in the block are the PDK's placeholder memories, which have no
-layout, so the GDS holds them as empty cells. Their timing is a typical view
-only, and figures at the memory pins are estimates. The Liberty views are
-written one corner at a time from constraints without input driver cells.
+The three Liberty views carry each clock's insertion delay from its pin to
+the registers (section Clocks). Their arcs through the macros rest on the
+macros' typical-only Liberty (0.7 V, 25 C), so every figure of the block's
+Liberty views is an estimate, at SS and FF too. Sign-off used one set of RC
+rules for the slow and the fast corner (102.5 pF of wire capacitance at both,
+whole sign-off 4), so the SS and FF SPEF carry the same wire capacitance.
 
-Pins and power
---------------
+The macros are the kit's placeholder memories, which have no layout. The GDS
+holds them as empty cells, and sign-off DRC and LVS took them as their LEF
+pins (whole sign-off 4).
 
-======  ==========================================================  ==========
-Edge    Ports                                                       Layers
-======  ==========================================================  ==========
-West    ``rx_``, ``lc_``                                            M4, M6
-East    ``wr_``, ``tx_``, ``cpl_``                                  M4, M6
-North   AHB-Lite, ``hbase``, ``core_clk``, ``hclk``, resets, scan   M5, M7
-        and test
-South   none
-======  ==========================================================  ==========
+==================  ===============================================
+View                File in ``build/coe/views/``
+==================  ===============================================
+GDS                 ``coe.gds``
+LEF                 ``coe.lef``
+Liberty             ``coe_SS.lib``, ``coe_TT.lib``, ``coe_FF.lib``
+Netlist             ``coe.v``, ``coe_pg.v`` (with supply pins)
+SPEF                ``coe_SS.spef``, ``coe_TT.spef``, ``coe_FF.spef``
+SDC                 ``coe_func.sdc``, ``coe_shift.sdc``
+==================  ===============================================
 
-The block routes signals on M1 to M7 and its power grid on M8 and M9, with
-M1 rails and, inside the outline of each macro only, M5 straps that join the
-macro's M4 supply stripes. The M5 straps depart from the specification's power
-layers and need the chip's agreement (see the plan's Power grid section). The
-block's supply pins ``VDD`` and ``VSS`` are its M9 straps, and the chip grid
-must join them there. The block may be placed in R0, MX, MY or R180, and a mirrored
-copy must stay on the routing grid.
+Pins
+----
 
-The static IR-drop limit of 2% per rail is divided between the levels, since
-their drops add. The plan holds the block to 1% of the supply from its M9
-pins to any cell, which leaves 1% to the chip grid down to those pins. That
-share is the plan's figure and must be confirmed with chip integration. The
-block draws about 130 mW (planned), of which 84 mW is the memories'.
+Positions are those of the routed layout of whole sign-off 4 with the block
+in R0, measured from the lower-left corner of the die. Pins of one edge
+alternate between its two layers in the order below. The south edge has no
+pins.
 
-Not yet delivered
------------------
+=====  ==============  ========================================================  ======
+Edge   Span (um)       Ports, in order                                           Layers
+=====  ==============  ========================================================  ======
+West   1.0 to 62.4     ``rx_tdata`` and ``lc_tdata`` of lanes 0 to 7, bit by     M4, M6
+                       bit, so ``rx_tdata`` is on M4 and ``lc_tdata`` on M6
+West   62.5 to 70.4    ``rx_tvalid``, ``rx_tready``, ``rx_tlast``, ``rx_tuser``  M4, M6
+West   70.5 to 78.5    ``lc_tvalid``, ``lc_tready``, ``lc_tlast``, ``lc_tuser``  M4, M6
+West   78.6 to 139.9   ``rx_tdata`` and ``lc_tdata`` of lanes 8 to 15            M4, M6
+East   1.0 to 43.3     ``tx_tdata`` of lanes 0 to 7                              M4, M6
+East   43.5 to 64.8    ``wr_valid``, ``wr_ready``, ``wr_desc``                   M4, M6
+East   65.0 to 75.9    ``tx_tvalid``, ``tx_tready``, ``tx_tlast``, ``tx_tuser``  M4, M6
+East   76.1 to 97.5    ``cpl_valid``, ``cpl_ready``, ``cpl_data``                M4, M6
+East   97.7 to 139.9   ``tx_tdata`` of lanes 8 to 15                             M4, M6
+North  2.1 to 41.1     ``hclk``, ``hresetn``, ``hsel``, ``haddr``, ``htrans``,   M5, M7
+                       ``hwrite``, ``hsize``, ``hburst``, ``hprot``,
+                       ``hmastlock``, ``hready``, ``hwdata``, ``hrdata``,
+                       ``hreadyout``, ``hresp``, ``hbase``
+North  42.1 to 42.6    ``scan_in[35]``, ``scan_out[35]``                         M5, M7
+North  45.1 to 99.7    ``scan_in`` and ``scan_out`` of chains 0 to 16, in pairs  M5, M7
+North  103.7 to 106.7  ``core_rst_n``, ``test_mode``, ``core_clk``, ``scan_en``  M5, M7
+North  111.7 to 207.4  ``scan_in`` and ``scan_out`` of chains 17 to 34           M5, M7
+=====  ==============  ========================================================  ======
 
-Routing and sign-off are not yet done, so no hand-off view has been built and
-the figures above are planned. The README carries the current status.
+The west edge holds 1,158 pins, the east 839 and the north 208. Lane ``l``
+carries bits 32l to 32l+31 of each data bus. ``core_clk`` is on M7 at
+105.680 um, ``hclk`` on M5 at 2.076 um, and ``core_rst_n``, ``test_mode`` and
+``scan_en`` on M5. Every ``scan_in`` is on M5 and every ``scan_out`` on M7.
+
+=====  ==========================
+Layer  Pin shape (um)
+=====  ==========================
+M4     0.084 x 0.024
+M5     0.024 x 0.084
+M6     0.070 x 0.032
+M7     0.032 x 0.070
+=====  ==========================
+
+An instance mirrored about its vertical axis (MY) has its receive side on the
+east. A mirrored instance must be placed so that its pins stay on the chip's
+routing tracks.
+
+Clocks
+------
+
+============  ===========  ================  =========  ===========================================
+Clock         Pin          ``func``          ``shift``  Serves
+============  ===========  ================  =========  ===========================================
+``core_clk``  north, M7    909 ps (1.1 GHz)  10 ns      the engine and its data ports
+``hclk``      north, M5    2.0 ns (500 MHz)  10 ns      the register window, asynchronous to
+                                                        ``core_clk``
+============  ===========  ================  =========  ===========================================
+
+The block was closed with 27 ps of setup and 8 ps of hold uncertainty on
+every clock in both modes, and the jitter of the chip's clocks at the block's
+pins must fit within them. Inside the block both clocks reach 64 root clock
+gates through 38 trunk nets on M6 and M7 (layout 9). The slowest
+clock transition at any pin of the trees was 55.0 ps at SS, 49.4 ps at TT and
+47.3 ps at FF (own check clock-slew on layout 9).
+
+The insertion delay runs from the clock pin to the clock pins of the registers and memories,
+with propagated clocks and no derate, on the routed layout 9 and its sign-off parasitics
+(``make clock-report``, layout 9 record). Both modes give the same figures, since the trees are the
+same. Skew is the spread of the arrivals over all sinks of the clock.
+
+============  ======  ======  =====  =====  =====  ====
+Clock         Corner  Sinks   Min    Max    Mean   Skew
+                              (ps)   (ps)   (ps)   (ps)
+============  ======  ======  =====  =====  =====  ====
+``core_clk``  SS      18,354  307.1  344.1  327.3  37.0
+``core_clk``  TT      18,354  226.2  258.3  244.7  32.1
+``core_clk``  FF      18,354  179.7  209.9  197.9  30.2
+``hclk``      SS      171     125.6  148.1  138.6  22.5
+``hclk``      TT      171     94.0   110.9  103.7  17.0
+``hclk``      FF      171     75.9   89.7   83.8   13.9
+============  ======  ======  =====  =====  =====  ====
+
+With the grade's derates at SS the mean insertion is 367.8 ps on ``core_clk`` and 156.0 ps on
+``hclk``. The Liberty views carry the insertion delays of their own corner.
+
+Port budgets count from the mean arrival of the clock at the block's
+registers. The chip must therefore balance its clock to the block's
+registers, and not to its clock pins, and the mean insertion delay above is
+the offset between the two. Sign-off holds every port register within 5% of
+the period of that mean (45.5 ps on ``core_clk`` and 100 ps on ``hclk`` in
+``func``), and every one was within it in whole sign-off 4.
+
+Port budgets
+------------
+
+The input and output delays below are the time that the chip may take
+outside the block, from the clock edge at the block's mean arrival to the pin
+for an input, and from the pin to the chip's capturing edge for an output.
+They apply to every port of an interface, ready signals included. Minimum
+delays are 0. The time left inside the block is derived in the design plan
+(section Sizes and margins).
+
+=======================================  ============  ===================  ===========================
+Ports                                    Clock         Delay outside,       Left inside the block
+                                                       ``func`` (ps)        (ps)
+=======================================  ============  ===================  ===========================
+``rx_``                                  ``core_clk``  410                  472 to the first register
+``lc_``                                  ``core_clk``  455                  427 to the first register
+``wr_``, ``tx_``                         ``core_clk``  365                  517 from the queue register
+``cpl_``                                 ``core_clk``  410                  472 from the queue register
+AHB-Lite, ``hresetn``                    ``hclk``      1,000                973
+``scan_en``, ``test_mode``, scan ports   ``core_clk``  363.6 (40%)
+of chains 0 to 34
+``hbase``, scan ports of chain 35        ``hclk``      800 (40%)
+``core_rst_n``                           none          asynchronous, at
+                                                       most 909 to the
+                                                       synchronizer
+=======================================  ============  ===================  ===========================
+
+In ``shift`` every port has 4.0 ns each way at the 10 ns period, and
+``core_rst_n`` is timed on ``core_clk`` with 4.0 ns and a hold check, because
+the tester drives it in step with the clock.
+
+The budgets assume of the chip:
+
+* every input is driven by a ``BUFx4_ASAP7_75t_L`` or a stronger driver,
+* every output carries at most 10 fF, its wire included,
+* every net into the block's pins meets the grade's transitions (section
+  Long-life grade),
+* the clock edge from which the chip counts is the block's mean arrival.
+
+A weaker driver or a heavier load needs the block to be timed again with the
+chip's values. The port paths are the tightest of the block. On layout 9 (layout 9 sign-off)
+the worst setup path at SS ran from ``cpl_ready`` to a completion-entry clock gate (+26.6 ps),
+the worst output path at SS ended at ``cpl_valid`` (+116.0 ps), and the closest output hold at
+FF was at ``wr_desc[85]`` (+48.8 ps against the zero minimum delay).
+
+Resets
+------
+
+==============  ====================================  =====================  ==================================
+Reset           Kind                                  Minimum length         First transfer after it
+==============  ====================================  =====================  ==================================
+``core_rst_n``  active low, asserted and deasserted   32 ``core_clk`` and 8  ``rx_tready`` and ``lc_tready``
+                asynchronously, synchronized by two   ``hclk`` cycles        rise within four ``core_clk``
+                stages inside                                                cycles, and the first beat is
+                                                                             served normally
+``hresetn``     active low, deasserted synchronously  8 ``hclk`` and 16      an address phase in the first
+                to ``hclk`` as AHB-Lite requires      ``core_clk`` cycles    ``hclk`` cycle after it is served
+==============  ====================================  =====================  ==================================
+
+The lengths are those of the interface specification (section Resets). They
+count cycles of both clocks, so both clocks must run while either reset is
+asserted. The resets may be asserted alone or together and released in
+either order. ``test_mode`` bypasses the core reset synchronizer, so it must
+be 0 whenever ``core_rst_n`` is driven asynchronously. What each reset clears
+is stated in the same section. Bench run resets applies each reset at its
+minimum length alone and together, in mid-traffic and in every cycle of a
+core-side register access, and passed in whole sign-off 4.
+
+Power
+-----
+
+======================================  ===========  =========================================================
+Figure                                  Value        Run and conditions
+======================================  ===========  =========================================================
+Whole block, sustained workload         196.5 mW     whole sign-off 4, power check on bench run workload,
+                                                     ``func`` at TT, macros at their stated power (estimate)
+Macros, stated                          84 mW        4 mW for each 1R1W macro and 6 mW for each single-port
+                                                     macro, the specification's figures
+Standard cells, sustained workload      51.141 mW    whole sign-off 4, own check idle-power, routed netlist
+                                                     simulated, TT
+Standard cells, idle                    1.129 mW     the same run
+Idle to workload ratio                  2.21%        the same run, against the specification's 15%
+======================================  ===========  =========================================================
+
+The whole-block figure is the power with which sign-off judged the grid. Its
+activity comes from a run without cell delays, so glitch power is left out,
+and its macro share rests on stated figures, so it is an estimate. The
+standard-cell figures come from the routed netlist's own simulation and
+serve the idle ratio.
+
+The supply pins are the block's M9 straps, which run north to south over the
+whole core. The two nets alternate every 1.6 um. The chip's grid must join
+every strap.
+
+=====  =====  ======  ==========  ==========  ======================  ================
+Net    Layer  Straps  Width (um)  Pitch (um)  x, first to last (um)   y (um)
+=====  =====  ======  ==========  ==========  ======================  ================
+VDD    M9     65      0.8         3.2         3.28 to 208.88          1.07 to 139.87
+VSS    M9     66      0.8         3.2         1.68 to 210.48          1.04 to 139.90
+=====  =====  ======  ==========  ==========  ======================  ================
+
+The block routes signals on M1 to M7 and its power grid on M1 rails, M8 and M9. Each macro's M4
+supply stripes reach the M9 straps through via stacks, which leave on M2 to M7 only their pads
+(plan, section Power grid). No supply wire of the block lies on M2 to M7 (floorplan check on
+layout 9).
+
+The specification's static IR-drop limit of 2% per rail is shared between the
+levels, since their drops add. The plan holds the block to 1% of the supply
+from its M9 pins to any cell and leaves 1% to the chip's grid down to those
+pins. Sign-off, with ideal supplies at the M9 pin shapes, read 1.29% on VDD
+(9.01 mV) and 1.26% on VSS (8.81 mV), both at the progress macro, at 0.7 V
+(layout 9 record). The block is therefore 0.29 points over its share, and the
+chip's grid must hold its own drop to 0.71% unless the share is agreed again.
+Sign-off takes each macro at the specification's power on top of its own
+Liberty power, 8.1 mW for a partial-sum macro, so the figure is on the safe
+side.
+
+Scan and test
+-------------
+
+Scan is full. Every flip-flop is a scan flip-flop on one of 36 chains, and
+the 64 root clock gates take ``scan_en`` as their test enable.
+
+=======  ============  ===============================  ===================================
+Chains   Clock         Flip-flops per chain             Ports
+=======  ============  ===============================  ===================================
+0 to 34  ``core_clk``  523 (24 chains) or 524 (11)      ``scan_in[34:0]``, ``scan_out[34:0]``
+35       ``hclk``      171                              ``scan_in[35]``, ``scan_out[35]``
+=======  ============  ===============================  ===================================
+
+The chains hold 18,487 flip-flops (whole sign-off 4). No chain mixes clocks,
+none holds more than 600 flip-flops, and none ends on one of the five
+synchronizer first stages. Each link is taken from the flip-flop's inverted
+output, so the chains differ in polarity. At ``scan_out`` of chains 0, 1, 2,
+4, 5, 6, 9, 10, 11, 12, 13, 15, 16, 17, 20, 22, 24, 25, 26, 27, 29, 30, 32, 34
+and 35 the shifted bits come out inverted, and at chains 3, 7, 8, 14, 18, 19,
+21, 23, 28, 31 and 33 they come out true (own check scan-shift, whole
+sign-off 4). The order of the flip-flops in each chain is written by the
+layout flow to its report ``scan_chains.txt`` and is not among the hand-off
+views.
+
+==============  ============  ===========================================================
+Port            ``func``      ``shift``
+==============  ============  ===========================================================
+``scan_en``     0             1, which opens every clock gate; a tree of 528 buffers
+                              carries it to 18,551 scan-enable pins
+``test_mode``   0             1, which bypasses the core reset synchronizer, so that
+                              ``core_rst_n`` acts on the registers directly
+clocks          as above      ``core_clk`` and ``hclk`` each at 10 ns, both pulsed
+==============  ============  ===========================================================
+
+In ``func`` both controls must come from registers or constants, since they
+are timed at 40% of the core period. Sign-off times ``func`` and ``shift``
+only, so capture has no mode of its own. The scan-shift check shifted a
+random pattern through all 36 chains of the routed netlist in whole sign-off
+4. No test patterns were generated.
+
+Long-life grade
+---------------
+
+The part is qualified for ten years of continuous service, and the block was
+signed off with the long-life grade that a build-time script writes from the
+installed kit into the constraints.
+
+==============================================  ================================================
+Item                                            Value
+==============================================  ================================================
+Late cell derate, setup                         1.134 (1.05 for OCV x 1.08 for aging)
+Early cell derate                               0.95
+Net derate, late and early                      1.05 and 0.95
+Typical-only macros, late and early             1.247 (1.10 x 1.05 x 1.08) and 0.855
+Maximum transition at SS, data                  110 ps
+Maximum transition at SS, clock paths           60 ps
+Clock nets from the clock pins to the root      M6 and M7 only, outside vias and pin access
+gates' clock inputs
+==============================================  ================================================
+
+On layout 9 the worst data transition at SS was 101.8 ps (layout 9 sign-off), the slowest
+clock transition 55.0 ps, and the layer check read 0.000 um of trunk wire
+below M6 (1,607.4 um on M6 and M7, 5.9 um of pin access).
+
+When the chip times the block from its views, it must apply the grade as
+follows.
+
+* The SS Liberty view holds the grade's derates in its arcs, which the chip
+  must not derate again. The chip's own cells and nets on every path to and
+  from the block's ports take the late cell derate of 1.134 for setup, on top
+  of OCV.
+* Timed flat from the routed netlist and SPEF, the block takes every derate
+  of the table, the macros' included.
+* The transition limits hold at the block's pins, so every chip net into an
+  input meets 110 ps at SS, and the nets into ``core_clk`` and ``hclk`` meet
+  60 ps.
+* The chip's clock nets from its clock source to ``core_clk`` and ``hclk`` are
+  part of the trunk and stay on M6 and M7. The ``hclk`` pin is on M5, so the
+  via down to it counts as pin access.
+
+Departures and open items
+-------------------------
+
+The sign-off list of open misses holds the first two rows, under the project's own keys.
+
+===============================  ====================================================  ================================
+Item                             Figure                                                Run or source
+===============================  ====================================================  ================================
+Block share of static drop       1.29% on VDD and 1.26% on VSS at the progress         layout 9 sign-off
+                                 macro, against the plan's 1% share (the
+                                 specification's 2% is met)
+Global routing                   ends with 1 gcell edge one track over on M6, at the   stacks 3, layout 9
+                                 progress macro's pin edge (22 after its first
+                                 pass); detailed routing leaves no violation
+Placeholder memories             no layout, typical-only Liberty, so timing and        layout 9 sign-off
+                                 power through them are estimates
+Scan chain order and polarity    not among the views                                   layout flow report, own check
+                                                                                       scan-shift
+DRC deck                         66 of the die's 330 windows are sampled; markers in   layout 9 sign-off
+                                 the rules that stock blocks break too are not judged
+LVS                              the kit has no LVS deck, so metal and vias were       layout 9 sign-off
+                                 traced to the cells' pins and no device was
+                                 extracted
+Antenna                          the kit has no antenna rules, so no check ran         layout 9 sign-off
+RC rules                         one set for the slow and the fast corner              layout 9 sign-off
+Surviving mutants                see the README; the idle clock-gate check runs        own check idle-gates
+                                 as an own check, since the sign-off bench may not
+                                 reach inside the block
+Coverage                         98.9% of lines and 98.1% of branches; 7 lines and     whole sign-off 4
+                                 6 branches of the step tracker that no input
+                                 reaches
+Idle-power check                 leaves out the 1,536 nets of the macros' read         README (section Open items and
+                                 ports, about 0.2% of workload power, so the ratio     known weaknesses)
+                                 is slightly pessimistic
+===============================  ====================================================  ================================
+
+Runs
+----
+
+====================  ============================================  ==========================================
+Run                   Record                                        What ran
+====================  ============================================  ==========================================
+layout 9 sign-off     Macro supplies on M8 and M9                   the sign-off command on layout 9 with
+                                                                    ``--only slack,electrical,ir,grid,
+                                                                    routing`` and ``--only drc,lvs,antenna,
+                                                                    placement,macros``, all passed
+stacks 3, layout 9    Macro supplies on M8 and M9                   layout 9 to global routing and detailed
+                                                                    routing
+whole sign-off 4      Whole sign-off of layout 8 by make signoff    ``make signoff`` in a fresh clone of
+                                                                    commit ``9b7eec2`` (layout 8, with M5
+                                                                    straps over the macros)
+====================  ============================================  ==========================================
+
+Layout 9 differs from layout 8 only in the macros' supply stacks and what placement and routing
+made of them; the netlist, pins and constraints are the same. Figures of the bench, coverage and
+the pin positions come from whole sign-off 4 and hold for layout 9. The power and idle-power
+figures and the port-register skew come from whole sign-off 4 on layout 8; the release's whole
+run renews them (README, section Release).
+
+Not run: timing of the block from its own Liberty views, DRC outside the sampled windows, LVS with
+device extraction, an antenna check, test pattern generation, and any analysis of the chip's grid
+above the block's M9 pins.

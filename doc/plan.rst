@@ -224,8 +224,9 @@ Clocking
 --------
 
 ``core_clk`` enters at the middle of the north edge, above the north macro
-row. A buffered trunk on M7 and M6 alone carries it to the clock pins of about
-45 root clock gates (``ICGx2_ASAP7_75t_L`` inside ``coe_clock_gate``), each
+row. A buffered trunk on M7 and M6 alone carries it to the clock pins of the
+59 root clock gates of ``core_clk`` (``ICGx2_ASAP7_75t_L`` inside
+``coe_clock_gate``; ``hclk`` has 5 more, 64 in all), each
 placed at the centre of the logic it serves. Each register and macro clock pin
 is behind exactly one root gate and synthesis infers no further gates, so the
 trunk is the whole network from the port to the gates. Below each gate the
@@ -324,33 +325,28 @@ from one end only dropped more than 2%. M8 straps 0.2 um wide lie on every
 tenth rail of their net and join the M9 straps. M2 to M7 carry the signals and
 the clock trunk.
 
-Over each macro, M5 straps 0.216 um wide, one every 1.0 um with the nets
-alternating, cross all of the macro's M4 supply stripes, and M8 straps 0.2 um
-wide, one every 2.4 um, cross the M5 straps and reach the M9 straps. The M8
-straps are kept narrow, because the stacks from M5 to M8 close the M6 and M7
-tracks under them.
-
-The specification puts power on M8 and M9, and the M5 straps over the macros
-depart from it. The macros' supply pins are M4 stripes, which run the same way
-as M8, so an M8 strap can reach a stripe only through a stack from a layer that
-crosses it. Stacks from every stripe straight to the M9 straps close M5 to M7
-at each crossing. Built that way, with the flow's settings otherwise unchanged,
-the layout's global routing ended with 73 gcell edges over its reserve (310
-after the first pass), against 5 (76) with the M5 straps. The M5 straps stay
-inside each macro's outline, where M5 carries no pin, and take about a fifth of
-its tracks there. This departure needs the chip's agreement.
+Each macro's supply pins are M4 stripes 96 nm wide, which run the same way as M8, so the macros
+are fed by via stacks from M4 straight to the M9 straps that cross them, two cuts wide like the
+rail stacks. Every stack closes M5 to M8 where it stands, and its M6 pad closes an M6 track at
+every stripe, where M6 is the only horizontal layer left over a macro. The stacks are therefore
+counted from each macro's current, at 0.065 mA a stack for the specification's power at 0.7 V.
+A macro with at least twice the stacks that it needs (the template and topology macros) keeps a
+checkerboard of them, every other column on each stripe and shifted by one on the next. Then the
+stacks within 2.5 um of the pin edge are taken out, nearest first, as long as the macro keeps
+what it needs and every stripe keeps one. A partial-sum net with three columns over its macro
+thus gives up the column at its pin edge, and the step-state macros keep every stack. The
+stacks stay spread over each macro, because the current runs along the thin stripes. No supply
+wire of the block lies on M2 to M7, only the pads of the stacks.
 
 The rail vias from M1 to M2 keep 30 nm from the V1 cuts inside scan flip-flops
 and clock gates (rule V1.S.3). Where a cell's cut is closer, the rail via keeps
 its one clear cut or, if both cuts are close, is removed, as long as the rail
 piece keeps another via.
 
-The grid is sized for about 130 mW (planned), derived below. The macros' part
-sits in the two rows along the north and south edges, so the M8 straps over
-those rows carry most of the current. Static drop is at most 2% per rail at
-sign-off. The chip's grid down to the block's pins adds a drop of its own, so the
-plan holds the block to 1% of the supply and leaves 1% to the levels above
-(planned share, to be confirmed with chip integration).
+The grid is derived below for the power that sign-off read on the routed layout. Static drop is
+at most 2% per rail at sign-off. The chip's grid down to the block's pins adds a drop of its own,
+so the plan holds the block to 1% of the supply and leaves 1% to the levels above (planned share,
+to be confirmed with chip integration).
 
 Floorplan
 ---------
@@ -410,7 +406,7 @@ South  none
 =====  ==========================================================  ==========
 
 Signals use M1 to M7. The macros block M1 to M4 over their area, so M5 to M7
-cross them. Power uses M1 rails, M8 and M9, and M5 straps over the macros (see
+cross them. Power uses M1 rails, M8 and M9, joined to the macros by via stacks (see
 Power grid).
 
 Sizes and margins
@@ -488,7 +484,15 @@ choice made before e1, so that they sample at e1.
 IR load
 ^^^^^^^
 
-The macros draw 16 x 4 + 2 x 4 + 2 x 6 = 84 mW, and the standard cells about
-45 mW in the sustained workload (estimate), about 130 mW in all. At the
-typical corner's 0.7 V, where the drop is judged, that is about 186 mA per
-rail and about 4 W/mm2 over the planned die.
+Sign-off reads 196.5 mW in the sustained workload at the typical corner. It takes each macro at
+the specification's power (16 x 4 + 2 x 4 + 2 x 6 = 84 mW) on top of the power that the
+macro's own Liberty gives at the workload (77.1 mW in all, 4.1 mW for a partial-sum macro), and
+the standard cells draw 35.4 mW. At 0.7 V that is 281 mA per rail, 6.6 W/mm2 over the die. A
+partial-sum macro draws 8.1 mW, or 11.6 mA, through its stacks.
+
+On layout 9 sign-off reads 1.29% on VDD and 1.26% on VSS, both at the progress macro, whose 19
+stripes of each net meet 57 stacks. The grid thus keeps 0.71 points of margin against the
+specification's 2% per rail, and is 0.29 points over the block's 1% share, which the plan cannot
+hold with stacks from M4 alone: they meet a stripe every 3.2 um through a single V5 cut. The
+worst standard-cell pin, in the rows east of the progress macro, reads 7.48 mV (1.07%) on VDD,
+and the worst partial-sum macro 6.86 mV (0.98%) on VSS.

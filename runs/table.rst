@@ -46,11 +46,17 @@ Date        Run                         Stage        WNS     TNS  Hold WNS  Over
 2026-12-24  route8, sign-off, 6 slew    route        +20.0   0    +4.9      0         0       75.6%
 2026-12-24  route8 repaired, sign-off   route        +17.7   0    +4.9      0         0       75.6%
 2026-12-24  whole sign-off 4, PASS      route        +17.7   0    +4.9      0         0       75.4%
+2026-12-24  stacks at every crossing     cts+grt      +12.2   0    +6.1      17        n/a     75.4%
+2026-12-24  stacks 1, pin edges 1.5 um  cts+grt      +13.4   0    +6.7      3         n/a     75.5%
+2026-12-24  stacks 2, checkerboard      cts+grt      +11.0   0    +5.5      7         n/a     75.1%
+2026-12-24  stacks 3, layout 9          cts+grt      +6.6    0    +5.7      1         n/a     75.1%
+2026-12-24  route9, sign-off            route        +26.6   0    +3.3      1         0       75.1%
 ==========  ==========================  ===========  ======  ===  ========  ========  ======  =====
 
 Up to route7 the overflow is that of global routing's first pass. From the trials on, it is that
 of the end of the stage, after the reroutes that follow the repairs, except for the stopped trial,
-which never got there (its figure is the first pass). The first pass of route8 left 11.
+which never got there (its figure is the first pass). The first pass of route8 left 11, and
+those of the stack trials 66, 55, 33 and 22.
 
 n/r: not recorded, because the next run of the stage overwrote its log. The records of the runs
 that decided something are in this folder.
