@@ -22,11 +22,11 @@ test was seen passing.
 =====================  ==============================================  ==========================================
 Run                    Record                                          What ran
 =====================  ==============================================  ==========================================
-whole sign-off 4       Whole sign-off of layout 8 by make signoff      ``make signoff`` in a fresh clone of
-                                                                       commit ``9b7eec2``: every bench run, the
-                                                                       whole sign-off command (``SIGNOFF PASS``,
-                                                                       28 passed) and the own checks on the
-                                                                       routed layout
+whole sign-off 5       Release 1.0: whole sign-off and views from a    ``make signoff`` in a clean clone of
+                       clean checkout                                  commit ``f7f8c4d`` (layout 9): every
+                                                                       bench run, the whole sign-off command
+                                                                       (``SIGNOFF PASS``, 28 passed) and the
+                                                                       own checks on the routed layout
 CI at ``02913f4``      none (README, section Status)                   ``make ci`` in a fresh clone of commit
                                                                        ``02913f4``, the same layout: 18 of 18
                                                                        steps passed, the floorplan check among
@@ -53,7 +53,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        chunk, row and half before e1.
      - bench runs interleave (two bases beat by beat) and barrier; sign-off
        slack
-     - fixed, passed in whole sign-off 4
+     - fixed, passed in whole sign-off 5
    * - DR-02
      - A leaf with no children and a four-chunk window gets ``lc_`` beats
        for chunks 0 to 3 in consecutive cycles. Each reads the progress word
@@ -64,7 +64,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        same collective, and a read that meets a write of its row is
        discarded.
      - bench runs workload and templates
-     - fixed, passed in whole sign-off 4
+     - fixed, passed in whole sign-off 5
    * - DR-03
      - After idle a beat transfers at e0 while a registered gate enable opens
        only for e1, so its data and tag are lost while the control records an
@@ -74,8 +74,8 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        address-phase gate by ``hsel``, ``htrans`` and ``hready``, timed as
        clock-gating checks.
      - bench run idle; sign-off slack, whose worst setup path at SS ends at
-       a gate enable (+17.7 ps)
-     - fixed, passed in whole sign-off 4
+       a gate enable (+26.6 ps)
+     - fixed, passed in whole sign-off 5
    * - DR-04
      - A reset during idle sees no clock edge behind closed gates, so
        enables and counters keep their values, and gated registers stay
@@ -85,7 +85,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        time is part of each reset's minimum length.
      - bench runs idle (reset while idle with a count pending) and resets;
        own check four-state
-     - fixed, passed in whole sign-off 4
+     - fixed, passed in whole sign-off 5
    * - DR-05
      - A collective needs three arrivals per chunk. After one child has
        contributed to chunk 2, software disables it, rewrites its tree and
@@ -95,7 +95,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        clears the window's counters before it completes, and a disable
        completes after the collective's last beat has left WB.
      - bench run abort
-     - fixed, passed in whole sign-off 4
+     - fixed, passed in whole sign-off 5
    * - DR-06
      - The credit rule needs nine entries in each queue, about 7,500
        flip-flops. With hold multiplexers they take about 18,000 cells
@@ -107,7 +107,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        flush with the south edge.
      - bench run backpressure (9 to 13 sends held while the outputs are
        stalled); own check floorplan (bands, placed utilization 71.1%)
-     - fixed, bench passed in whole sign-off 4, floorplan in CI at
+     - fixed, bench passed in whole sign-off 5, floorplan in CI at
        ``02913f4``
    * - DR-07
      - ``rx_`` carries two children's beats interleaved chunk by chunk. Each
@@ -119,7 +119,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        every four cycles for back-to-back beats of one chunk.
      - bench runs workload (1,000 beats per 1,000 cycles) and interleave
        (400); sign-off goal reduce rate
-     - fixed, passed in whole sign-off 4
+     - fixed, passed in whole sign-off 5
    * - DR-08
      - At the root the last send of a step and the step's completion are
        queued in one cycle. With ``wr_ready`` low and ``cpl_ready`` high the
@@ -128,7 +128,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
      - A completion is presented only after the send entries queued before
        it, or in the same cycle, have transferred.
      - bench runs backpressure and barrier
-     - fixed, passed in whole sign-off 4
+     - fixed, passed in whole sign-off 5
    * - DR-09
      - ``hresetn`` rises and the master starts a write in the next cycle.
        Behind a reset synchronizer the address phase is lost and answered
@@ -137,7 +137,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
      - The register window takes ``hresetn`` directly. Only its copy for the
        core side is synchronized.
      - bench run resets
-     - fixed, passed in whole sign-off 4
+     - fixed, passed in whole sign-off 5
    * - DR-10
      - The stage budget was stated as 790 ps where the derated
        clock-to-output leaves about 750 ps. The macro read is 272 ps, not
@@ -146,9 +146,9 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
      - medium
      - The budgets are restated in the design plan (section Sizes and
        margins).
-     - sign-off slack (+17.7 ps setup at SS, +4.9 ps hold at FF) and clocks
+     - sign-off slack (+26.6 ps setup at SS, +3.3 ps hold at FF) and clocks
        (port skew); bench run workload (9 cycles), sign-off goal latency
-     - fixed, passed in whole sign-off 4
+     - fixed, passed in whole sign-off 5
    * - DR-11
      - The grid was sized for the macros' 84 mW alone. The clock and logic
        power of about 19,000 flip-flops adds at least 40 mW, so a grid that
@@ -177,7 +177,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
      - A static 16-bit input ``hbase`` is compared with ``haddr[31:16]``, and
        each instance gets its own value.
      - bench run map (the map again at another base)
-     - fixed, passed in whole sign-off 4
+     - fixed, passed in whole sign-off 5
    * - R2-02
      - A beat of chunk X is rejected at OP, and a good beat of X issues four
        cycles later, in the forward slot. It takes the rejected beat's S4
@@ -187,7 +187,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        checks. Otherwise the macro value is used, which is already current.
      - bench run rejects (a bad then a good beat on one chunk at every
        spacing)
-     - fixed, passed in whole sign-off 4
+     - fixed, passed in whole sign-off 5
    * - R2-03
      - A child that runs one step ahead sends its step s+1 beat before this
        rank has completed step s. The beat is rejected, the child does not
@@ -199,7 +199,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        separate collectives for overlapping operations), and the engine
        rejects the early beat and reports it by an error completion.
      - bench run rejects (class 4, step)
-     - no fix, the rejection passed in whole sign-off 4
+     - no fix, the rejection passed in whole sign-off 5
    * - R2-04
      - A collective is disabled with two of its four chunks completed and
        then enabled again. The progress word still counts two, so the next
@@ -208,7 +208,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
      - The enable writes zero to chunks completed and steps completed in the
        progress word. The step stays as written.
      - bench run abort
-     - fixed, passed in whole sign-off 4
+     - fixed, passed in whole sign-off 5
    * - R2-05
      - A template write, a read-modify-write of the single-port macro, holds
        the port for two cycles just as a completing chunk's lookup samples
@@ -219,7 +219,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        topology and step-state macros are served alike.
      - bench run templates (register accesses against back-to-back last
        beats)
-     - fixed, passed in whole sign-off 4
+     - fixed, passed in whole sign-off 5
    * - R2-06
      - ``rx_`` holds a beat for chunk Y at its head, waiting for Y's sum, and
        behind it a beat for chunk X. ``lc_`` accepts a later beat for X and
@@ -231,7 +231,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        first on a tie.
      - bench run interleave (FP32 sums that only acceptance order gets
        right)
-     - fixed, passed in whole sign-off 4
+     - fixed, passed in whole sign-off 5
    * - R2-07
      - A beat of chunk 2r issues six cycles after a non-last beat of chunk
        2r+1, so the macro row r is read at the edge at which its other half
@@ -242,7 +242,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        collective, and a beat waits one cycle while the other chunk of its
        row is in S3 and will be written. ENABLE of an odd base answers ERROR.
      - bench runs map (odd base refused) and workload (odd window sizes)
-     - fixed, passed in whole sign-off 4
+     - fixed, passed in whole sign-off 5
    * - MAP-01
      - A region whose base is not a multiple of its size would let the low
        offset bits select the wrong word.
@@ -252,7 +252,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        and the 64 KiB window at ``hbase`` x 0x10000 are each aligned to
        their size.
      - bench run map
-     - holds, passed in whole sign-off 4
+     - holds, passed in whole sign-off 5
    * - MAP-02
      - Two targets claiming one address would hide one of them.
      - low
@@ -261,7 +261,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        which the block cannot detect, so the integration notes require
        different values.
      - bench run map; the chip's address map
-     - holds inside the block, passed in whole sign-off 4; the ties are the
+     - holds inside the block, passed in whole sign-off 5; the ties are the
        chip's
    * - MAP-03
      - A region boundary decoded one word off would go unseen without
@@ -273,7 +273,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        0x4FFC, 0x5000), the last word of the window (0xFFFC), and
        ``haddr[31:16]`` at ``hbase`` - 1 and ``hbase`` + 1.
      - bench run map
-     - holds, passed in whole sign-off 4
+     - holds, passed in whole sign-off 5
    * - MAP-04
      - A truncated compare of the upper address bits would make the window
        answer at more than one base.
@@ -281,7 +281,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
      - Holds since R2-01. ``haddr[31:16]`` is compared in full with
        ``hbase`` and ``haddr[15:0]`` is decoded in full.
      - bench run map
-     - holds, passed in whole sign-off 4
+     - holds, passed in whole sign-off 5
    * - MAP-05
      - A wrong local offset would reach the right region at the wrong
        collective, slot or template.
@@ -291,7 +291,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        collective and topology regions, template ``haddr[11:4]`` and word
        ``haddr[3:2]``.
      - bench runs map and templates
-     - holds, passed in whole sign-off 4
+     - holds, passed in whole sign-off 5
    * - MAP-06
      - Byte and word addresses mixed between the map and the decoder would
        make the map four times denser than documented.
@@ -300,7 +300,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        are accepted (``hsize`` 2, ``haddr[1:0]`` zero, SINGLE). The core side
        receives the word address ``haddr[15:2]``.
      - bench run map
-     - holds, passed in whole sign-off 4
+     - holds, passed in whole sign-off 5
    * - MAP-07
      - Two addresses reaching one resource would let a stray write change
        it.
@@ -309,7 +309,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        current step can be read at two addresses by design (``STEP`` and
        ``PROGRESS`` bits 7:0), and only ``STEP`` writes it.
      - bench run map
-     - holds, passed in whole sign-off 4
+     - holds, passed in whole sign-off 5
    * - MAP-08
      - An unmapped address answered OKAY would hide a software fault.
      - none
@@ -317,7 +317,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        crossing to the core, and state is unchanged, as the interface
        specification states.
      - bench run map
-     - holds, passed in whole sign-off 4
+     - holds, passed in whole sign-off 5
    * - MAP-09
      - A reserved word that absorbs writes would hide a software fault.
      - none
@@ -326,7 +326,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        registers. Reserved bits in a mapped word read as zero and ignore
        writes.
      - bench run map
-     - holds, passed in whole sign-off 4
+     - holds, passed in whole sign-off 5
    * - MAP-10
      - The core side decodes the word address again, and a mismatch with the
        register window's decode would store a word in the wrong place.
@@ -335,7 +335,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        core-side word (2,048 collective, topology and template words) and
        reads all of them back.
      - bench run map
-     - holds, passed in whole sign-off 4
+     - holds, passed in whole sign-off 5
    * - MAP-11
      - A decoder that agrees with itself but not with the document would
        pass a test derived from the decoder.
@@ -344,7 +344,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        map's ranges as typed from the interface specification, and sweeps
        all 16,384 word offsets of the window.
      - bench run map
-     - holds, passed in whole sign-off 4
+     - holds, passed in whole sign-off 5
    * - MAP-12
      - A region that cannot grow in place would move when the engine grows.
      - low
@@ -364,7 +364,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        only. The window is 64 KiB placed by ``hbase`` at bits 31:16, so a
        fabric that truncates the upper bits gets ERROR rather than an alias.
      - bench run map
-     - holds, passed in whole sign-off 4
+     - holds, passed in whole sign-off 5
    * - MAP-14
      - A sweep not rerun after a map change would pass a stale decoder.
      - none
@@ -372,4 +372,4 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        run map runs in CI on every landing, so any change to the decoder or
        its expected ranges is swept again.
      - bench run map, in CI
-     - holds, passed in CI at ``02913f4`` and in whole sign-off 4
+     - holds, passed in CI at ``02913f4`` and in whole sign-off 5

@@ -184,7 +184,8 @@ registers. The chip must therefore balance its clock to the block's
 registers, and not to its clock pins, and the mean insertion delay above is
 the offset between the two. Sign-off holds every port register within 5% of
 the period of that mean (45.5 ps on ``core_clk`` and 100 ps on ``hclk`` in
-``func``), and every one was within it in whole sign-off 4.
+``func``), and every one was within it in whole sign-off 5 (worst 20.6 ps on ``core_clk`` and
+12.7 ps on ``hclk`` at SS).
 
 Port budgets
 ------------
@@ -260,14 +261,14 @@ Power
 ======================================  ===========  =========================================================
 Figure                                  Value        Run and conditions
 ======================================  ===========  =========================================================
-Whole block, sustained workload         196.5 mW     whole sign-off 4, power check on bench run workload,
+Whole block, sustained workload         196.2 mW     whole sign-off 5, power check on bench run workload,
                                                      ``func`` at TT, macros at their stated power (estimate)
 Macros, stated                          84 mW        4 mW for each 1R1W macro and 6 mW for each single-port
                                                      macro, the specification's figures
-Standard cells, sustained workload      51.141 mW    whole sign-off 4, own check idle-power, routed netlist
+Standard cells, sustained workload      50.663 mW    whole sign-off 5, own check idle-power, routed netlist
                                                      simulated, TT
-Standard cells, idle                    1.129 mW     the same run
-Idle to workload ratio                  2.21%        the same run, against the specification's 15%
+Standard cells, idle                    1.145 mW     the same run
+Idle to workload ratio                  2.26%        the same run, against the specification's 15%
 ======================================  ===========  =========================================================
 
 The whole-block figure is the power with which sign-off judged the grid. Its
@@ -425,6 +426,10 @@ Runs
 ====================  ============================================  ==========================================
 Run                   Record                                        What ran
 ====================  ============================================  ==========================================
+whole sign-off 5      Release 1.0: whole sign-off and views from a  ``make signoff`` and ``make views`` in a
+                      clean checkout                                clean clone of commit ``f7f8c4d``
+                                                                    (layout 9): ``SIGNOFF PASS``, 28 passed,
+                                                                    every own check and the view check passed
 layout 9 sign-off     Macro supplies on M8 and M9                   the sign-off command on layout 9 with
                                                                     ``--only slack,electrical,ir,grid,
                                                                     routing`` and ``--only drc,lvs,antenna,
@@ -439,8 +444,8 @@ whole sign-off 4      Whole sign-off of layout 8 by make signoff    ``make signo
 Layout 9 differs from layout 8 only in the macros' supply stacks and what placement and routing
 made of them; the netlist, pins and constraints are the same. Figures of the bench, coverage and
 the pin positions come from whole sign-off 4 and hold for layout 9. The power and idle-power
-figures and the port-register skew come from whole sign-off 4 on layout 8; the release's whole
-run renews them (README, section Release).
+figures and the port-register skew come from whole sign-off 5, the release's whole run on
+layout 9 (Release 1.0: whole sign-off and views from a clean checkout).
 
 Not run: timing of the block from its own Liberty views, DRC outside the sampled windows, LVS with
 device extraction, an antenna check, test pattern generation, and any analysis of the chip's grid

@@ -51,6 +51,7 @@ Date        Run                         Stage        WNS     TNS  Hold WNS  Over
 2026-12-24  stacks 2, checkerboard      cts+grt      +11.0   0    +5.5      7         n/a     75.1%
 2026-12-24  stacks 3, layout 9          cts+grt      +6.6    0    +5.7      1         n/a     75.1%
 2026-12-24  route9, sign-off            route        +26.6   0    +3.3      1         0       75.1%
+2026-12-24  whole sign-off 5, PASS      route        +26.6   0    +3.3      1         0       74.8%
 ==========  ==========================  ===========  ======  ===  ========  ========  ======  =====
 
 Up to route7 the overflow is that of global routing's first pass. From the trials on, it is that

@@ -12,13 +12,14 @@ at a 1.1 GHz core clock with the long-life grade applied.
 
 ## Status
 
-Layout 9 (commit `9a142e1` onwards) feeds the macros on M8 and M9 only, as the
-specification asks, through via stacks from their M4 supply stripes to the M9
-straps. On its routed layout the sign-off command passed slack, electrical,
-IR drop, grid, routing, DRC, LVS, placement and macros
-(`runs/2026-12-24_macro_stacks.rst`), and the own checks on the routed layout
-passed. The whole `make signoff` of the release, run from a clean checkout of
-the tagged commit, is recorded in the release section below.
+The block is **signed off** at release 1.0 (tag `v1.0`, commit `f7f8c4d`):
+`make signoff` in a clean clone of that commit with an empty HOME rebuilt
+layout 9 to GDS, ended with `SIGNOFF PASS coe: 28 passed` and passed all 14
+own-check steps after it, in 115 min (`runs/2026-12-24_signoff5.rst`). Lock
+is not applicable in such a clone and passes in the working tree. Layout 9
+feeds the macros on M8 and M9 only, as the specification asks, through via
+stacks from their M4 supply stripes to the M9 straps
+(`runs/2026-12-24_macro_stacks.rst`).
 
 Two misses stand in `signoff/pending` under the project's own keys:
 
@@ -35,8 +36,9 @@ Two misses stand in `signoff/pending` under the project's own keys:
 limits now hold as a goal (die area at most 29,797 um2). Later RTL changes
 need a reason from a report, a review or a failing test, given in the commit.
 
-The figures below come from layout 9 and the sign-off runs recorded in
-`runs/2026-12-24_macro_stacks.rst`, unless a row says otherwise.
+The figures below come from layout 9 (commit `f7f8c4d`) and its whole
+sign-off run of the release, `runs/2026-12-24_signoff5.rst`, unless a row says
+otherwise.
 
 ## Targets and results
 
@@ -57,11 +59,11 @@ The figures below come from layout 9 and the sign-off runs recorded in
 | DRC, LVS | clean | clean in the sampled windows; LVS passes | sign-off drc, lvs |
 | Router DRC, overflow | 0 | 0 after detailed routing; 1 edge at the end of global routing | routing; `runs/2026-12-24_macro_stacks.rst` |
 | Clock trunk below M6 | 0 um outside vias and pin access | 0.000 um | grade layer check |
-| Equivalence | routed netlist equal to the RTL | proved | `make equiv` |
+| Equivalence | routed netlist equal to the RTL | proved | sign-off equiv, rtl; `make equiv` |
 | Coverage | 90% of lines and branches | 98.9% lines, 98.1% branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | sign-off mutants (`runs/2026-12-24_mutants3.rst`) |
 | Clock slew at every tree pin | <= 60 ps at SS | 55.0 ps (TT 49.4, FF 47.3), both modes | `scripts/check_clock_slew.tcl`, sign-off extraction |
-| Idle power ratio | <= 15% of full load | 2.21% on layout 8 (idle 1.129 mW, workload 51.141 mW); renewed by the release run | `make idle-power`, routed netlist simulated |
+| Idle power ratio | <= 15% of full load | 2.26% (idle 1.145 mW, workload 50.663 mW, standard cells at TT) | `make idle-power`, routed netlist simulated |
 
 ## Building
 
@@ -109,8 +111,15 @@ sign-off run of the block takes over an hour on ten cores.
 
 ## Release
 
-Release 1.0 is recorded here once its whole run from a clean checkout has
-ended.
+Release 1.0 is the annotated tag `v1.0` on commit `f7f8c4d`. From a clean
+checkout of it with an empty HOME, `make signoff` ended with exit 0 and
+`SIGNOFF PASS coe: 28 passed; not applicable: lock, frozen, antenna, rebuilt,
+levels, faults`, every own check passed, and `make views` with
+`make check-handoff` built the hand-off views and passed their check
+(`check_views: PASS 19 checks`) and its bad cases, in the same clone
+(`runs/2026-12-24_signoff5.rst`). Two misses stay open with it, in
+`signoff/pending`: the block's share of static drop and one global-routing
+edge (see Status). Later commits on main hold only records and documents.
 
 ## Required tools
 
