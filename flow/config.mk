@@ -25,8 +25,8 @@ export ADDITIONAL_LIBS = $(foreach macro,$(macros),$(PLATFORM_DIR)/lib/NLDM/$(ma
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# flops without a scan twin stay out, and scan flops and clock gates come only from the netlist;
-# of the weak cells only the delay cells (HB*xp67) are free, for hold repair on the scan links
+# kept out: flops without a scan twin, scan flops and clock gates (the netlist brings those), and
+# every weak cell but the delay cells (HB*xp67), which hold repair needs on the scan links
 override export DONT_USE_CELLS = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HA*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
 
 # every stage
@@ -42,8 +42,7 @@ export TAPCELL_TCL         = $(flow_dir)/lib/taps.tcl
 export PDN_TCL             = $(flow_dir)/lib/power_grid.tcl
 export POST_PDN_TCL        = $(flow_dir)/lib/post_grid.tcl
 
-# the macros' supply stacks: the specification's macro powers, the current that one stack may
-# carry, and the band along each pin edge that is cleared of stacks where the current allows
+# macro supply stacks: the specification's powers, current per stack and the band cleared along each pin edge
 export MACRO_POWER_MW        = fakeregfile_128x64 4.0 fakeregfile_64x64 4.0 fakeram7_64x256 6.0 fakeram_256x128 6.0
 export MACRO_STACK_CURRENT   = 0.065
 export MACRO_STACK_CLEARANCE = 2.5
@@ -65,21 +64,21 @@ export SLEW_MARGIN           = 20
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# the placer swells cells where its trial routes pass 80% of capacity, which leaves room at the
-# macros' pin edges and the west pins for the buffers that repair adds after the tree
+# cells swell where trial routes pass 80% of capacity, leaving room at the macros' pin edges and the
+# west pins for the buffers that repair adds after the tree
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export POST_GLOBAL_PLACE_TCL = $(flow_dir)/lib/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(flow_dir)/lib/placement.tcl
 export SCAN_CHAIN_MAX        = 600
 export SCAN_LAST_CLOCKS      = hclk
 
-# clock tree: a buffered trunk from each clock port to the root gates, and the tree builder below them;
-# timing is repaired after the constraints are read again with the tree in place
+# clock tree: a buffered trunk to the root gates, the tree builder below them
 export PRE_CTS_TCL            = $(flow_dir)/lib/clock_trunk.tcl
 export CLOCK_TRUNK_BUFFER     = BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_FANOUT     = 4
 export CLOCK_BALANCE_BUFFER   = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_STEP     = 30
+# timing repair waits until the constraints are read again with the tree built
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(flow_dir)/lib/clock.tcl
 export HOLD_SLACK_MARGIN      = 5

@@ -14,8 +14,7 @@ set layout $env(LAYOUT)
 set ports {core_clk hclk}
 set lowest_layer M6
 
-# Wire below the trunk layers within this distance of a pin is the router's
-# way into that pin, as are all vias.
+# wire below the trunk layers this close to a pin is the router's way into it, as is every via
 set pin_access_um 0.5
 
 # views

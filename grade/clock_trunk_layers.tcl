@@ -1,12 +1,10 @@
-# Trunk nets run from each clock port through buffers and inverters and end
-# at the first pin of any other cell, normally the CLK pin of a root gate.
-# They are found by name after every step that may add buffers to them.
-
 proc clock_trunk_buffer {inst} {
   set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
   expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}
 }
 
+# trunk nets from each clock port through buffers and inverters, traced anew after every step
+# that may add buffers
 proc clock_trunk_nets {ports} {
   set block [ord::get_db_block]
   set pending {}

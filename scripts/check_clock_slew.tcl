@@ -27,10 +27,7 @@ if {![file readable $netlist]} {
 }
 
 if {![info exists env(CLOCK_SLEW_MODE)]} {
-  # parasitics
-  # The sign-off run extracts each corner from the routed layout. Its files
-  # count only when they are newer than the netlist, unless PARASITICS names
-  # a folder of them for this netlist.
+  # sign-off parasitics, valid only when newer than the netlist unless PARASITICS names them
   if {[info exists env(PARASITICS)]} {
     set folder [file normalize $env(PARASITICS)]
   } else {
@@ -121,10 +118,8 @@ set ::clock_tree_built 1
 read_sdc [file join $root constraints coe_$mode.sdc]
 set_propagated_clock [all_clocks]
 
-# clock tree pins
-# The walk starts at each clock port and follows every output that carries a
-# clock: buffers, inverters, muxes and gates. It stops at register and memory
-# clock pins.
+# clock tree pins, from each clock port through buffers, inverters, muxes and gates to the
+# register and memory clock pins
 set tree {}
 set front {}
 foreach clock [all_clocks] {

@@ -1,7 +1,7 @@
 set passed 0
 set failed 0
 
-# runs one check; the body ends in a verdict, and any error in it is a failure
+# the body ends in a verdict, and any error in it is a failure
 proc check {name body} {
   global passed failed
   if {[catch {uplevel #0 $body} result]} {
@@ -841,9 +841,9 @@ check routing_layers {
     [setting MIN_CLK_ROUTING_LAYER], $wired routed signal nets checked[expr {[llength $errors] ? ": [join $errors ", "]" : ""}]"
 }
 
-# Supplies run on M1 rails and on M8 and M9. On M2 to M7 the block's own supply shapes may only be
-# the pads of via stacks, none longer than 1 um; the macros' pins are not the block's shapes. A
-# supply wire there fails the check unless the pending list holds the row power_layers.
+# supply layers
+# on M2 to M7 the block's own supply shapes may only be via stack pads of 1 um at most (macro pins
+# are not the block's shapes), unless the pending list holds power_layers
 check power_layers {
   set grid [setting_file PDN_TCL]
   set stripe_layers {}

@@ -174,8 +174,8 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set setup_log [sta::redirect_string_end]
 puts -nonewline $setup_log
-# An input that drives nothing has no path to constrain, and an endpoint that a bounded path
-# (set_max_delay from an asynchronous input) reaches counts as constrained.
+# an input that drives nothing has no path to constrain, and an endpoint of a bounded path
+# (set_max_delay from an asynchronous input) counts as constrained
 set what ""
 set findings [dict create]
 foreach line [split $setup_log "\n"] {

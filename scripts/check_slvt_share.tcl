@@ -34,9 +34,7 @@ if {[catch {
   fail "cannot read the layout: [lindex [split $message \n] 0]"
 }
 
-# count logic cells by threshold flavor
-# Taps, fill and decap carry no logic, so they stay out of both counts, as do
-# the macros.
+# logic cells by threshold flavor, taps, fill, decap and macros aside
 set cells 0
 set slvt 0
 set skipped 0

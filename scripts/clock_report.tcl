@@ -32,10 +32,7 @@ if {![info exists env(CLOCK_REPORT_MODE)]} {
     set work [file join $root build clock-report]
   }
 
-  # parasitics
-  # The sign-off run extracts each corner from the routed layout. Its files
-  # count only when they are newer than the netlist, unless PARASITICS names
-  # a folder of them for this netlist.
+  # sign-off parasitics, valid only when newer than the netlist unless PARASITICS names them
   if {[info exists env(PARASITICS)]} {
     set folder [file join [pwd] $env(PARASITICS)]
   } else {
@@ -57,9 +54,8 @@ if {![info exists env(CLOCK_REPORT_MODE)]} {
   file mkdir $work
   file delete [file join $work clock_report.txt]
 
-  # one run per mode, corner and derate
-  # The insertion table is measured with every derate removed. The grade's
-  # derates are applied in one more run per mode, at SS only.
+  # one run per mode and corner without derates for the insertion table, and one more per mode at
+  # SS with the grade's derates
   set jobs {}
   foreach mode $modes {
     foreach corner $corners {
@@ -106,7 +102,7 @@ if {![info exists env(CLOCK_REPORT_MODE)]} {
     set wake 1
   }
 
-  # A failed run stops the launch of further runs.
+  # a failed run stops further launches
   set stop 0
   while {([llength $pending] && !$stop) || $running} {
     while {[llength $pending] && !$stop && $running < $parallel} {
@@ -240,8 +236,8 @@ foreach macro $macros {
 read_verilog $netlist
 link_design coe
 
-# A parasitics file of another layout names nets that this netlist lacks, and
-# the reader only warns of each, so any warning stops the run.
+# a parasitics file of another layout names nets that this netlist lacks, and the reader only warns
+# of each, so any warning stops the run
 set text [captured {read_spef $spef}]
 if {[regexp -nocase -line {^.*warning.*$} $text first]} {
   fail "parasitics do not match the netlist: $first"
@@ -253,9 +249,7 @@ if {$derate eq "none"} {
   unset_timing_derate
 }
 
-# clock network
-# The walk starts at each clock port and follows every output that carries a
-# clock. Its drivers must all have parasitics.
+# clock network from each clock port, every driver with parasitics
 set drivers {}
 set front {}
 foreach clock $clocks {
@@ -306,8 +300,8 @@ if {$missing} {
 }
 
 # sinks: the memories' clock pins, and every register and latch clock pin
-# A memory's write clock only has checks, so the timer does not count it as a
-# register clock. The memories' pins are taken from the Liberty clock flag.
+# memory pins come from the Liberty clock flag, since the timer does not count a write clock with
+# only checks as a register clock
 set sinks {}
 foreach macro $macros {
   foreach inst [get_cells -quiet -hierarchical -filter "ref_name == $macro" *] {

@@ -3,9 +3,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# The tree builder balances each gated branch on its own, so the branches of small gates arrive
-# up to 160 ps before the largest. Delay buffers go in below each early gate until the mean
-# arrival at its registers meets that of the latest branch of its clock.
+# delay buffers below each early gate, because the tree builder balances every gated branch alone
+# and the branches of small gates arrive up to 160 ps before the largest
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
 

@@ -13,7 +13,7 @@ proc pin_location {iterm} {
   return [list $x $y]
 }
 
-# splits items ({object x y} each) in halves across their longer spread until no group exceeds the limit
+# halves along the longer spread until every group fits the limit
 proc split_by_location {items limit} {
   if {[llength $items] <= $limit} {
     return [list $items]
@@ -51,8 +51,7 @@ foreach port {core_clk hclk} {
   }
 }
 
-# each gate moves to the middle of its own loads, macro clock pins included; the tree
-# below it then starts there, and detailed placement makes the place legal
+# each gate moves to the middle of its loads, macro clock pins included, and detailed placement legalizes it
 set gated_nets {}
 foreach gate $gates {
   set net [[$gate findITerm GCLK] getNet]
@@ -76,8 +75,7 @@ foreach gate $gates {
   $gate setPlacementStatus PLACED
 }
 
-# trunk of each port: a buffer for each group of gates, and above them a binary tree of buffers,
-# each at the middle of the two it drives, so that every gate sees the same depth and short wires
+# trunk: a buffer per group of gates, then a binary tree of buffers, each midway between its two loads
 proc trunk_node {block master prefix items limit} {
   if {[llength $items] <= $limit} {
     set loads $items

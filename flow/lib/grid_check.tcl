@@ -1,4 +1,4 @@
-# every supply shape and pin must hang together before placement builds on the grid
+# supply connectivity
 check_power_grid -net VDD
 check_power_grid -net VSS
 

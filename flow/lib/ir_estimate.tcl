@@ -1,6 +1,3 @@
-# Static drop estimate of a stage's layout, to judge a power grid before detailed routing. The
-# macros take the specification's powers and the standard cells share the measured workload
-# power by area (none on a floorplan), and the whole M9 grid feeds both nets.
 read_db $::env(ODB)
 foreach lib $::env(LIBS) {
   read_liberty $lib
@@ -26,6 +23,8 @@ foreach line $rc_lines {
   }
 }
 
+# macros at the specification's powers, and the measured workload power shared by cell area
+# (no cells on a floorplan)
 set macro_watts [dict map {master milliwatts} $::env(MACRO_POWER_MW) {expr {$milliwatts * 1e-3}}]
 set cell_watts [expr {$::env(CELL_POWER_MW) * 1e-3}]
 
@@ -55,6 +54,7 @@ puts [format "ir estimate: %d macros, %d cells sharing %.1f mW" $macros [expr {[
 foreach net {VDD VSS} volts {0.7 0.0} {
   set_pdnsim_net_voltage -net $net -voltage $volts
 }
+# the whole M9 grid feeds both nets
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -source_type FULL -voltage_file $::env(OUT)/$net.voltage.csv
 }

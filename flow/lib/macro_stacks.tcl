@@ -1,15 +1,3 @@
-# The grid joins each macro's M4 supply stripes to the M9 straps by a via stack at every crossing,
-# and each stack closes M5 to M8 where it stands. M6 is the only free horizontal layer over a
-# macro, and over the template macro nine tenths of its tracks are taken, so the stacks are
-# thinned where the macro's current allows. A stack is taken to carry MACRO_STACK_CURRENT.
-#
-# A macro with at least twice the stacks that its current needs keeps a checkerboard of them:
-# every other column on each stripe, shifted by one column on the next, so that each column closes
-# half the M6 tracks and no point of a stripe is more than one column from a stack. After that the
-# stacks nearer the pin edge than MACRO_STACK_CLEARANCE are taken out, nearest first, while the
-# macro keeps what its current needs and every stripe keeps one. The stacks must stay spread
-# over the macro, because its current runs along the thin M4 stripes: with the stacks kept on the
-# side away from the pin edge only, the estimated drop doubled.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set stack_current [expr {$::env(MACRO_STACK_CURRENT) * 1e-3}]
@@ -96,7 +84,10 @@ foreach inst $macros {
       error "macro stacks: [$inst getName] has no $name stacks"
     }
 
-    # a checkerboard: on each stripe every other column, shifted by one on the next stripe
+    # checkerboard when the macro has twice the stacks it needs, every other column and shifted by one
+    # on the next stripe. Stacks close M6, the only free horizontal layer over a macro (nine tenths
+    # taken over the template), and this frees half its tracks with every point of a stripe within
+    # one column of a stack.
     set rows [lsort -unique -integer [lmap stack $stacks {lindex $stack 2}]]
     set columns [lsort -unique -integer [lmap stack $stacks {lindex $stack 1}]]
     set every [expr {[llength $stacks] >= 2 * $needed ? 2 : 1}]
@@ -115,7 +106,9 @@ foreach inst $macros {
       incr index
     }
 
-    # then the stacks inside the clearance, nearest the pin edge first, while enough remain
+    # then the stacks inside the clearance, nearest the pin edge first, while the macro keeps what it
+    # needs and every stripe keeps one. The stacks must stay spread because the current runs along the
+    # thin M4 stripes, and with stacks on the far side only the estimated drop doubled.
     set per_stripe [dict create]
     foreach stack $survivors {
       dict incr per_stripe [lindex $stack 2]

@@ -93,9 +93,9 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # topology in the south-west corner, pins facing east to the tracker
 place_inside [lindex $topology 0] $left $bottom MY
 
-# step state stacked at mid height in the west band, pins facing east across a channel to the first
-# partial-sum column, and clear of the topology macro; the channel keeps rows that join the west band
-# to the middle, so that its rails and straps are no island
+# step state at mid height in the west band, pins facing east to the first partial-sum column
+# the channel between keeps rows that join the west band to the middle, so that its rails and
+# straps are no island
 lassign [size_of [lindex $step_state 0]] state_width state_height
 lassign [size_of [lindex $topology 0]] topology_width topology_height
 set first_column [expr {$left + $west_band + ($pair_pitch - $pair_width) / 2.0}]
@@ -108,12 +108,13 @@ place_inside [lindex $step_state 0] $x [expr {$low + $state_height + 2.0}] MY
 set x [expr {$right - $east_band + 2.0}]
 place_inside [lindex $templates 0] $x $bottom MY
 
-# The regfiles' M4 pins end 0.024 um short of their own supply stripes, so a via dropped on a pin
-# breaks M4 spacing unless it sits at the pin's outer end. Each macro moves by under one M5 pitch
-# so that an M5 track runs 3 nm outside its pin edge, where the router then puts the via.
+# regfiles onto M5 tracks
 set tracks [[$block findTrackGrid [[$block getTech] findLayer M5]] getGridX]
 set track_origin [lindex $tracks 0]
 set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+# each regfile moves by under one M5 pitch so that a track runs 3 nm outside its pin edge, where the
+# router puts the via. Its M4 pins end 0.024 um short of their supply stripes, and a via elsewhere on
+# a pin breaks M4 spacing.
 set outside 3
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

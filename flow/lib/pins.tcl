@@ -6,7 +6,7 @@ set die_height [expr {double([$die yMax]) / $dbu}]
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 
-# spreads names evenly from one point to another along an edge at x (west, east) or y (north), alternating the layers
+# names spread evenly along an edge, alternating the layers
 proc place_along {names side edge layers from to} {
   set count [llength $names]
   set step [expr {$count > 1 ? ($to - $from) / ($count - 1.0) : 0.0}]
@@ -78,8 +78,8 @@ place_pin -pin_name core_clk -layer M7 -location [list $middle $die_height] -for
 place_along {core_rst_n test_mode} north $die_height {M5} [expr {$middle - 2.0}] [expr {$middle - 1.0}]
 place_along {scan_en} north $die_height {M5} [expr {$middle + 1.0}] [expr {$middle + 1.0}]
 
-# scan ports in pairs; the last chain holds the register window's flops, so its pair sits beside the window,
-# and the others run west to east in index order on both sides of the middle
+# scan pairs in index order on both sides of the middle, and the last beside the register window,
+# since that chain holds the window's flops
 set scan {}
 for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
   lappend scan "scan_in\[$chain\]" "scan_out\[$chain\]"

@@ -8,9 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 
-# M9 repeats every 3.2 um. A rail then meets a strap of its net every 3.2 um, and a row piece in a
-# channel between macros is fed near both of its ends, where its thin M1 would otherwise drop
-# several percent from a single stack.
+# the 3.2 um pitch feeds a row piece in a channel between macros near both ends, where its thin M1
+# would otherwise drop several percent from a single stack
 add_pdn_stripe -grid core -layer M9 -width 0.8 -pitch 3.2 -offset 1.0
 
 # the rails reach M9 by stacks two cuts wide, which leave the routing layers between mostly free;
@@ -22,17 +21,17 @@ set block [ord::get_db_block]
 set lowest [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]] 0]
 set first_net [expr {[$lowest getOrient] eq "R0" ? "GROUND" : "POWER"}]
 
-# M8 runs along the rails in this kit. Each strap is centred on a rail of its own net and is
-# narrower than the 0.27 um rail pitch, so the stacks of the other net's rails beside it stay clear.
-# At a pitch of ten rows the strap of the other net sits five rows up, on a rail of that net.
-# The first strap starts one pitch up, because the vias of a strap on the rail at the core's
-# edge come out offset from those of the rail stacks there (V8 cut shorts).
-# The straps form a grid of their own, because rails under a grid layer of M8 would need vias
-# along their whole length. Their vias to M9 take the same single row of two cuts as the rail
-# stacks that meet them at every crossing, so that the cuts coincide instead of breaking V8 spacing.
+# M8 straps on rails of their own net, in a grid of their own because rails under a grid layer of M8
+# would need vias along their whole length
 define_pdn_grid -name straps -voltage_domains CORE
+
+# narrower than the 0.27 um rail pitch to clear the other net's rail stacks, and ten rows apart so
+# that the other net's strap sits five rows up on its own rail. The first starts one pitch up, because
+# strap vias on the core's edge rail come out offset from the rail stacks there (V8 cut shorts).
 add_pdn_stripe -grid straps -layer M8 -width 0.2 -pitch 2.7 -spacing 1.15 -offset 2.7 -starts_with $first_net
 add_pdn_stripe -grid straps -layer M9 -width 0.8 -pitch 3.2 -offset 1.0
+
+# one row of two cuts, as in the rail stacks, so that the cuts coincide instead of breaking V8 spacing
 add_pdn_connect -grid straps -layers {M8 M9} -max_rows 1 -max_columns 2 -cut_pitch 0.114
 
 # macros: a stack from each M4 supply stripe to every M9 strap of its net that crosses it, two

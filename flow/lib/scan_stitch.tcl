@@ -88,7 +88,7 @@ proc output_net {inst} {
   return $net
 }
 
-# splits items ({object x y} each) in halves across their longer spread until no group exceeds the limit
+# halves along the longer spread until every group fits the limit
 proc split_by_location {items limit} {
   if {[llength $items] <= $limit} {
     return [list $items]
@@ -148,10 +148,9 @@ for {} {$needed < $ports} {incr needed} {
   dict incr counts $longest
 }
 
-# Flops are ordered by clock gate, the gates west to east, and each chain takes the next run of
-# that order. A link between two flops of one gate sees only the small skew inside its tree, so
-# the shift path needs no hold buffers there. Inside a gate's run the flops snake through columns
-# 5 um wide to keep the links short.
+# chains follow the flops gate by gate, gates west to east, because a link inside one gate's tree
+# sees little skew and needs no hold buffer
+# 5 um columns, snaked inside each gate's run to keep the links short
 set column [expr {5 * [$block getDbUnitsPerMicron]}]
 set chains {}
 dict for {root flops} $domains {
@@ -276,9 +275,8 @@ foreach chain $chains pair $pairs {
 }
 close $report
 
-# scan_en reaches every SE pin through a tree of buffers placed among its loads; the loads that
-# it had before the stitch (the clock gates' test enables) join the tree too, because the enable
-# is held by case analysis in the flow and no repair sees the slew of its net
+# scan_en buffer tree among its loads, the clock gates' test enables included, because case
+# analysis holds the enable in the flow and no repair sees the slew of its net
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set enable [inner_net [$block findBTerm scan_en]]
 set items {}

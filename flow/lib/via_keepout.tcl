@@ -1,8 +1,7 @@
-# The deck wants 30 nm corner to corner between V1 cuts whose facing edges have no M2 end-cap,
-# a rule that the technology LEF does not carry. Each V1 cut of the rail stacks gets a V1
-# obstruction 12 nm larger on every side, so that the router keeps its own V1 cuts at its
-# 18 nm cut spacing from the obstruction and so 30 nm from the cut.
 set block [ord::get_db_block]
+
+# V1 obstructions 12 nm larger than each rail stack cut, so that the router's 18 nm cut spacing keeps
+# its own cuts 30 nm away, the deck's corner rule for V1 cuts without an M2 end-cap that the LEF lacks
 set margin [expr {round(0.012 * [$block getDbUnitsPerMicron])}]
 set keepouts 0
 foreach name {VDD VSS} {

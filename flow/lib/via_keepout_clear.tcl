@@ -9,9 +9,9 @@ foreach obstruction [$block getObstructions] {
 }
 puts "via keepout: $cleared V1 obstructions cleared"
 
-# Scan flops and clock gates carry V1 cuts of their own, which the placer puts under the rail
-# stacks without regard to the 30 nm corner rule. A rail loses its M1 to M2 via at such a
-# stack; the stacks of its other straps still feed it.
+# rail vias beside cell V1 cuts
+# the placer puts the V1 cuts of scan flops and clock gates under the rail stacks regardless of the
+# 30 nm corner rule. A rail loses its M1 to M2 via there, and the stacks of its other straps still feed it.
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round(0.030 * $dbu)}]
 set bin [expr {round(0.5 * $dbu)}]
@@ -152,8 +152,7 @@ foreach name {VDD VSS} {
     }
   }
 
-  # A via keeps its clear cut, if it has one. A rail piece keeps at least one via, so that none
-  # is cut off.
+  # a via keeps its clear cut if it has one, and every rail piece keeps one via
   dict for {rail vias} $stacks {
     set left [llength $vias]
     foreach via $vias {

@@ -4,9 +4,7 @@ foreach library $::env(LIBS) {
 }
 read_spef $::env(SPEF)
 
-# The port budgets count from the mean clock arrival of the built tree, which
-# the constraints look up once the tree is marked as built. write_sdc then
-# gives every budget its reference pin.
+# port budgets count from the built tree's mean clock arrival, and write_sdc gives each its reference pin
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 write_sdc $::env(OUT)

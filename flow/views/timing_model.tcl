@@ -4,9 +4,7 @@ foreach library $::env(LIBS) {
 }
 read_spef $::env(SPEF)
 
-# constraints without driving cells
-# A driving cell on the clock ports would be counted into every arc of the
-# model, so the mode's constraints are read without set_driving_cell.
+# constraints without set_driving_cell, which would be counted into every arc of the model
 set channel [open $::env(SDC)]
 set text [string map [list "\\\n" " "] [read $channel]]
 close $channel

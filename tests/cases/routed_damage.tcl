@@ -1,12 +1,15 @@
-# a copy of the routed layout with one macro unfixed, one signal net unrouted and one supply pin cut
 read_db $env(ODB)
 set block [ord::get_db_block]
+
+# one macro unfixed
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
     break
   }
 }
+
+# one signal net unrouted
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" && [llength [$net getITerms]] >= 2} {
     odb::dbWire_destroy [$net getWire]
@@ -14,6 +17,8 @@ foreach net [$block getNets] {
     break
   }
 }
+
+# one supply pin cut
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm VDD]
   if {$iterm ne "NULL" && ![[$inst getMaster] isBlock]} {

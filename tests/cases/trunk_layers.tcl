@@ -3,17 +3,15 @@ set platform [file join $env(FLOW_HOME) platforms asap7]
 set out [file join $root build grade cases]
 file mkdir $out
 
-# The good layout routes the clock nets ahead of the gates on M6 and M7, the
-# bad one routes every net on M2 to M5.
+# clock nets ahead of the gates on M6 and M7 in the good case, every net on M2 to M5 in the bad one
 set layers(good) {-signal M2-M7 -clock M6-M7}
 set layers(bad) {-signal M2-M5 -clock M2-M5}
 set case $env(CASE)
 
 read_lef [file join $platform lef asap7_tech_1x_201209.lef]
 read_lef [file join $platform lef asap7sc7p5t_28_L_1x_220121a.lef]
-# The register and gate views are left out, so that the global router takes
-# every net of the clock as one that clocks no register and gives it the clock
-# layers. Past the gates no clock is traced.
+# no register or gate views, so that the global router takes every clock net as one that clocks no
+# register and gives it the clock layers
 foreach library {INVBUF SIMPLE} {
   read_liberty [lindex [glob [file join $platform lib NLDM asap7sc7p5t_${library}_LVT_TT_nldm_*.lib*]] 0]
 }
