@@ -54,12 +54,15 @@ run_scan_shift = $(SIMULATOR_EXE) sim -nospecify $(2) tb/cells/ICGx2_ASAP7_75t_L
   tests/scan_shift_tb.sv --top scan_shift_tb --seed 1 +scan_flops=$(3)
 
 # idle power: the top-level testbench on a routed netlist, from X with the kit's cell models and no timing, on one
-# thread; $(1) the cell models, $(2) the top module; the caller adds the netlist, the file of its top and the plusargs
-run_gate_bench = $(SIMULATOR_EXE) sim -nospecify --seed 1 --threads 1 --build-threads 1 -I $(CURDIR)/tb \
-  $(CURDIR)/model/coe_model.sv $(abspath $(1)) $(CURDIR)/tb/cells/ICGx2_ASAP7_75t_L.v $(abspath $(wildcard macros/*.v)) \
-  $(CURDIR)/tb/coe_tb.sv --top $(2)
+# thread; $(1) the cell models, $(2) the top module; the caller adds the netlist, the file of its top and the plusargs.
+# BENCH_SOURCES is the folder that holds the bench and model, the checkout or an ECO's patched copy.
+BENCH_SOURCES ?= $(CURDIR)
+run_gate_bench = $(SIMULATOR_EXE) sim -nospecify --seed 1 --threads 1 --build-threads 1 -I $(abspath $(BENCH_SOURCES))/tb \
+  $(abspath $(BENCH_SOURCES))/model/coe_model.sv $(abspath $(1)) $(CURDIR)/tb/cells/ICGx2_ASAP7_75t_L.v $(abspath $(wildcard macros/*.v)) \
+  $(abspath $(BENCH_SOURCES))/tb/coe_tb.sv --top $(2)
 
 # the top-level testbench's idle run on the RTL, or on a copy of it, with the probe bound into every clock gate cell;
 # the bench prints BENCH PASS or BENCH FAIL, which the caller reads
-run_idle_gates = $(SIMULATOR_EXE) sim +define+COE_GATE_PROBE --seed 1 --threads 4 --build-threads 4 -I tb \
-  $(wildcard tb/cells/*.v) $(wildcard macros/*.v) $(1) model/coe_model.sv tb/coe_tb.sv --top coe_tb +test=idle
+run_idle_gates = $(SIMULATOR_EXE) sim +define+COE_GATE_PROBE --seed 1 --threads 4 --build-threads 4 -I $(BENCH_SOURCES)/tb \
+  $(wildcard tb/cells/*.v) $(wildcard macros/*.v) $(1) $(BENCH_SOURCES)/model/coe_model.sv $(BENCH_SOURCES)/tb/coe_tb.sv \
+  --top coe_tb +test=idle
