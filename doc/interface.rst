@@ -409,7 +409,7 @@ Engine registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x434F4501
+     - 0x434F4502
    * - 0x04
      - ``CAP``
      - RO
@@ -427,11 +427,26 @@ Engine registers
        while the handshake closes
    * - 0x40 to 0x50
      - ``ERRCNT1`` to ``ERRCNT5``
-     - RO, core side
+     - RO, write clears; core side
      - bits 15:0 rejected beats of class 1 to 5, saturating at 0xFFFF,
-       cleared by a core reset
+       cleared by a core reset or by a write
 
 The other words of the region are reserved.
+
+A write of any value to ``ERRCNTn`` answers OKAY and sets that counter to
+zero, whatever its value, 0xFFFF included. The data written is ignored, and
+the other counters are not changed. The write is served between two issued
+beats like every core-side access: it takes the pipeline slot of one beat,
+so beats wait at issue for one cycle. A rejected beat of class ``n`` that
+issued before the write is counted and then cleared, and one that issued
+after it is counted from zero, so a rejection that meets the clear is
+neither lost nor counted twice. Rejections counted between a read of the
+counter and a later clear are not kept, but each of them has its error
+completion. Like every core-side access, the write answers ERROR while the
+core side is in reset and changes nothing then.
+
+Revision 1.0 (``ID`` 0x434F4501) has read-only ``ERRCNT`` words, and a
+write to them answers ERROR. Its counters are cleared only by a core reset.
 
 Collective registers
 ^^^^^^^^^^^^^^^^^^^^
@@ -538,6 +553,12 @@ Requests that meet
      - the beats wait and are checked against the enabled collective
    * - Beats at both intakes in one cycle, both able to issue
      - the one accepted earlier issues first, ``rx_`` on a tie
+   * - A write to ``ERRCNTn`` against the rejection of a beat of class ``n``
+       in the same cycle
+     - never in one cycle, since the write takes the slot of a beat: a beat
+       that issued before the write is counted and then cleared, and one
+       that issued after it is counted from zero; which side a beat accepted
+       while the write crosses to ``core_clk`` falls on is free
 
 Resets
 ------

@@ -207,14 +207,17 @@ Register-window slots
 
 A core-side register access that needs a macro port inserts bubbles at IS and
 takes the port when its bubble reaches the stage that owns it, so no lookup
-waits. Registers held in flip-flops (``WINDOW``, ``ENABLE``, ``ERRCNT``) need
-no bubble.
+waits. Registers held in flip-flops (``WINDOW``, ``ENABLE``) and reads of
+``ERRCNT`` need no bubble. A write to ``ERRCNT`` (from ECO 1) takes the
+progress bubble, with its progress write dropped, and clears the counter at
+OP, where the counters increment, so that the clear falls between two beats.
 
 =========================  ============================================  =======  ========================
 Macro                      Access                                        Bubbles  Port taken at
 =========================  ============================================  =======  ========================
 Step state, configuration  ``CFG``, ``RANK``                             1        RD read, or write port
 Step state, progress       ``STEP``, ``PROGRESS``, the enable            1        RD read, or OP write slot
+None (error counters)      ``ERRCNT`` write, from ECO 1                  1        OP
 Tree topology              read                                          1        RD
 Tree topology              write, as read-modify-write                   2        RD
 WR templates               read or write, as read-modify-write           2        S3 (template lookup)
