@@ -180,10 +180,16 @@ route final: $(BUILD)/route.done
 clean:
 	rm -rf $(BUILD)
 
-# sign-off of the level: the layout from the sources, the sign-off command, and the project's own
-# checks on the routed layout (the clock slew check reads the parasitics that the sign-off run extracts)
-.PHONY: signoff check-clock-slew
+# sign-off: release 1.0's layout from the sources, then ECO 1 on it; each gets the sign-off command and the
+# project's own checks on its routed layout, and both must pass
+.PHONY: signoff signoff-base check-clock-slew
 signoff:
+	@$(MAKE) --no-print-directory signoff-base; base=$$?; \
+	$(MAKE) --no-print-directory eco-signoff; eco=$$?; \
+	echo "make signoff: release 1.0 layout exit $$base, ECO 1 layout exit $$eco"; test $$base -eq 0 -a $$eco -eq 0
+
+# the clock slew check reads the parasitics that the sign-off run extracts
+signoff-base:
 	$(MAKE) --no-print-directory route
 	signoff run signoff/coe.toml 2>&1 | tee build/signoff.log
 	rm -rf $(CHECKS)
@@ -192,8 +198,12 @@ signoff:
 	@! grep -q ' failed$$' $(CHECKS)/summary
 	@tail -1 build/signoff.log | grep -q "^SIGNOFF PASS"
 
+SIGNOFF_OUT := build/signoff/coe
+CLOCK_SLEW_PARASITICS :=
+
 check-clock-slew:
-	@$(call check_step,clock-slew,tclsh scripts/check_clock_slew.tcl)
+	@$(call check_step,clock-slew,env NETLIST=$(BUILD)/final.v WORK=$(BUILD)/clock_slew \
+	  $(if $(CLOCK_SLEW_PARASITICS),PARASITICS=$(CLOCK_SLEW_PARASITICS)) tclsh scripts/check_clock_slew.tcl)
 
 # checks that CI runs on every landing; each step writes one line to the summary
 comma := ,
@@ -364,7 +374,7 @@ IDLE_POWER := build/idle-power
 
 idle-power: $(CELL_MODELS)
 	SIMULATE='$(call run_gate_bench,$(CELL_MODELS),idle_power_top)' ANALYZE='openroad -no_init -no_splash -threads 1 -exit' WORK=$(IDLE_POWER) \
-	  python3 scripts/idle_power_ratio.py
+	  LAYOUT=$(BUILD) SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef python3 scripts/idle_power_ratio.py
 
 idle-power-bad:
 	rm -rf $(IDLE_POWER)/cut
@@ -504,3 +514,84 @@ idle-gates-bad:
 check-idle-gates:
 	@$(call check_step,idle-gates,$(MAKE) --no-print-directory idle-gates)
 	@$(call check_step,idle-gates-bad-case,$(MAKE) --no-print-directory idle-gates-bad)
+
+# ECO 1
+# The change stands in eco/ as patches to the 1.0 RTL, reference model and testbench. They are applied to a copy,
+# and the 1.0 sources stay as they are.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(RTL) model/coe_model.sv $(wildcard tb/*.sv tb/*.svh)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+# The ECO's layout: the patched RTL synthesized for the equivalence proofs, and the change made on the routed 1.0
+# database by flow/lib/eco.tcl. Everything below runs in a second make with BUILD set to the ECO's folder.
+ECO_START := build/coe
+ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/*.v))
+ECO_CHANGE := flow/lib/eco_errcnt_clear.tcl
+ECO_FILL_CELLS := $(foreach vt,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+
+.PHONY: eco eco-layout
+eco:
+	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory BUILD=$(ECO) RTL="$(ECO_RTL)" synth eco-layout
+
+eco_files := flow/lib/eco.tcl $(ECO_CHANGE) flow/lib/setup.tcl flow/lib/route.tcl flow/lib/via_keepout.tcl \
+  flow/lib/via_keepout_clear.tcl flow/lib/picture.tcl tools/tools.mk tools/trunk_layers.tcl
+eco_key = $(call key,eco,$(eco_files) $(CONSTRAINTS) $(ECO_START)/final.odb,$(THREADS) $(ECO_FILL_CELLS))
+
+$(BUILD)/eco.done: $(eco_key) $(KEYS)/synth.sum
+	@test "$(BUILD)" = "$(ECO)" || { echo "the ECO runs with BUILD=$(ECO)"; exit 1; }
+	rm -rf $(RESULTS) $(REPORTS) $(BUILD)/logs $(BUILD)/objects
+	mkdir -p $(RESULTS) $(REPORTS)
+	cp $(ECO_START)/results/asap7/coe/base/5_route.sdc $(ECO_START)/results/asap7/coe/base/6_1_fill.sdc $(RESULTS)/
+	@start=$$(date +%s); \
+	env START_ODB=$(ECO_START)/final.odb LIBS="$(SYNTH_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LIB=$(CURDIR)/flow/lib \
+	  SDC=$(CURDIR)/$(SDC) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  CLOCK_TRUNK_RULE_TCL=$(CURDIR)/tools/trunk_layers.tcl ECO_CHANGE_TCL=$(CURDIR)/$(ECO_CHANGE) \
+	  REPORTS=$(REPORTS) OUT_ODB=$(RESULTS)/6_1_fill.odb FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  $(run_layout_script) flow/lib/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -30 $(BUILD)/eco.log; exit 1; }; \
+	$(call stage_time,eco,$$start)
+	@grep -h "^eco:\|DPL-9537\|Number of violations" $(BUILD)/eco.log | tail -4
+	@start=$$(date +%s); \
+	$(run_layout) do-6_final.sdc do-6_report do-gds > $(BUILD)/final.log 2>&1 || { tail -30 $(BUILD)/final.log; exit 1; }; \
+	$(call stage_time,final,$$start)
+	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(RESULTS)/6_final.v $(BUILD)/final.v
+	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+	@$(call result_sum,$(BUILD)/final.def,eco)
+	touch $@
+
+eco-layout: $(BUILD)/eco.done
+	@LAYOUT=$(BUILD)/final.def openroad -no_init -exit grade/check_trunk_layers.tcl > $(BUILD)/trunk_layers.log 2>&1; \
+	  status=$$?; grep "^trunk\|check_trunk_layers" $(BUILD)/trunk_layers.log; exit $$status
+
+# sign-off of the ECO: its layout on the rebuilt 1.0 layout, the sign-off command with the ECO's configuration, and
+# the own checks on its routed layout, its patched RTL and its patched bench
+ECO_CHECKS := build/checks-eco
+ECO_SETTINGS = BUILD=$(ECO) RTL="$(ECO_RTL)" CHECKS=$(ECO_CHECKS) EQUIV=build/equiv-eco OWNSIM=build/ownsim-eco \
+  IDLE_POWER=build/idle-power-eco ROUTED_BAD=build/routed-bad-eco BENCH_SOURCES=$(ECO_SRC) \
+  SIGNOFF_OUT=build/signoff/coe_eco CLOCK_SLEW_PARASITICS=build/signoff/coe_eco/parasitics
+
+.PHONY: eco-signoff eco-checks
+eco-signoff:
+	$(MAKE) --no-print-directory eco
+	signoff run signoff/coe_eco.toml 2>&1 | tee build/signoff_eco.log
+	rm -rf $(ECO_CHECKS)
+	$(MAKE) --no-print-directory $(ECO_SETTINGS) eco-checks
+	@cat $(ECO_CHECKS)/summary
+	@! grep -q ' failed$$' $(ECO_CHECKS)/summary
+	@tail -1 build/signoff_eco.log | grep -q "^SIGNOFF PASS"
+
+eco-checks:
+	@test "$(BUILD)" = "$(ECO)" || { echo "the ECO's checks run with BUILD=$(ECO)"; exit 1; }
+	$(MAKE) --no-print-directory $(ECO_SETTINGS) check-routed check-slvt check-clock-slew check-idle-power check-equiv \
+	  check-scan-shift check-four-state check-idle-gates
