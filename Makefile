@@ -444,6 +444,43 @@ check-handoff:
 	@$(call check_step,views,$(MAKE) --no-print-directory views)
 	@$(call check_step,view-check,$(MAKE) --no-print-directory check-views)
 	@$(call check_step,view-check-bad-case,$(MAKE) --no-print-directory views-bad)
+	@$(call check_step,timing-model,$(MAKE) --no-print-directory check-timing-model)
+	@$(call check_step,timing-model-bad-case,$(MAKE) --no-print-directory timing-model-bad)
+
+# the timing models against flat timing of the routed netlist with its parasitics, at SS and FF, each a session
+# of its own; the limits are derived in the integration notes
+.PHONY: check-timing-model timing-model-bad
+TIMING_MODEL := build/timing-model
+timing_model_check = env VIEWS=$(1) WORK=$(2) LIBS_SS="$(SYNTH_LIBS)" LIBS_FF="$(FAST_LIBS)" \
+  ANALYZE='$(run_layout_script)' tclsh scripts/check_timing_model.tcl
+
+check-timing-model: THREADS = 4
+
+check-timing-model:
+	@$(call timing_model_check,$(VIEWS),$(TIMING_MODEL)/views)
+
+# the check on a copy of the views whose fast model has the receive ports' hold constraints 10 ps later, and
+# on one with the slow model in place of the fast one; it must fail on each
+TIMING_MODEL_BAD := $(TIMING_MODEL)/bad
+timing-model-bad: THREADS = 4
+timing-model-bad:
+	@rm -rf $(TIMING_MODEL_BAD) && mkdir -p $(TIMING_MODEL_BAD)/hold $(TIMING_MODEL_BAD)/slow
+	@for view in coe.v coe_func.sdc coe_SS.spef coe_FF.spef coe_SS.lib; do \
+	  ln -s $(abspath $(VIEWS)/$$view) $(TIMING_MODEL_BAD)/hold/ && ln -s $(abspath $(VIEWS)/$$view) $(TIMING_MODEL_BAD)/slow/; done
+	@ln -s $(abspath $(VIEWS)/coe_SS.lib) $(TIMING_MODEL_BAD)/slow/coe_FF.lib
+	@awk '/^ *(pin|bus|timing) *\(/ { hold = 0 } /^ *(pin|bus) *\(/ { receive = /\("rx_/ } \
+	  /timing_type *: *hold_rising *;/ { hold = receive } \
+	  hold && /^ *(values\()?"/ { split($$0, part, "\""); count = split(part[2], value, ","); text = ""; \
+	    for (i = 1; i <= count; i++) text = text (i > 1 ? "," : "") (value[i] + 10); $$0 = part[1] "\"" text "\"" part[3] } \
+	  { print }' $(VIEWS)/coe_FF.lib > $(TIMING_MODEL_BAD)/hold/coe_FF.lib
+	@! cmp -s $(VIEWS)/coe_FF.lib $(TIMING_MODEL_BAD)/hold/coe_FF.lib
+	@! $(call timing_model_check,$(TIMING_MODEL_BAD)/hold,$(TIMING_MODEL_BAD)/hold-work) > $(TIMING_MODEL_BAD)/hold.log 2>&1
+	@grep "^FF  *rx_  *hold .*over" $(TIMING_MODEL_BAD)/hold.log
+	@grep "^check_timing_model: FAIL" $(TIMING_MODEL_BAD)/hold.log
+	@! $(call timing_model_check,$(TIMING_MODEL_BAD)/slow,$(TIMING_MODEL_BAD)/slow-work) > $(TIMING_MODEL_BAD)/slow.log 2>&1
+	@grep "^check_timing_model: FF .* late output" $(TIMING_MODEL_BAD)/slow.log | head -1
+	@grep "^check_timing_model: FAIL" $(TIMING_MODEL_BAD)/slow.log
+	@echo "timing model check: failed on every bad case"
 
 # the check on a copy of the views with a pin taken out of the abstract, another moved to the north edge,
 # the slow model in place of the fast one, a sourced file in the functional constraints and a port that
