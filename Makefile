@@ -216,7 +216,7 @@ check_step = mkdir -p $(CHECKS); if $(2) > $(CHECKS)/$(1).log 2>&1; then echo "$
 ci:
 	rm -rf $(CHECKS)
 	$(MAKE) --no-print-directory check-sources check-lane check-four-state check-idle-gates check-grade check-flow \
-	  check-early check-floorplan check-routed check-slvt check-equiv check-scan-shift check-handoff
+	  check-early check-floorplan check-routed check-slvt check-equiv check-scan-shift check-handoff check-eco
 	@cat $(CHECKS)/summary
 	@echo "ci: $$(grep -c ' passed$$' $(CHECKS)/summary) passed, $$(grep -c ' failed$$' $(CHECKS)/summary) failed"
 	@! grep -q ' failed$$' $(CHECKS)/summary
@@ -570,7 +570,7 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(RTL) model/coe_model.sv $(wildcard tb/*.sv 
 # The ECO's layout: the patched RTL synthesized for the equivalence proofs, and the change made on the routed 1.0
 # database by flow/lib/eco.tcl. Everything below runs in a second make with BUILD set to the ECO's folder.
 ECO_START := build/coe
-ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/*.v))
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_CHANGE := flow/lib/eco_errcnt_clear.tcl
 ECO_FILL_CELLS := $(foreach vt,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
@@ -632,3 +632,30 @@ eco-checks:
 	@test "$(BUILD)" = "$(ECO)" || { echo "the ECO's checks run with BUILD=$(ECO)"; exit 1; }
 	$(MAKE) --no-print-directory $(ECO_SETTINGS) check-routed check-slvt check-clock-slew check-idle-power check-equiv \
 	  check-scan-shift check-four-state check-idle-gates
+
+# the decode nets that the change script reads, found again by simulating the routed 1.0 netlist; it must fail on a
+# copy whose ERRCNT offset gate is an OR
+.PHONY: eco-decode-nets eco-decode-nets-bad
+decode_nets = python3 scripts/eco_decode_nets.py $(1) $(filter-out %fake%,$(SYNTH_LIBS))
+
+eco-decode-nets:
+	@$(call decode_nets,$(ECO_START)/final.v)
+
+eco-decode-nets-bad:
+	@mkdir -p $(ECO)/decode-bad
+	@sed 's/^ AND3x1_ASAP7_75t_SL \\u_regs\/_0504_ / OR3x1_ASAP7_75t_SL \\u_regs\/_0504_ /' $(ECO_START)/final.v \
+	  > $(ECO)/decode-bad/final.v
+	@! cmp -s $(ECO_START)/final.v $(ECO)/decode-bad/final.v
+	@! $(call decode_nets,$(ECO)/decode-bad/final.v) > $(ECO)/decode-bad/check.log 2>&1
+	@grep "FAIL errcnt_offset" $(ECO)/decode-bad/check.log
+
+# ECO 1 in CI: its bench on the patched RTL through the sign-off command, its layout on the routed 1.0 database, and
+# the proof of its routed netlist against the patched RTL
+.PHONY: check-eco
+check-eco:
+	@$(call check_step,eco-bench,$(MAKE) --no-print-directory eco-src && \
+	  signoff run signoff/coe_eco.toml -j 8 --only lock$(comma)design$(comma)bench --out build/signoff-ci-eco)
+	@$(call check_step,eco-layout,$(MAKE) --no-print-directory eco)
+	@$(call check_step,eco-decode-nets,$(MAKE) --no-print-directory eco-decode-nets)
+	@$(call check_step,eco-decode-nets-bad-case,$(MAKE) --no-print-directory eco-decode-nets-bad)
+	@$(call check_step,eco-equivalence,$(MAKE) --no-print-directory $(ECO_SETTINGS) equiv)

@@ -65,7 +65,12 @@ proc connected_centre {inst} {
   return [placed_centre $neighbours]
 }
 
-set unplaced $::eco_cells
+set unplaced {}
+foreach inst $::eco_cells {
+  if {![$inst isPlaced]} {
+    lappend unplaced $inst
+  }
+}
 while {[llength $unplaced] > 0} {
   set waiting {}
   foreach inst $unplaced {

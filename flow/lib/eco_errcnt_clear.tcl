@@ -1,7 +1,9 @@
 # ECO 1: a write clears an ERRCNT word, and ID reads 0x434F4502
 # Every change is a gate on the D pin of a register whose next state the patched RTL changes, so no
-# 1.0 cell is removed. The gates read register outputs (QN, so the true value is the inverse) and
-# the buffered input ports.
+# 1.0 cell is removed. The gates read register outputs (QN, so the true value is the inverse), the
+# buffered input ports, and decode nets of the 1.0 netlist, which synthesis names the same on every
+# rebuild. Each decode net's function was found by simulating the routed 1.0 netlist with random
+# values, and the equivalence proof of the routed ECO netlist against the patched RTL checks every use.
 set block [ord::get_db_block]
 set ::eco_cells {}
 set ::eco_nets {}
@@ -132,125 +134,75 @@ proc splice {name cell register control} {
   return $out
 }
 
+# a net of the 1.0 netlist, its nearest copy, or with polarity 0 the nearest copy of its inverse
+proc existing {name {polarity 1}} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name in the start database"
+  }
+  set copy [nearest_copy $net $polarity]
+  if {$copy eq {}} {
+    error "eco: no copy of the inverse of $name"
+  }
+  return $copy
+}
+
 # register window: ID and the ERRCNT write
 site_of u_regs/error_out
-foreach pin {hsel htrans[1] hready hwrite hsize[0] hsize[1] hsize[2] hburst[0] hburst[1] hburst[2]} {
-  set port($pin) [port_net $pin]
-}
-for {set bit 0} {$bit < 32} {incr bit} {
-  set port(haddr[$bit]) [port_net haddr\[$bit\]]
-}
-for {set bit 0} {$bit < 16} {incr bit} {
-  set port(hbase[$bit]) [port_net hbase\[$bit\]]
-}
 
-# decode slot of a transfer
-set ready_out [gate window_ready INVx1 [list A [inverse_of u_regs/ready_out]]]
-set no_error_first [gate window_no_error_first OR2x2 [list A [inverse_of u_regs/error_out] B $ready_out]]
-set slot [gate window_slot AND5x2 [list A $port(hsel) B $port(htrans\[1\]) C $port(hready) \
-  D [inverse_of u_regs/request_open] E $no_error_first]]
+# decode nets: u_regs/_0197_ is the inverse of format_ok, _0170_ a transfer in a decode slot,
+# _0206_ an ERRCNT offset, and _0221_ a fabric register read that decode accepts
+set format_ok [gate window_format_ok INVx1 [list A [existing u_regs/_0197_]]]
 
-# format: single 32-bit aligned word in this window
-set format_zeros_1 [gate window_format_1 NOR3x1 [list A $port(hsize\[2\]) B $port(hsize\[0\]) C $port(haddr\[1\])]]
-set format_zeros_2 [gate window_format_2 NOR3x1 [list A $port(haddr\[0\]) B $port(hburst\[0\]) C $port(hburst\[1\])]]
-set single [gate window_single INVx1 [list A $port(hburst\[2\])]]
-set format [gate window_format AND4x2 [list A $format_zeros_1 B $format_zeros_2 C $single D $port(hsize\[1\])]]
-set matches {}
-for {set bit 0} {$bit < 16} {incr bit} {
-  set high [expr {$bit + 16}]
-  lappend matches [gate window_base_$bit XNOR2x1 [list A $port(haddr\[$high\]) B $port(hbase\[$bit\])]]
-}
-set groups {}
-foreach {a b c d} $matches {
-  lappend groups [gate window_base_group_[llength $groups] AND4x1 [list A $a B $b C $c D $d]]
-}
-set base [gate window_base AND4x2 [list A [lindex $groups 0] B [lindex $groups 1] C [lindex $groups 2] D [lindex $groups 3]]]
-set accepted [gate window_accepted AND3x2 [list A $slot B $format C $base]]
-
-# engine region offsets
-set high_zero_1 [gate window_high_1 NOR3x1 [list A $port(haddr\[15\]) B $port(haddr\[14\]) C $port(haddr\[13\])]]
-set high_zero_2 [gate window_high_2 NOR3x1 [list A $port(haddr\[12\]) B $port(haddr\[11\]) C $port(haddr\[10\])]]
-set high_zero_3 [gate window_high_3 NOR3x1 [list A $port(haddr\[9\]) B $port(haddr\[8\]) C $port(haddr\[7\])]]
-set engine [gate window_engine AND3x2 [list A $high_zero_1 B $high_zero_2 C $high_zero_3]]
-
-# ERRCNT write: 0x40 to 0x50, outside a core reset; it now opens a core request instead of an ERROR
-set counter_offset [gate window_counter_offset AOI221x1 [list A1 $port(haddr\[3\]) A2 $port(haddr\[4\]) \
-  B1 $port(haddr\[2\]) B2 $port(haddr\[4\]) C $port(haddr\[5\])]]
-# the old next state of error_out is 1 for such a write exactly when hresetn is high, and it lies beside the gates
+# ERRCNT write: it now opens a core request instead of an ERROR. The old next state of error_out
+# is 1 for such a write exactly when hresetn is high, and it lies beside the gates.
 set old_error_next [[[register u_regs/error_out] findITerm D] getNet]
-set write_open [gate window_write_open AND5x2 [list A $accepted B $engine C $port(hwrite) D $old_error_next \
-  E [inverse_of u_regs/u_core_reset_sync.stage2]]]
-set counter_write [gate window_counter_write AND3x2 [list A $write_open B $counter_offset C $port(haddr\[6\])]]
-set no_counter_write [gate window_no_counter_write INVx2 [list A $counter_write]]
+set write_ok [gate window_write_ok AND5x2 [list A [existing u_regs/_0170_] B [existing u_regs/_0206_] \
+  C [port_net hwrite] D [inverse_of u_regs/u_core_reset_sync.stage2] E $format_ok]]
+set no_counter_write [gate window_no_counter_write NAND2x1 [list A $write_ok B $old_error_next]]
+set counter_write [gate window_counter_write INVx1 [list A $no_counter_write]]
 splice window_error AND2x2 u_regs/error_out $no_counter_write
 splice window_request OR2x2 u_regs/request_open $counter_write
 
 # ID read: the value's two low bits change from 01 to 10
-set low_zero_1 [gate window_low_1 NOR3x1 [list A $port(haddr\[6\]) B $port(haddr\[5\]) C $port(haddr\[4\])]]
-set low_zero_read [gate window_low_read NOR3x1 [list A $port(haddr\[3\]) B $port(haddr\[2\]) C $port(hwrite)]]
-set id_read [gate window_id_read AND4x2 [list A $accepted B $engine C $low_zero_1 D $low_zero_read]]
-set no_id_read [gate window_no_id_read INVx2 [list A $id_read]]
+set first_word [gate window_first_word NOR2x1 [list A [port_net haddr\[3\]] B [port_net haddr\[2\]]]]
+set no_id_read [gate window_no_id_read NAND2x1 [list A [existing u_regs/_0221_] B $first_word]]
+set id_read [gate window_id_read INVx1 [list A $no_id_read]]
 splice window_id_0 AND2x2 u_regs/read_data\[0\] $no_id_read
 splice window_id_1 OR2x2 u_regs/read_data\[1\] $id_read
 
-# core side: region of the counters in the served address
+# core side: u_tracker/_16803_ is region_errors of the served address, _05907_ the decode state;
+# region_errors comes from a small inverter, so each group of new loads gets a buffer of its own
 site_of u_tracker/service_state\[0\]
-proc address_inverse {bit} {
-  return [inverse_of u_tracker/service_address\[$bit\]]
-}
-set service_high_1 [gate service_high_1 AND5x2 [list A [address_inverse 15] B [address_inverse 14] \
-  C [address_inverse 13] D [address_inverse 12] E [address_inverse 11]]]
-set service_high_1 [gate service_high_1_buffer BUFx4 [list A $service_high_1]]
-set service_high_2 [gate service_high_2 AND5x2 [list A [address_inverse 10] B [address_inverse 9] \
-  C [address_inverse 8] D [address_inverse 7] E [address_inverse 5]]]
-
-# bits 10 to 5 lie together far from the rest, so bit 6 joins them there and one buffer carries the result
-site_of u_tracker/service_address\[6\]
-set service_middle [gate service_middle AND2x2 [list A $service_high_2 B [value_of u_tracker/service_address\[6\] service_bit_6]]]
-set service_middle [gate service_middle_buffer BUFx4 [list A $service_middle]]
-site_of u_tracker/service_state\[0\]
-set service_word_end [gate service_word_end AO21x2 [list A1 [address_inverse 3] A2 [address_inverse 2] B [address_inverse 4]]]
-
-# decode of a counter write: it now goes to the progress bubble with no error
-set decode_state [gate service_decode_state AND4x2 [list A [inverse_of u_tracker/service_state\[1\]] \
-  B [inverse_of u_tracker/service_state\[2\]] C [inverse_of u_tracker/service_state\[3\]] \
-  D [inverse_of u_tracker/service_state\[4\]]]]
-set decode_write [gate service_decode_write NOR2x1 [list A [inverse_of u_tracker/service_state\[0\]] \
-  B [inverse_of u_tracker/service_write]]]
-set counter_decode [gate service_counter_decode AND5x2 [list A $decode_state B $decode_write C $service_high_1 \
-  D $service_middle E $service_word_end]]
-set no_counter_decode [gate service_no_counter_decode INVx2 [list A $counter_decode]]
+set service_region [gate service_region_buffer BUFx4 [list A [existing u_tracker/_16803_]]]
+set no_counter_decode [gate service_no_counter_decode NAND3x2 [list A [existing u_tracker/_05907_] \
+  B $service_region C [value_of u_tracker/service_write service_write]]]
 splice service_error AND2x2 u_tracker/service_error $no_counter_decode
 foreach bit {0 1 3} {
   splice service_state_$bit AND2x2 u_tracker/service_state\[$bit\] $no_counter_decode
 }
 
 # the bubble's progress write is dropped for a counter write
-set counter_bubble [gate service_counter_bubble AND4x2 [list A [value_of u_tracker/rd_service_progress service_read_bubble] \
-  B $service_high_1 C $service_middle D $service_word_end]]
-set no_counter_bubble [gate service_no_counter_bubble INVx2 [list A $counter_bubble]]
+set no_counter_bubble [gate service_no_counter_bubble NAND2x1 [list A [value_of u_tracker/rd_service_progress service_read_bubble] \
+  B $service_region]]
 splice service_progress_write AND2x2 u_tracker/op_progress_write $no_counter_bubble
 
-# the clear at OP: word n of the counters clears ERRCNT(n+1)
-set op_bubble [gate service_op_bubble INVx2 [list A [inverse_of u_tracker/op_service_progress]]]
-set clear_any [gate service_clear_any AND3x4 [list A $op_bubble B $service_high_1 C $service_middle]]
+# the clear at OP: counter n is cleared by word n of the region; service address bits 4 to 2 are
+# decoded to words 0 and 1 inverted on nets _05899_ and _05895_, and to words 2 to 4 on _06085_,
+# _06121_ and _06156_
+set op_bubble [gate service_op_bubble INVx4 [list A [inverse_of u_tracker/op_service_progress]]]
 site_of u_tracker/errors\[2\].count\[0\]
-foreach bit {2 3 4} {
-  set word_bit($bit) [value_of u_tracker/service_address\[$bit\] service_word_$bit]
-  set word_bit_inverse($bit) [address_inverse $bit]
-}
-set clear_low [gate service_clear_low AND2x4 [list A $clear_any B $word_bit_inverse(4)]]
-set clear_high [gate service_clear_high AND2x2 [list A $clear_any B $word_bit(4)]]
-for {set counter 0} {$counter < 5} {incr counter} {
-  set select [list A [expr {$counter >= 4 ? $clear_high : $clear_low}]]
-  foreach bit {3 2} pin {B C} {
-    if {($counter >> ($bit - 2)) & 1} {
-      lappend select $pin $word_bit($bit)
-    } else {
-      lappend select $pin $word_bit_inverse($bit)
-    }
-  }
-  set keep [gate service_keep_$counter NAND3x2 $select]
+
+# the inverter starts a third of the way from its flop to the counters, which lie 50 um apart,
+# since the flop has the weaker drive
+set op_flop [centre [register u_tracker/op_service_progress]]
+set op_inverter [lindex $::eco_cells end]
+$op_inverter setLocation [expr {(2 * [lindex $op_flop 0] + [lindex $::site 0]) / 3}] \
+  [expr {(2 * [lindex $op_flop 1] + [lindex $::site 1]) / 3}]
+$op_inverter setPlacementStatus PLACED
+set counter_region [gate service_counter_region_buffer BUFx4 [list A [existing u_tracker/_16803_]]]
+foreach counter {0 1 2 3 4} word {_05899_ _05895_ _06085_ _06121_ _06156_} polarity {0 0 1 1 1} {
+  set keep [gate service_keep_$counter NAND3x2 [list A $op_bubble B $counter_region C [existing u_tracker/$word $polarity]]]
   for {set bit 0} {$bit < 16} {incr bit} {
     splice count_${counter}_$bit AND2x2 u_tracker/errors\[$counter\].count\[$bit\] $keep
   }
