@@ -590,7 +590,10 @@ at all, and the core side returns to idle. Traffic goes on.
    * - ``core_rst_n``
      - 32 ``core_clk`` cycles and 8 ``hclk`` cycles
      - ``rx_tready`` and ``lc_tready`` rise within four ``core_clk`` cycles
-       of the deassertion; the first beat accepted is served normally
+       of the deassertion; the first beat accepted is served normally.
+       Core-side offsets answer ERROR until ``STATUS`` bit 0 reads 0,
+       within five ``hclk`` cycles of the deassertion, and an access after
+       such a read is served normally
    * - ``hresetn``
      - 8 ``hclk`` cycles and 16 ``core_clk`` cycles
      - an AHB-Lite transfer whose address phase is in the first ``hclk``

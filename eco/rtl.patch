@@ -34,7 +34,7 @@
    // error counters
    wire [79:0] error_count;
  
-+  // a counter write rides the progress bubble and clears its counter at OP, in the slot of a beat
++  // a counter write takes the progress bubble and clears its counter at OP, in the slot of a beat
 +  wire errors_clear = op_service_progress & region_errors;
 +
    genvar e;
