@@ -116,7 +116,7 @@
      reg_write(16'h4000 + 16'(16 * 77), 32'h1);
      reg_write(16'h2000, 32'h1);
      wait_cycles(20);
-@@ -1640,3 +1643,343 @@
+@@ -1640,3 +1643,470 @@
      end
      check_error_counters();
    endtask
@@ -301,10 +301,128 @@
 +    read_counters("after the clear sweep");
 +  endtask
 +
++  // every counter cleared and then given its own count, none of them zero
++  task automatic load_counters(setup_t quiet, setup_t off, string where);
++    int order [5];
++    order = '{1, 2, 3, 4, 5};
++    order.shuffle();
++    for (int c = 1; c <= 5; c++) clear_counter(c, $urandom, where);
++    foreach (order[k]) push_rejects(quiet, off, order[k], 2 * k + 3);
++    drain(600, where);
++    read_counters(where);
++  endtask
++
++  task automatic refused_write(bit [31:0] address, bit [2:0] size, bit [2:0] burst, string where);
++    ahb_t t;
++    t = stimulus::xfer(1, address, $urandom, size, burst);
++    reg_op(t, 0);
++    if (!t.done) fail($sformatf("%s: write to %08h not completed", where, address));
++    else if (!t.error) fail($sformatf("%s: write to %08h (size %0d, burst %0d) answered OKAY, expected ERROR",
++                                      where, address, size, burst));
++    read_counters(where);
++  endtask
++
++  task automatic check_shadow(int collective, string where);
++    bit [31:0] value;
++    reg_read(16'h0800 + 16'(32 * collective) + 16'h10, value, 0);
++    if (value != model.progress(collective))
++      fail($sformatf("%s: PROGRESS of collective %0d reads %08h, expected %08h", where, collective, value,
++                     model.progress(collective)));
++  endtask
++
++  // one contribution per chunk, so every beat completes its chunk and writes the progress word
++  task automatic shadow_beats(setup_t s, inout int sent, input int count);
++    for (int k = 0; k < count; k++) begin
++      push(INTAKE_RX, stimulus::beat_for(s, INTAKE_RX, sent % s.size, 1, 0, sent / s.size));
++      sent++;
++    end
++  endtask
++
++  // The counter words decode as collective 2 in the tracker, and a clear takes that collective's
++  // progress bubble. Collective 2 is kept in mid-step, and each counter is cleared once with the
++  // collective at rest and once with its beats issuing on both sides of the bubble.
++  task automatic clears_beside_shadow(setup_t quiet, setup_t off, setup_t shadow);
++    int sent;
++    int count;
++    int lead;
++    longint accepted_from;
++    string where;
++
++    sent = 0;
++    shadow_beats(shadow, sent, 2 * shadow.size + 3);
++    drain(400, "collective 2 into mid-step");
++    if (model.chunks_done[shadow.collective] == 0 || model.steps_done[shadow.collective] == 0)
++      fail("collective 2 is not in mid-step");
++    check_shadow(shadow.collective, "collective 2 in mid-step");
++
++    // at rest
++    load_counters(quiet, off, "counters beside collective 2");
++    for (int c = 1; c <= 5; c++) begin
++      where = $sformatf("ERRCNT%0d cleared with collective 2 at rest", c);
++      clear_counter(c, $urandom, where);
++      check_shadow(shadow.collective, where);
++      read_counters(where);
++    end
++
++    // beats in flight, each stream ending in mid-step
++    load_counters(quiet, off, "counters beside collective 2");
++    for (int c = 1; c <= 5; c++) begin
++      where = $sformatf("ERRCNT%0d cleared across beats of collective 2", c);
++      count = 6 * shadow.size + int'($urandom_range(shadow.size - 1, 0));
++      if ((sent + count) % shadow.size == 0) count++;
++      lead = int'($urandom_range(8, 2));
++      accepted_from = accepted[INTAKE_RX];
++      shadow_beats(shadow, sent, count);
++      while (accepted[INTAKE_RX] < accepted_from + lead) @(posedge core_clk);
++      clear_counter(c, $urandom, where);
++      if (accepted[INTAKE_RX] >= accepted_from + count) fail($sformatf("%s: the beats ran out before the answer", where));
++      drain(600, where);
++      check_shadow(shadow.collective, where);
++      read_counters(where);
++    end
++
++    // the step finishes, one more runs, and the collective is left in mid-step again
++    shadow_beats(shadow, sent, 2 * shadow.size - sent % shadow.size + 3);
++    drain(400, "collective 2 after the clears");
++    check_shadow(shadow.collective, "collective 2 after the clears");
++  endtask
++
++  // the reserved words next to the counters refuse writes, and the outer counters clear only themselves
++  task automatic clears_at_map_edges(setup_t quiet, setup_t off);
++    bit [15:0] outside [2] = '{16'h003C, 16'h0054};
++    foreach (outside[k]) begin
++      load_counters(quiet, off, "map edges");
++      refused_write(full_address(outside[k]), 3'd2, 3'd0, $sformatf("write to %04h", outside[k]));
++      reg_check(outside[k]);
++    end
++    load_counters(quiet, off, "map edges");
++    clear_counter(1, $urandom, "write to 0040");
++    read_counters("write to 0040");
++    load_counters(quiet, off, "map edges");
++    clear_counter(5, $urandom, "write to 0050");
++    read_counters("write to 0050");
++  endtask
++
++  // narrow, unaligned, burst and other-base writes at the counters answer ERROR and clear nothing
++  task automatic clears_refused_by_format(setup_t quiet, setup_t off);
++    load_counters(quiet, off, "format probes");
++    refused_write(full_address(16'h0044), 3'd0, 3'd0, "byte write to ERRCNT2");
++    refused_write(full_address(16'h0047), 3'd0, 3'd0, "byte write to ERRCNT2");
++    refused_write(full_address(16'h0044), 3'd1, 3'd0, "halfword write to ERRCNT2");
++    refused_write(full_address(16'h0046), 3'd1, 3'd0, "halfword write to ERRCNT2");
++    refused_write(full_address(16'h0041), 3'd2, 3'd0, "unaligned write to ERRCNT1");
++    refused_write(full_address(16'h0046), 3'd2, 3'd0, "unaligned write to ERRCNT2");
++    refused_write(full_address(16'h0044), 3'd2, 3'd1, "INCR write to ERRCNT2");
++    refused_write(full_address(16'h0044), 3'd2, 3'd3, "INCR4 write to ERRCNT2");
++    refused_write({16'(hbase + 16'd1), 16'h0044}, 3'd2, 3'd0, "ERRCNT2 write at another base");
++    refused_write({16'(hbase ^ 16'h8000), 16'h0044}, 3'd2, 3'd0, "ERRCNT2 write at another base");
++  endtask
++
 +  task automatic test_errclear();
 +    setup_t quiet;
 +    setup_t off;
 +    setup_t busy;
++    setup_t shadow;
 +    ahb_t list [$];
 +    bit [31:0] value;
 +    bit [31:0] data [5];
@@ -381,6 +499,15 @@
 +    check_progress(busy.collective);
 +
 +    clear_sweep(quiet, off);
++
++    // collective 2 in mid-step beside the counter words
++    shadow = stimulus::new_setup(2, OP_SUM, 0, 1, 0, 128, 8);
++    configure(shadow);
++    clears_beside_shadow(quiet, off, shadow);
++    clears_at_map_edges(quiet, off);
++    clears_refused_by_format(quiet, off);
++    check_shadow(shadow.collective, "collective 2 after the probes");
++    set_enable(shadow.collective, 0);
 +
 +    // a saturated counter clears to zero and counts again
 +    saturated = int'($urandom_range(5, 1));
