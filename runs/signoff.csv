@@ -21,3 +21,25 @@ coe,setup_slack_ns,0.026645
 coe,synth_cells,65877
 coe,timed_endpoints,81275
 coe,wire_length_um,650894
+coe_eco,bench_beats_per_kcycle,1000
+coe_eco,bench_idle_end_ns,3569
+coe_eco,bench_idle_start_ns,842
+coe_eco,bench_interleave_beats_per_kcycle,400
+coe_eco,bench_lanes,16
+coe_eco,bench_last_to_send_cycles,9
+coe_eco,bench_workload_end_ns,6118
+coe_eco,bench_workload_start_ns,2482
+coe_eco,cell_area_um2,13669.4
+coe_eco,core_area_um2,29039.7
+coe_eco,die_area_um2,29796.1
+coe_eco,excepted_endpoints,341
+coe_eco,exceptions,11
+coe_eco,hold_slack_ns,0.003329
+coe_eco,max_delays_ns,10.909
+coe_eco,period_ns,0.909
+coe_eco,power_mw,196.175
+coe_eco,reduce_rate_pct,100
+coe_eco,setup_slack_ns,0.025261
+coe_eco,synth_cells,65821
+coe_eco,timed_endpoints,81275
+coe_eco,wire_length_um,652187
