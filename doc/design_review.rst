@@ -8,7 +8,14 @@ corners, the clock and power plans, and the pipeline hazards. Rows DR-01
 to DR-12 come from the first review of the plan and rows R2-01 to R2-07 from
 a second one. Rows MAP-01 to MAP-14 apply the items of the Address Map
 Checklist (section 7) to the register window of the interface specification
-(section Register window). Severity is high for a wrong result, a loss or a
+(section Register window), and were worked again for ECO 1, which makes the
+``ERRCNT`` words clear on a write and changes ``ID``. Rows MAP-15 to MAP-21
+are cases that ECO 1 raises, and rows R3-01 and R3-02 come from a review of
+ECO 1 against the requirements and the specification by concrete cases (an
+address sweep of every word offset, the clear against rejections in every
+pipeline position, at saturation, across both resets, and the bubble's effect
+on the macros, forward paths and clock gates), which found no functional
+fault. Severity is high for a wrong result, a loss or a
 hang in normal traffic, medium for a wrong budget or a fault in a corner case,
 low for a limitation, and none where the item holds.
 
@@ -27,6 +34,12 @@ whole sign-off 5       Release 1.0: whole sign-off and views from a    ``make si
                                                                        bench run, the whole sign-off command
                                                                        (``SIGNOFF PASS``, 28 passed) and the
                                                                        own checks on the routed layout
+ECO 1 sign-off         Release 1.1: ECO 1 from a clean checkout        ``make eco-signoff`` in a clean clone of
+                                                                       commit ``b4fabad``: every bench run of
+                                                                       the ECO's bench on its RTL and netlists,
+                                                                       and the whole sign-off command with the
+                                                                       ECO's configuration (28 passed, record
+                                                                       recorded afterwards)
 CI at ``02913f4``      none (README, section Status)                   ``make ci`` in a fresh clone of commit
                                                                        ``02913f4``, the same layout: 18 of 18
                                                                        steps passed, the floorplan check among
@@ -271,9 +284,15 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        words on either side of it (0x0000, 0x00FC, 0x0100, 0x07FC, 0x0800,
        0x0FFC, 0x1000, 0x1FFC, 0x2000, 0x27FC, 0x2800, 0x3FFC, 0x4000,
        0x4FFC, 0x5000), the last word of the window (0xFFFC), and
-       ``haddr[31:16]`` at ``hbase`` - 1 and ``hbase`` + 1.
-     - bench run map
-     - holds, passed in whole sign-off 5
+       ``haddr[31:16]`` at ``hbase`` - 1 and ``hbase`` + 1. Since ECO 1 the
+       engine words 0x0040 to 0x0050 accept writes between words that refuse
+       them, so the probes at 0x003C, 0x0040, 0x0050 and 0x0054 are to be
+       written as well as read. The inner two must answer OKAY and clear
+       their counter only, and the outer two must answer ERROR with every
+       counter unchanged.
+     - bench run map; ECO bench, run errclear
+     - holds in 1.0, passed in whole sign-off 5; passed for ECO 1 in ECO 1
+       sign-off
    * - MAP-04
      - A truncated compare of the upper address bits would make the window
        answer at more than one base.
@@ -289,27 +308,47 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
      - Holds. Because the regions are aligned, the local index is a bit
        field: collective ``haddr[10:5]`` and word ``haddr[4:2]`` in the
        collective and topology regions, template ``haddr[11:4]`` and word
-       ``haddr[3:2]``.
-     - bench runs map and templates
-     - holds, passed in whole sign-off 5
+       ``haddr[3:2]``, and error counter ``haddr[4:2]`` (0 to 4 for
+       ``ERRCNT1`` to ``ERRCNT5``). Since ECO 1 the counter index also
+       selects the counter that a write clears, so a wrong index would clear
+       the count of another class instead of reading it.
+     - bench runs map and templates; ECO bench, run errclear
+     - holds in 1.0, passed in whole sign-off 5; passed for ECO 1 in ECO 1
+       sign-off
    * - MAP-06
      - Byte and word addresses mixed between the map and the decoder would
        make the map four times denser than documented.
      - none
      - Holds. Addresses are byte addresses and only 32-bit word transfers
        are accepted (``hsize`` 2, ``haddr[1:0]`` zero, SINGLE). The core side
-       receives the word address ``haddr[15:2]``.
-     - bench run map
-     - holds, passed in whole sign-off 5
+       receives the word address ``haddr[15:2]``. In 1.0 every write to
+       ``ERRCNT`` was refused as a write to a read-only word. Since ECO 1
+       only the format check refuses a narrow, unaligned or burst write
+       there, and such a write must answer ERROR and clear nothing. The size
+       and burst probes of bench run map target 0x0008, 0x0808 and 0x4010
+       only.
+     - bench run map; ECO bench, run errclear
+     - holds in 1.0, passed in whole sign-off 5; passed for ECO 1 in ECO 1
+       sign-off
    * - MAP-07
      - Two addresses reaching one resource would let a stray write change
        it.
      - none
      - Holds. Each mapped word has one address and holes answer ERROR. The
        current step can be read at two addresses by design (``STEP`` and
-       ``PROGRESS`` bits 7:0), and only ``STEP`` writes it.
-     - bench run map
-     - holds, passed in whole sign-off 5
+       ``PROGRESS`` bits 7:0), and only ``STEP`` writes it. Since ECO 1 an
+       ``ERRCNT`` write takes the progress bubble, which takes
+       ``haddr[10:5]`` as its collective. For 0x0040 to 0x0050 that is
+       collective 2, whose step state the bubble reads. The bubble's progress
+       write is suppressed for ``ERRCNT`` addresses, because it would
+       otherwise set chunks completed and steps completed of collective 2 to
+       zero.
+     - bench run map; ECO bench, run errclear (each counter cleared while
+       collective 2 is in mid-step, at rest and with beats in flight, its
+       ``PROGRESS`` against the model; it fails on an RTL copy whose bubble
+       keeps its progress write)
+     - holds in 1.0, passed in whole sign-off 5; passed for ECO 1 in ECO 1
+       sign-off
    * - MAP-08
      - An unmapped address answered OKAY would hide a software fault.
      - none
@@ -324,27 +363,48 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
      - Holds. Reserved words answer ERROR (the unnamed engine words, offsets
        0x18 and 0x1C of each collective), as do writes to read-only
        registers. Reserved bits in a mapped word read as zero and ignore
-       writes.
-     - bench run map
-     - holds, passed in whole sign-off 5
+       writes. Since ECO 1 ``ERRCNT`` is no longer read-only. Its bits 31:16
+       read as zero, and a write clears bits 15:0 whatever its data. The
+       reserved engine words on either side (0x0010 to 0x003C and 0x0054 to
+       0x00FC) still answer ERROR to writes.
+     - bench run map; ECO bench, run errclear
+     - holds in 1.0, passed in whole sign-off 5; passed for ECO 1 in ECO 1
+       sign-off
    * - MAP-10
      - The core side decodes the word address again, and a mismatch with the
        register window's decode would store a word in the wrong place.
      - none
-     - Holds by test. The bench writes a value unique to each mapped
-       core-side word (2,048 collective, topology and template words) and
-       reads all of them back.
-     - bench run map
-     - holds, passed in whole sign-off 5
+     - Holds for the words written. The bench writes random values to
+       ``CFG``, ``RANK``, ``WINDOW``, ``STEP`` and the eight topology words of
+       collectives 0, 1, 16, 32, 62 and 63, to the four words of templates
+       0, 1, 127, 128 and 255, and to ``WINDOW`` of every collective, and
+       reads them back against the model. Other core-side words are not
+       written. Since ECO 1 the core side decodes ``ERRCNT`` writes too,
+       as engine words 0x10 to 0x14 of ``haddr[7:2]``, which the window
+       maps at 0x0040 to 0x0050. A narrower core-side range would answer ERROR to a write that
+       the window passed on, and a wider one is never reached. An
+       ``ERRCNT`` write is not stored, so it stays out of the
+       write-and-read-back check (MAP-16).
+     - bench run map; ECO bench, run errclear
+     - holds for the words written in 1.0, passed in whole sign-off 5; passed
+       for ECO 1 in ECO 1 sign-off
    * - MAP-11
      - A decoder that agrees with itself but not with the document would
        pass a test derived from the decoder.
      - none
      - The testbench takes the expected response of each offset from the
-       map's ranges as typed from the interface specification, and sweeps
-       all 16,384 word offsets of the window.
-     - bench run map
-     - holds, passed in whole sign-off 5
+       map's ranges as typed from the interface specification (the model's
+       region function and the bench's list of refused writes). It probes 80
+       word offsets, among them the region edges, holes and alias
+       candidates, and reads each at two window bases. Each offset whose
+       write is refused is also written at the first base. ECO 1 changes the
+       typed map in two places. ``ID`` reads 0x434F4502, and writes to
+       ``ERRCNT`` answer OKAY and clear the counter. Both are to be typed
+       again from the interface specification, not taken from the changed
+       decoder.
+     - bench run map; ECO bench, run errclear
+     - holds for the probed offsets in 1.0, passed in whole sign-off 5; passed
+       for ECO 1 in ECO 1 sign-off
    * - MAP-12
      - A region that cannot grow in place would move when the engine grows.
      - low
@@ -370,6 +430,129 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
      - none
      - The map is stated once, in the interface specification, and bench
        run map runs in CI on every landing, so any change to the decoder or
-       its expected ranges is swept again.
-     - bench run map, in CI
-     - holds, passed in CI at ``02913f4`` and in whole sign-off 5
+       its expected ranges is swept again. ECO 1 is a map change (the access
+       of five words and the ``ID`` value), so the passes of bench run map on
+       1.0 do not cover it. The sweep has to run again on the changed RTL
+       with the expected map typed again as in MAP-11.
+     - bench run map, in CI; ECO bench, run errclear
+     - holds in 1.0, passed in CI at ``02913f4`` and in whole sign-off 5;
+       rerun for ECO 1 by bench run map and run errclear, passed in ECO 1
+       sign-off
+   * - MAP-15
+     - A write to ``ERRCNTn`` that clears another counter, stores its data
+       or depends on it, or answers before the clear, would leave a wrong
+       count or let a read after the OKAY see the old one.
+     - none
+     - Since ECO 1 the window passes ``ERRCNT`` writes to the core side. The
+       write takes one progress bubble, so beats wait at issue for one
+       cycle, and the bubble clears counter ``haddr[4:2]`` when it reaches
+       OP. The data is ignored and the other four counters are not changed.
+       The write answers OKAY only after the bubble has passed OP, so a read
+       after the OKAY sees the cleared counter.
+     - ECO bench, run errclear (each counter cleared alone, with data 0,
+       0xFFFFFFFF and a random value, while the others hold counts)
+     - passed in ECO 1 sign-off
+   * - MAP-16
+     - After a write of any value ``ERRCNTn`` reads 0, or the rejections
+       counted since. A check that writes a word and expects the value back,
+       or software that keeps a value there, would report or suffer a
+       fault.
+     - low
+     - No change to the design, since the clear on write is specified. The
+       interface specification gives the access as read-only with a clearing
+       write, not as RW, which a generic register check takes for write and
+       read back, so checks of
+       ``ERRCNT`` take the value expected after a write from the clear rule,
+       never from the data. In 1.0 bench run map writes 1 to each counter
+       and expects ERROR and the old count; the ECO's bench expects OKAY and
+       a cleared counter.
+     - ECO bench, run errclear
+     - passed in ECO 1 sign-off
+   * - MAP-17
+     - A driver that cannot tell 1.0 from ECO 1 would expect a write to
+       clear the counters of a 1.0 block, where the counts stay.
+     - none
+     - ``ID`` reads 0x434F4502 after ECO 1 and 0x434F4501 in 1.0. ``CAP`` is
+       unchanged, so ``ID`` is the only sign of writable counters. On 1.0
+       the write answers ERROR and changes nothing, so the difference is
+       never silent.
+     - bench run map (``ID`` against the model); ECO bench, run errclear
+     - passed for ECO 1 in ECO 1 sign-off
+   * - MAP-18
+     - A clear of ``ERRCNTn`` and the rejection of a class ``n`` beat in one
+       cycle would lose the rejection if the clear won, or leave it counted
+       after the clear if the increment won.
+     - none
+     - They never meet in one cycle. Rejections are counted at OP, and the
+       bubble takes the slot of a beat there. A beat that issued before the
+       write is counted and then cleared, and one that issued after it is
+       counted from zero. The clear also takes priority in the counter
+       logic. Which side a beat accepted while the write crosses to
+       ``core_clk`` falls on is free, as the interface specification
+       allows.
+     - ECO bench, run errclear (class ``n`` rejections back to back across
+       the write at every phase, counted against their error
+       completions)
+     - passed in ECO 1 sign-off
+   * - MAP-19
+     - Software reads ``ERRCNTn`` and then writes it to clear it. A class
+       ``n`` rejection counted between the read and the clear is cleared
+       without being read.
+     - low
+     - No fix, since there is no read-and-clear access. Each rejection also
+       queues an error completion with its class, which stays the exact
+       record. The interface specification states that such rejections are
+       not kept in the counter and that each has its error completion.
+     - review only, no test
+     - open
+   * - MAP-20
+     - A counter at 0xFFFF that a write does not clear, or that stays at
+       0xFFFF after the clear, would report saturation after software has
+       cleared it.
+     - none
+     - The clear takes priority over the saturating increment, so 0xFFFF is
+       cleared like any other value and the counter counts from zero again.
+       No run of 1.0 saturates a counter.
+     - ECO bench, run errclear (65,537 rejections of one class, the clear,
+       then two more)
+     - passed in ECO 1 sign-off
+   * - MAP-21
+     - An ``ERRCNT`` write during a core reset that answered OKAY, or a clear
+       left in the pipeline that landed after the reset, would hide the
+       reset or drop counts made after it.
+     - none
+     - During a core reset the window answers ERROR at every core-side
+       offset, ``ERRCNT`` included, and sends nothing to the core side. The
+       reset clears the pipeline valids and the service state, so a bubble
+       in flight is dropped. A write in flight when the reset is seen answers
+       ERROR and may already have cleared its counter, which the reset
+       clears anyway. After ``hresetn`` a request already sent is performed
+       completely or not at all.
+     - bench run resets (``ERRCNT1`` read during a core reset, and in the
+       ECO's bench a write too); ECO bench, run errclear (writes during a
+       core reset and at its release)
+     - holds for reads in 1.0, passed in whole sign-off 5; passed for ECO 1
+       in ECO 1 sign-off; a write across ``hresetn`` is not run
+   * - R3-01
+     - The ECO's RTL comment named the counter write's use of the progress
+       bubble with a metaphor, which the project's style does not allow.
+     - low
+     - Reworded ("takes the progress bubble").
+     - review only, no test
+     - fixed
+   * - R3-02
+     - ``core_rst_n`` rises 300 ps after an ``hclk`` edge. A write to
+       ``ERRCNT2`` whose address phase is in the next ``hclk`` cycle answers
+       ERROR and clears nothing, and the same write one cycle later answers
+       OKAY. The specification gave no answer for a core-side access in the
+       first cycles after a core reset, which the requirements ask to be
+       tested.
+     - low
+     - The specification (section Resets) now states that core-side offsets
+       answer ERROR until ``STATUS`` bit 0 reads 0, within five ``hclk``
+       cycles of the deassertion, and that an access after such a read is
+       served normally. The design is unchanged.
+     - ECO bench, run errclear (a ``STATUS`` read followed at once by a clear,
+       repeated across the release; a clear after a read showing the core
+       out of reset must answer OKAY)
+     - fixed in the specification, passed in ECO 1 sign-off

@@ -9,12 +9,15 @@ block does at its ports and registers is given in the interface
 specification (Orsayn-COE interface), and how it is built in the design plan
 (Orsayn-COE design plan).
 
-These notes describe layout 9, whose macros are fed on M8 and M9 only. Its
-routed layout passed the sign-off command's layout checks and the own checks
-on the routed layout; the whole run of the release from a clean checkout is
-recorded with the release in the README. Each figure below names the run that
-made it, by its name in the table of runs (Runs), where what was not run is
-also listed.
+These notes describe release 1.1: layout 9, whose macros are fed on M8 and
+M9 only, with ECO 1 made on its routed database. ECO 1 makes a write to
+``ERRCNT1`` to ``ERRCNT5`` clear that counter and changes ``ID`` to
+0x434F4502 (interface specification, section Engine registers). It adds 106
+gates and moves, removes and resizes no cell, so the outline, pins, macros,
+power grid, clock tree and scan chains of layout 9 below hold for both
+releases. Each figure below names the run that made it, by its name in the
+table of runs (Runs), where what was not run is also listed. The README
+names each release's commit and sign-off run.
 
 Instances
 ---------
@@ -74,15 +77,20 @@ The three Liberty views carry each clock's insertion delay from its pin to
 the registers (section Clocks). Their arcs through the macros rest on the
 macros' typical-only Liberty (0.7 V, 25 C), so every figure of the block's
 Liberty views is an estimate, at SS and FF too. Sign-off used one set of RC
-rules for the slow and the fast corner (102.5 pF of wire capacitance at both,
-whole sign-off 4), so the SS and FF SPEF carry the same wire capacitance.
+rules for the slow and the fast corner, so the SS and FF SPEF of layout 9
+are the same (whole sign-off 5).
 
 The macros are the kit's placeholder memories, which have no layout. The GDS
 holds them as empty cells, and sign-off DRC and LVS took them as their LEF
-pins (whole sign-off 4).
+pins (whole sign-off 5).
+
+The views of release 1.1 come from the ECO's routed database with
+``make views BUILD=build/eco`` into ``build/eco/views/``, and those of
+release 1.0 with ``make views`` into ``build/coe/views/``. The file names are
+the same.
 
 ==================  ===============================================
-View                File in ``build/coe/views/``
+View                File in ``build/coe/views/`` or ``build/eco/views/``
 ==================  ===============================================
 GDS                 ``coe.gds``
 LEF                 ``coe.lef``
@@ -92,10 +100,108 @@ SPEF                ``coe_SS.spef``, ``coe_TT.spef``, ``coe_FF.spef``
 SDC                 ``coe_func.sdc``, ``coe_shift.sdc``
 ==================  ===============================================
 
+Timing models against flat timing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make check-timing-model`` holds the SS and FF Liberty views to flat timing of the routed
+netlist with the SPEF of the same corner under the standalone ``func`` constraints. Each side is
+timed in a session of its own. The model side times a top that holds one instance of the model.
+Both sides read the same constraints without their port delays, whose reference pins lie inside
+the block, and give every port a delay of 0 on its own clock. Each required time and arrival
+then counts from the clock edge at the clock pin, as the model does. The model side is read
+without derates, because the model carries them. For every port the check compares the setup
+and hold required times of an input and the latest and earliest arrival of an output. It fails
+on a difference beyond the limits below, on a port that only one side times, and on any view
+that it cannot read. ``make timing-model-bad`` runs it on a fast model whose ``rx_`` hold
+constraints are 10 ps later and on the slow model in place of the fast one, and it must fail
+on both.
+
+The limit is the sum of what differs between the two sides. Only the late output arcs carry a
+known bias, and it errs late.
+
+==========================================================  =====  =====  =======  =======
+Cause of a difference                                       Input  Input  Output   Output
+                                                            SS     FF     SS       FF
+                                                            (ps)   (ps)   (ps)     (ps)
+==========================================================  =====  =====  =======  =======
+Interpolation in the model's tables at the port's slew and  0.5    0.5    0.5      0.5
+the 10 fF load (second differences of the tables near
+those points are at most 0.35 ps)
+Driver of a port net, which sees the lumped net in the      3.7    3.2
+model and its RC flat (``rx_tuser[19]``, 11.5 fF: 15.9
+against 12.2 ps at SS, 8.3 against 5.1 ps at FF)
+Driver of the clock pin, the same effect (``core_clk``,     0.3    0.3    0.3      0.3
+3.3 fF)
+Output pin net, lumped in the model and RC flat, at 10 fF                 1.0      1.0
+(largest difference with the derates removed on both
+sides)
+Late output arcs derated by 1.134 on their nets too, where                6.5      6.5
+flat timing takes 1.05 (8% of up to 80 ps of wire delay
+on the clock and data path to an output pin)
+Setup, hold and early output arcs, whose derates are        0      0      0        0
+exact, and common path pessimism, which port paths from
+the clock pin do not have
+**Limit**                                                   4.5    4.0    8.3      8.3
+==========================================================  =====  =====  =======  =======
+
+The worst difference of each group is given below for inputs and outputs. A positive
+difference is a later required time or arrival in the model. The models were written by the
+model script with derated clock-to-output arcs from the routed database of layout 9
+(timing-model check, layout 9).
+
+============  ======  ==============  ========  ========  ==========  ================
+Ports         Corner  Quantity        Model     Flat      Difference  Worst port
+                                      (ps)      (ps)      (ps)
+============  ======  ==============  ========  ========  ==========  ================
+``rx_``       SS      hold            252.9     257.0     -4.1        ``rx_tuser[19]``
+``rx_``       SS      late output     701.1     697.2     +3.9        ``rx_tready``
+``rx_``       FF      hold            158.1     161.6     -3.5        ``rx_tuser[19]``
+``rx_``       FF      late output     405.4     401.5     +3.9        ``rx_tready``
+``lc_``       SS      hold            276.1     272.1     +4.0        ``lc_tvalid``
+``lc_``       SS      late output     678.4     674.4     +4.0        ``lc_tready``
+``lc_``       FF      hold            158.2     161.4     -3.2        ``lc_tdata[25]``
+``lc_``       FF      late output     399.8     396.0     +3.8        ``lc_tready``
+``wr_``       SS      hold            274.9     275.9     -1.0        ``wr_ready``
+``wr_``       SS      late output     757.4     752.9     +4.5        ``wr_valid``
+``wr_``       FF      hold            165.5     166.2     -0.7        ``wr_ready``
+``wr_``       FF      late output     339.5     335.5     +4.0        ``wr_desc[99]``
+``tx_``       SS      setup           779.8     779.2     +0.5        ``tx_tready``
+``tx_``       SS      late output     718.4     712.0     +6.4        ``tx_tdata[21]``
+``tx_``       FF      setup           827.1     826.8     +0.4        ``tx_tready``
+``tx_``       FF      late output     423.6     417.3     +6.3        ``tx_tdata[53]``
+``cpl_``      SS      setup           800.5     800.1     +0.4        ``cpl_ready``
+``cpl_``      SS      late output     730.7     727.4     +3.3        ``cpl_valid``
+``cpl_``      FF      setup           843.2     842.9     +0.3        ``cpl_ready``
+``cpl_``      FF      late output     419.9     416.5     +3.4        ``cpl_valid``
+AHB-Lite      SS      hold            66.9      67.7      -0.9        ``haddr[5]``
+AHB-Lite      SS      late output     346.5     344.9     +1.5        ``hreadyout``
+AHB-Lite      FF      hold            54.3      54.9      -0.6        ``haddr[5]``
+AHB-Lite      FF      late output     193.4     192.0     +1.4        ``hreadyout``
+``hbase``     SS      setup           1739.2    1738.9    +0.4        ``hbase[3]``
+``hbase``     FF      setup           1851.3    1851.1    +0.2        ``hbase[0]``
+scan ports    SS      hold            245.2     247.6     -2.4        ``scan_in[18]``
+scan ports    SS      late output     668.7     663.5     +5.2        ``scan_out[20]``
+scan ports    FF      hold            159.8     161.6     -1.8        ``scan_in[18]``
+scan ports    FF      late output     381.9     376.9     +5.1        ``scan_out[20]``
+============  ======  ==============  ========  ========  ==========  ================
+
+``scan_en`` and ``test_mode`` are constant in ``func``, so neither side times them.
+``core_rst_n`` has no port delay in ``func``, only the bound of 909 ps to its synchronizer, which
+the model turns into a setup arc on ``core_clk``, so it is not compared. The ``shift`` mode and
+the TT model are not compared either.
+
+The models of release 1.0 carried the derates in their setup and hold arcs but not in their
+clock-to-output arcs. Against flat timing they were early on the latest output arrival by up to
+84.4 ps at SS (``wr_valid``) and late on the earliest by up to 30.9 ps (``tx_tdata[150]``), and
+the check fails on them. The model script now scales those arcs by the grade's cell derates,
+1.134 for the late arcs and 0.95 for the early ones. A clock-to-output path through a macro would
+take 1.134 in place of the macros' 1.247, but no output has one, since every late output
+difference is positive.
+
 Pins
 ----
 
-Positions are those of the routed layout of whole sign-off 4 with the block
+Positions are those of the routed layout 9 (whole sign-off 5) with the block
 in R0, measured from the lower-left corner of the die. Pins of one edge
 alternate between its two layers in the order below. The south edge has no
 pins.
@@ -253,7 +359,7 @@ either order. ``test_mode`` bypasses the core reset synchronizer, so it must
 be 0 whenever ``core_rst_n`` is driven asynchronously. What each reset clears
 is stated in the same section. Bench run resets applies each reset at its
 minimum length alone and together, in mid-traffic and in every cycle of a
-core-side register access, and passed in whole sign-off 4.
+core-side register access, and passed in whole sign-off 5.
 
 Power
 -----
@@ -317,14 +423,14 @@ Chains   Clock         Flip-flops per chain             Ports
 35       ``hclk``      171                              ``scan_in[35]``, ``scan_out[35]``
 =======  ============  ===============================  ===================================
 
-The chains hold 18,487 flip-flops (whole sign-off 4). No chain mixes clocks,
+The chains hold 18,487 flip-flops (whole sign-off 5). No chain mixes clocks,
 none holds more than 600 flip-flops, and none ends on one of the five
 synchronizer first stages. Each link is taken from the flip-flop's inverted
 output, so the chains differ in polarity. At ``scan_out`` of chains 0, 1, 2,
 4, 5, 6, 9, 10, 11, 12, 13, 15, 16, 17, 20, 22, 24, 25, 26, 27, 29, 30, 32, 34
 and 35 the shifted bits come out inverted, and at chains 3, 7, 8, 14, 18, 19,
 21, 23, 28, 31 and 33 they come out true (own check scan-shift, whole
-sign-off 4). The order of the flip-flops in each chain is written by the
+sign-off 5). The order of the flip-flops in each chain is written by the
 layout flow to its report ``scan_chains.txt`` and is not among the hand-off
 views.
 
@@ -342,7 +448,7 @@ In ``func`` both controls must come from registers or constants, since they
 are timed at 40% of the core period. Sign-off times ``func`` and ``shift``
 only, so capture has no mode of its own. The scan-shift check shifted a
 random pattern through all 36 chains of the routed netlist in whole sign-off
-4. No test patterns were generated.
+5. No test patterns were generated.
 
 Long-life grade
 ---------------
@@ -372,7 +478,9 @@ When the chip times the block from its views, it must apply the grade as
 follows.
 
 * The SS Liberty view holds the grade's derates in its arcs, which the chip
-  must not derate again. The chip's own cells and nets on every path to and
+  must not derate again. Views written before the timing-model check (release
+  1.0 as handed over) lacked them on the clock-to-output arcs and must be
+  written again with ``make views``. The chip's own cells and nets on every path to and
   from the block's ports take the late cell derate of 1.134 for setup, on top
   of OCV.
 * Timed flat from the routed netlist and SPEF, the block takes every derate
@@ -426,6 +534,17 @@ Runs
 ====================  ============================================  ==========================================
 Run                   Record                                        What ran
 ====================  ============================================  ==========================================
+ECO 1 sign-off        Release 1.1: ECO 1 from a clean checkout      ``make eco-signoff`` and ``make views
+                                                                    BUILD=build/eco`` in a clean clone of
+                                                                    commit ``b4fabad``: every sign-off
+                                                                    check but record passed (28), and the
+                                                                    own checks on the ECO's layout
+ECO 1 edit 3          ECO 1: ERRCNT cleared by a write              the ECO stage and ``--only frozen,slack,
+                                                                    electrical`` on its layout
+timing-model check,   none (this section, Timing models against     ``make views``, then the timing-model
+layout 9              flat timing)                                  check and ``make check-handoff`` on the
+                                                                    routed layout 9 in the working tree at
+                                                                    ``a235d37``: passed
 whole sign-off 5      Release 1.0: whole sign-off and views from a  ``make signoff`` and ``make views`` in a
                       clean checkout                                clean clone of commit ``f7f8c4d``
                                                                     (layout 9): ``SIGNOFF PASS``, 28 passed,
@@ -442,11 +561,11 @@ whole sign-off 4      Whole sign-off of layout 8 by make signoff    ``make signo
 ====================  ============================================  ==========================================
 
 Layout 9 differs from layout 8 only in the macros' supply stacks and what placement and routing
-made of them; the netlist, pins and constraints are the same. Figures of the bench, coverage and
-the pin positions come from whole sign-off 4 and hold for layout 9. The power and idle-power
-figures and the port-register skew come from whole sign-off 5, the release's whole run on
-layout 9 (Release 1.0: whole sign-off and views from a clean checkout).
+made of them, and the netlist, pins and constraints are the same. Every figure of the bench,
+pins, scan and power of release 1.0 comes from whole sign-off 5, the release's whole run on
+layout 9, except the uncovered lines and branches, which come from whole sign-off 4 and hold for
+layout 9.
 
-Not run: timing of the block from its own Liberty views, DRC outside the sampled windows, LVS with
+Not run: the timing-model check on the views of release 1.1 outside ECO 1 sign-off, DRC outside the sampled windows, LVS with
 device extraction, an antenna check, test pattern generation, and any analysis of the chip's grid
 above the block's M9 pins.

@@ -52,6 +52,9 @@ Date        Run                         Stage        WNS     TNS  Hold WNS  Over
 2026-12-24  stacks 3, layout 9          cts+grt      +6.6    0    +5.7      1         n/a     75.1%
 2026-12-24  route9, sign-off            route        +26.6   0    +3.3      1         0       75.1%
 2026-12-24  whole sign-off 5, PASS      route        +26.6   0    +3.3      1         0       74.8%
+2026-12-24  ECO 1 edit 1, sign-off      eco          -8.1    n/r  +3.8      n/a       0       n/r
+2026-12-24  ECO 1 edit 2, sign-off      eco          +25.3   0    +3.5      n/a       0       n/r
+2026-12-24  ECO 1 edit 3, sign-off      eco          +25.3   0    +3.3      n/a       0       n/r
 ==========  ==========================  ===========  ======  ===  ========  ========  ======  =====
 
 Up to route7 the overflow is that of global routing's first pass. From the trials on, it is that
@@ -61,3 +64,7 @@ those of the stack trials 66, 55, 33 and 22.
 
 n/r: not recorded, because the next run of the stage overwrote its log. The records of the runs
 that decided something are in this folder.
+
+The ECO rows are ``signoff run signoff/coe_eco.toml --only frozen,slack,electrical`` on each edit of
+the routed 1.0 database (``runs/2026-12-24_eco1.rst``). The ECO stage has no global routing of its
+own, and DRC is the router's count after the stage.
