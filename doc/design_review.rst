@@ -34,7 +34,13 @@ whole sign-off 5       Release 1.0: whole sign-off and views from a    ``make si
                                                                        bench run, the whole sign-off command
                                                                        (``SIGNOFF PASS``, 28 passed) and the
                                                                        own checks on the routed layout
-ECO 1 sign-off         Release 1.1: ECO 1 from a clean checkout        ``make eco-signoff`` in a clean clone of
+release 1.1 sign-off   Release 1.1: sign-off from a clean checkout     ``make signoff`` in a clean clone of
+                                                                       commit ``4376d59``: both layouts, every
+                                                                       bench run of both benches, the whole
+                                                                       sign-off command on each (``SIGNOFF
+                                                                       PASS``, 28 and 29 passed) and the own
+                                                                       checks on each routed layout
+ECO 1 sign-off         Release 1.1: sign-off from a clean checkout     ``make eco-signoff`` in a clean clone of
                                                                        commit ``b4fabad``: every bench run of
                                                                        the ECO's bench on its RTL and netlists,
                                                                        and the whole sign-off command with the
@@ -387,7 +393,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        write-and-read-back check (MAP-16).
      - bench run map; ECO bench, run errclear
      - holds for the words written in 1.0, passed in whole sign-off 5; passed
-       for ECO 1 in ECO 1 sign-off
+       for ECO 1 in ECO 1 sign-off and release 1.1 sign-off
    * - MAP-11
      - A decoder that agrees with itself but not with the document would
        pass a test derived from the decoder.
@@ -404,7 +410,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        decoder.
      - bench run map; ECO bench, run errclear
      - holds for the probed offsets in 1.0, passed in whole sign-off 5; passed
-       for ECO 1 in ECO 1 sign-off
+       for ECO 1 in ECO 1 sign-off and release 1.1 sign-off
    * - MAP-12
      - A region that cannot grow in place would move when the engine grows.
      - low
@@ -451,7 +457,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        after the OKAY sees the cleared counter.
      - ECO bench, run errclear (each counter cleared alone, with data 0,
        0xFFFFFFFF and a random value, while the others hold counts)
-     - passed in ECO 1 sign-off
+     - passed in ECO 1 sign-off and release 1.1 sign-off
    * - MAP-16
      - After a write of any value ``ERRCNTn`` reads 0, or the rejections
        counted since. A check that writes a word and expects the value back,
@@ -467,7 +473,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        and expects ERROR and the old count; the ECO's bench expects OKAY and
        a cleared counter.
      - ECO bench, run errclear
-     - passed in ECO 1 sign-off
+     - passed in ECO 1 sign-off and release 1.1 sign-off
    * - MAP-17
      - A driver that cannot tell 1.0 from ECO 1 would expect a write to
        clear the counters of a 1.0 block, where the counts stay.
@@ -477,7 +483,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        the write answers ERROR and changes nothing, so the difference is
        never silent.
      - bench run map (``ID`` against the model); ECO bench, run errclear
-     - passed for ECO 1 in ECO 1 sign-off
+     - passed for ECO 1 in ECO 1 sign-off and release 1.1 sign-off
    * - MAP-18
      - A clear of ``ERRCNTn`` and the rejection of a class ``n`` beat in one
        cycle would lose the rejection if the clear won, or leave it counted
@@ -493,7 +499,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
      - ECO bench, run errclear (class ``n`` rejections back to back across
        the write at every phase, counted against their error
        completions)
-     - passed in ECO 1 sign-off
+     - passed in ECO 1 sign-off and release 1.1 sign-off
    * - MAP-19
      - Software reads ``ERRCNTn`` and then writes it to clear it. A class
        ``n`` rejection counted between the read and the clear is cleared
@@ -515,7 +521,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        No run of 1.0 saturates a counter.
      - ECO bench, run errclear (65,537 rejections of one class, the clear,
        then two more)
-     - passed in ECO 1 sign-off
+     - passed in ECO 1 sign-off and release 1.1 sign-off
    * - MAP-21
      - An ``ERRCNT`` write during a core reset that answered OKAY, or a clear
        left in the pipeline that landed after the reset, would hide the
@@ -532,7 +538,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        ECO's bench a write too); ECO bench, run errclear (writes during a
        core reset and at its release)
      - holds for reads in 1.0, passed in whole sign-off 5; passed for ECO 1
-       in ECO 1 sign-off; a write across ``hresetn`` is not run
+       in ECO 1 sign-off and release 1.1 sign-off; a write across ``hresetn`` is not run
    * - R3-01
      - The ECO's RTL comment named the counter write's use of the progress
        bubble with a metaphor, which the project's style does not allow.
@@ -555,4 +561,4 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
      - ECO bench, run errclear (a ``STATUS`` read followed at once by a clear,
        repeated across the release; a clear after a read showing the core
        out of reset must answer OKAY)
-     - fixed in the specification, passed in ECO 1 sign-off
+     - fixed in the specification, passed in ECO 1 sign-off and release 1.1 sign-off

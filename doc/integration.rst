@@ -291,7 +291,7 @@ registers, and not to its clock pins, and the mean insertion delay above is
 the offset between the two. Sign-off holds every port register within 5% of
 the period of that mean (45.5 ps on ``core_clk`` and 100 ps on ``hclk`` in
 ``func``), and every one was within it in whole sign-off 5 (worst 20.6 ps on ``core_clk`` and
-12.7 ps on ``hclk`` at SS).
+12.7 ps on ``hclk`` at SS) and on the ECO's layout in release 1.1 sign-off (worst 20.8 ps).
 
 Port budgets
 ------------
@@ -376,6 +376,9 @@ Standard cells, sustained workload      50.663 mW    whole sign-off 5, own check
 Standard cells, idle                    1.145 mW     the same run
 Idle to workload ratio                  2.26%        the same run, against the specification's 15%
 ======================================  ===========  =========================================================
+
+On the ECO's layout, release 1.1 sign-off read 196.2 mW for the whole block and, in the same
+own check, 50.615 mW for the standard cells at workload, 1.146 mW idle, a ratio of 2.26%.
 
 The whole-block figure is the power with which sign-off judged the grid. Its
 activity comes from a run without cell delays, so glitch power is left out,
@@ -534,7 +537,14 @@ Runs
 ====================  ============================================  ==========================================
 Run                   Record                                        What ran
 ====================  ============================================  ==========================================
-ECO 1 sign-off        Release 1.1: ECO 1 from a clean checkout      ``make eco-signoff`` and ``make views
+release 1.1 sign-off  Release 1.1: sign-off from a clean checkout   ``make signoff``, then ``make views``,
+                                                                    the view check and the timing-model
+                                                                    check on each layout, in a clean clone
+                                                                    of commit ``4376d59``: ``SIGNOFF PASS``
+                                                                    on both layouts (28 and 29 passed),
+                                                                    every own check and both view checks
+                                                                    passed
+ECO 1 sign-off        Release 1.1: sign-off from a clean checkout   ``make eco-signoff`` and ``make views
                                                                     BUILD=build/eco`` in a clean clone of
                                                                     commit ``b4fabad``: every sign-off
                                                                     check but record passed (28), and the
@@ -566,6 +576,6 @@ pins, scan and power of release 1.0 comes from whole sign-off 5, the release's w
 layout 9, except the uncovered lines and branches, which come from whole sign-off 4 and hold for
 layout 9.
 
-Not run: the timing-model check on the views of release 1.1 outside ECO 1 sign-off, DRC outside the sampled windows, LVS with
+Not run: DRC outside the sampled windows, LVS with
 device extraction, an antenna check, test pattern generation, and any analysis of the chip's grid
 above the block's M9 pins.

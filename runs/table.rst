@@ -55,6 +55,7 @@ Date        Run                         Stage        WNS     TNS  Hold WNS  Over
 2026-12-24  ECO 1 edit 1, sign-off      eco          -8.1    n/r  +3.8      n/a       0       n/r
 2026-12-24  ECO 1 edit 2, sign-off      eco          +25.3   0    +3.5      n/a       0       n/r
 2026-12-24  ECO 1 edit 3, sign-off      eco          +25.3   0    +3.3      n/a       0       n/r
+2026-12-25  release 1.1 sign-off, PASS  eco          +25.3   0    +3.3      n/a       0       74.9%
 ==========  ==========================  ===========  ======  ===  ========  ========  ======  =====
 
 Up to route7 the overflow is that of global routing's first pass. From the trials on, it is that
@@ -65,6 +66,8 @@ those of the stack trials 66, 55, 33 and 22.
 n/r: not recorded, because the next run of the stage overwrote its log. The records of the runs
 that decided something are in this folder.
 
-The ECO rows are ``signoff run signoff/coe_eco.toml --only frozen,slack,electrical`` on each edit of
-the routed 1.0 database (``runs/2026-12-24_eco1.rst``). The ECO stage has no global routing of its
+The ECO edit rows are ``signoff run signoff/coe_eco.toml --only frozen,slack,electrical`` on each
+edit of the routed 1.0 database (``runs/2026-12-24_eco1.rst``). Release 1.1 sign-off is
+``make signoff`` of both layouts in a clean clone (``runs/2026-12-25_release11.rst``); its row
+gives the ECO's layout, whose worst hold is over both modes. The ECO stage has no global routing of its
 own, and DRC is the router's count after the stage.

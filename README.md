@@ -12,74 +12,103 @@ at a 1.1 GHz core clock with the long-life grade applied.
 
 ## Status
 
-The block is **signed off** at release 1.0 (tag `v1.0`, commit `f7f8c4d`):
-`make signoff` in a clean clone of that commit with an empty HOME rebuilt
-layout 9 to GDS, ended with `SIGNOFF PASS coe: 28 passed` and passed all 14
-own-check steps after it, in 115 min (`runs/2026-12-24_signoff5.rst`). Lock
-is not applicable in such a clone and passes in the working tree. Layout 9
-feeds the macros on M8 and M9 only, as the specification asks, through via
-stacks from their M4 supply stripes to the M9 straps
-(`runs/2026-12-24_macro_stacks.rst`).
+Two releases stand on one layout. Release 1.0 is layout 9, signed off from a
+clean checkout (`runs/2026-12-24_signoff5.rst`). Release 1.1 is ECO 1 made on
+the routed database of release 1.0: a write to `ERRCNT1` to `ERRCNT5` clears
+that counter, and `ID` reads 0x434F4502 (`doc/interface.rst`, section Engine
+registers). The ECO adds 106 gates on the D pins of the changed registers and
+moves, removes or resizes no cell (`runs/2026-12-24_eco1.rst`).
 
-Two misses stand in `signoff/pending` under the project's own keys:
+Both releases are **signed off**. `make signoff` in a clean clone of commit
+`4376d59` with an empty HOME built both layouts from the sources and ended
+with `SIGNOFF PASS coe: 28 passed` on layout 9, `SIGNOFF PASS coe_eco: 29
+passed` on the ECO's layout, and every own check passed on each, in 110 min
+(release 1.1 sign-off, `runs/2026-12-25_release11.rst`). `make views` with the
+view and timing-model checks passed on both layouts in the same clone. Lock is
+not applicable in a clone and passes in the working tree.
+
+Two misses stand in `signoff/pending` under the project's own keys, for both
+layouts, since ECO 1 leaves the grid and the global routing of layout 9 as
+they are:
 
 - `ir_block_share`: the static drop reads 1.29% on VDD and 1.26% on VSS at
   the progress macro. That meets the specification's 2% per rail but is over
   the plan's 1% share of the block, so the chip's grid must keep its drop to
   0.71%. Layout 8, with M5 straps over the macros, read 1.02%.
-- `grt_overflow`: global routing ends with 1 gcell edge one track over, at the
-  progress macro's pin edge (22 after its first pass). Detailed routing leaves
-  no violation.
+- `grt_overflow`: global routing of layout 9 ends with 1 gcell edge one track
+  over, at the progress macro's pin edge (22 after its first pass). Detailed
+  routing leaves no violation.
 
-**RTL freeze.** The RTL is frozen at commit `748d8ae`, on the floorplan of a
-211.410 x 140.940 um die and a 209.250 x 138.780 um core, which the locked
-limits now hold as a goal (die area at most 29,797 um2). Later RTL changes
-need a reason from a report, a review or a failing test, given in the commit.
+**RTL freeze.** The RTL of release 1.0 is frozen at commit `748d8ae`, on the
+floorplan of a 211.410 x 140.940 um die and a 209.250 x 138.780 um core,
+which the locked limits hold as a goal (die area at most 29,797 um2). Later
+changes come as ECOs: the patches in `eco/`, applied by make to a copy, and
+a scripted stage on the routed database.
 
-The figures below come from layout 9 (commit `f7f8c4d`) and its whole
-sign-off run of the release, `runs/2026-12-24_signoff5.rst`, unless a row says
-otherwise.
+## Releases
+
+| Release | Commit | Sign-off run | Open items |
+|---|---|---|---|
+| 1.0 | `f7f8c4d` | whole sign-off 5: `make signoff` in a clean clone, `SIGNOFF PASS coe: 28 passed` (`runs/2026-12-24_signoff5.rst`) | `ir_block_share`, `grt_overflow` |
+| 1.1 | `4376d59` | release 1.1 sign-off: `make signoff` in a clean clone, `SIGNOFF PASS coe: 28 passed` and `SIGNOFF PASS coe_eco: 29 passed` (`runs/2026-12-25_release11.rst`) | `ir_block_share`, `grt_overflow` |
+
+At hand-off each release is tagged on its commit:
+
+```
+git tag -a v1.0 f7f8c4d -m "Orsayn-COE release 1.0"
+git tag -a v1.1 4376d59 -m "Orsayn-COE release 1.1, ECO 1"
+```
 
 ## Targets and results
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock, setup at SS with the grade | 909 ps, slack >= 0 | +26.6 ps | sign-off slack, func SS |
-| Hold at every corner, both modes | slack >= 0 | +3.3 ps (FF) | sign-off slack |
-| Fabric clock | 2.0 ns | met in both modes | sign-off slack |
-| Sustained reduce rate | >= 95% of one beat per cycle | 100% (1,000 beats per 1,000 cycles) | bench run workload |
-| Last contribution to first payload beat | <= 9 cycles | 9 cycles | bench run workload |
-| Chunk-interleaved rate | stated, not bounded | 400 beats per 1,000 cycles | bench run interleave |
-| Size | about 78,000 cells, 20 macros | 80,862 placed, 92,404 logic cells routed, 20 macros | placement report; SLVT check |
-| Outline | 1.5:1, 62% starting utilization | 211.4 x 140.9 um, 1.500, 62.2% | floorplan |
-| SLVT share | <= 35% of cells | 4.71% of 92,404 logic cells | `scripts/check_slvt_share.tcl`, routed layout |
-| Data transition at SS | <= 110 ps | 0 pins over, worst 101.8 ps | sign-off electrical |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supplies on M1 rails, M8 and M9, no supply wire on M2 to M7 | sign-off routing; floorplan check |
-| Static IR drop | <= 2% per rail | 1.29% VDD, 1.26% VSS (plan's block share 1%: missed) | sign-off ir |
-| DRC, LVS | clean | clean in the sampled windows; LVS passes | sign-off drc, lvs |
-| Router DRC, overflow | 0 | 0 after detailed routing; 1 edge at the end of global routing | routing; `runs/2026-12-24_macro_stacks.rst` |
-| Clock trunk below M6 | 0 um outside vias and pin access | 0.000 um | grade layer check |
-| Equivalence | routed netlist equal to the RTL | proved | sign-off equiv, rtl; `make equiv` |
-| Coverage | 90% of lines and branches | 98.9% lines, 98.1% branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | sign-off mutants (`runs/2026-12-24_mutants3.rst`) |
-| Clock slew at every tree pin | <= 60 ps at SS | 55.0 ps (TT 49.4, FF 47.3), both modes | `scripts/check_clock_slew.tcl`, sign-off extraction |
-| Idle power ratio | <= 15% of full load | 2.26% (idle 1.145 mW, workload 50.663 mW, standard cells at TT) | `make idle-power`, routed netlist simulated |
+The figures are those of release 1.1 (the ECO's layout) from release 1.1 sign-off, the run of
+`make signoff` in a clean clone of commit `4376d59` (`runs/2026-12-25_release11.rst`), unless a
+row says otherwise. Release 1.0's figures are in `runs/2026-12-24_signoff5.rst`; they differ only where
+the release 1.0 column says so.
+
+| Target | Specification | Release 1.1 | Release 1.0, where it differs | Source |
+|---|---|---|---|---|
+| Core clock, setup at SS with the grade | 909 ps, slack >= 0 | +25.3 ps | +26.6 ps | sign-off slack, func SS |
+| Hold at every corner, both modes | slack >= 0 | +3.3 ps (FF) | | sign-off slack |
+| Fabric clock | 2.0 ns | met in both modes | | sign-off slack |
+| Sustained reduce rate | >= 95% of one beat per cycle | 100% (1,000 beats per 1,000 cycles) | | bench run workload |
+| Last contribution to first payload beat | <= 9 cycles | 9 cycles | | bench run workload |
+| Chunk-interleaved rate | stated, not bounded | 400 beats per 1,000 cycles | | bench run interleave |
+| Size | about 78,000 cells, 20 macros | 92,510 logic cells routed, 20 macros | 92,404 | SLVT check |
+| Outline | 1.5:1, 62% starting utilization | 211.4 x 140.9 um, 1.500, 62.2% | | floorplan |
+| SLVT share | <= 35% of cells | 4.70% of 92,510 logic cells | 4.71% | `scripts/check_slvt_share.tcl` |
+| Data transition at SS | <= 110 ps | 0 pins over, worst 101.8 ps | | sign-off electrical |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supplies on M1 rails, M8 and M9, no supply wire on M2 to M7 | | sign-off routing; floorplan check on layout 9 |
+| Static IR drop | <= 2% per rail | 1.29% VDD, 1.26% VSS (plan's block share 1%: missed) | | sign-off ir |
+| DRC, LVS | clean | clean in the sampled windows; LVS passes | | sign-off drc, lvs |
+| Router DRC, overflow | 0 | 0 after the ECO's routing; layout 9 ends global routing 1 edge over | | routing; `runs/2026-12-24_macro_stacks.rst` |
+| Clock trunk below M6 | 0 um outside vias and pin access | 0.000 um | | grade layer check |
+| Equivalence | routed netlist equal to the RTL | proved against the patched RTL | against the 1.0 RTL | sign-off equiv, rtl; `make equiv` |
+| Coverage | 90% of lines and branches | 98.9% lines, 98.1% branches | | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | | sign-off mutants |
+| Clock slew at every tree pin | <= 60 ps at SS | 55.0 ps (TT 49.4, FF 47.3), both modes | | `scripts/check_clock_slew.tcl` |
+| Idle power ratio | <= 15% of full load | 2.26% (idle 1.146 mW, workload 50.615 mW, standard cells at TT) | 2.26% | `make idle-power`, routed netlist simulated |
+| ECO size (the ECO's own goals) | at most 157 cells added, none removed or moved, at most 331 nets rerouted | 106 added, 0 removed, 0 moved, 0 resized, 228 nets rerouted | n/a | sign-off frozen, goals |
 
 ## Building
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through the sign-off command, the lane unit test, the four-state simulation, the idle clock-gate run, the trunk layer check on its bad and good cases, the flow through routing, the early sign-off, the floorplan and scan check, the routed-layout check in both modes, the SLVT share, equivalence, the scan-shift simulation and the hand-off views with their check, each with its bad case where it has one; it ends with one `ci: N passed, N failed` line |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through the sign-off command, the lane unit test, the four-state simulation, the idle clock-gate run, the trunk layer check on its bad and good cases, the flow through routing, the early sign-off, the floorplan and scan check, the routed-layout check in both modes, the SLVT share, equivalence, the scan-shift simulation, the hand-off views with their check and the timing-model check, and ECO 1 (its bench through the sign-off command, its layout, its decode nets and the equivalence of its routed netlist with the patched RTL), each with its bad case where it has one; it ends with one `ci: N passed, N failed` line (30 steps, 996 s in the CI run of release 1.1) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route` | the flow stages; each reruns only when its inputs' content changes |
-| `make signoff` | the layout from the sources, the whole sign-off command, and the own checks on the routed layout |
-| `make views` | the hand-off views from the routed layout into `build/coe/views/`: GDS, LEF abstract, netlists with and without supplies, SPEF and Liberty at SS, TT and FF, one standalone SDC per mode (`doc/integration.rst`) |
+| `make signoff` | both layouts from the sources: release 1.0's layout with the whole sign-off command (`signoff/coe.toml`) and the own checks, then ECO 1 on it with its own sign-off configuration (`signoff/coe_eco.toml`) and the same own checks (`make eco-signoff`); it passes only when both read `SIGNOFF PASS` |
+| `make eco` | ECO 1: the patches in `eco/` applied to a copy in `build/eco/src/`, the patched RTL synthesized for the proofs, and the change made on the routed 1.0 database by `flow/lib/eco.tcl` into `build/eco/` |
+| `make eco-signoff`, `eco-checks` | the ECO's layout, the sign-off command with the ECO's configuration, and the own checks on the ECO's layout with the patched RTL and bench |
+| `make eco-decode-nets` | the 1.0 decode nets that the ECO's gates read, found again by simulating the routed 1.0 netlist |
+| `make views` | the hand-off views from the routed layout into `build/coe/views/` (release 1.1: `make views BUILD=build/eco` into `build/eco/views/`): GDS, LEF abstract, netlists with and without supplies, SPEF and Liberty at SS, TT and FF, one standalone SDC per mode (`doc/integration.rst`) |
+| `make check-timing-model`, `timing-model-bad` | the Liberty views against flat timing of the routed netlist with its SPEF at SS and FF, port group by port group, and the same check on damaged models |
 | `make check-views`, `views-bad` | the views against the RTL ports, the die and the pin edges, and the same check on damaged copies |
 | `make clock-report` | insertion delay and skew of both clocks at SS, TT and FF |
 | `make ir-estimate` | static drop estimate of the global-routed layout, to judge a power grid before detailed routing |
 | `make check-routed`, `equiv`, `four-state`, `scan-shift`, `check-clock-slew`, `check-idle-gates`, `idle-power` | the project's own checks on the RTL and the routed layout |
 
-Results go to `build/`, which may be a link to a cache folder. A whole
-sign-off run of the block takes over an hour on ten cores.
+Results go to `build/`, which may be a link to a cache folder. `make signoff`
+of both layouts took 110 min on eight threads (release 1.1 sign-off).
 
 ## Open items and known weaknesses
 
@@ -91,14 +120,28 @@ sign-off run of the block takes over an hour on ten cores.
   specification's power layers.
 - Global routing ends with one gcell edge one track over (22 after its first
   pass); detailed routing leaves no violation.
-- Four mutants survive the sign-off bench (28 of 30 and 18 of 20 are caught).
-  14 and 15 keep a clock gate or the topology macro's enable open; the own
-  check `make check-idle-gates` fails on 14's change, and 15 differs only
-  during a core reset. 103 and 106 show no legal input
-  (`runs/2026-12-24_mutants3.rst`). The gate check is not run on the
-  netlists, since it binds into the kit's gate cell.
+- Four mutants survive the sign-off bench in both releases (28 of 30 and 18
+  of 20 are caught). 14 and 15 keep a clock gate or the topology macro's
+  enable open; the own check `make check-idle-gates` fails on 14's change,
+  and 15 differs only during a core reset. 103 and 106 (104 and 107 in the
+  ECO's draw) show no legal input (`runs/2026-12-24_mutants3.rst`). None lies
+  in the ECO's logic. The gate check is not run on the netlists, since it
+  binds into the kit's gate cell.
 - Seven lines and six branches of `coe_step_tracker.v` are not covered
-  (98.9% and 98.1% are). No input reaches them.
+  (98.9% and 98.1% are). No input reaches them, because the register window
+  refuses those offsets before they cross.
+- ECO 1's gates read decode nets of the 1.0 netlist by name. The names are
+  those of the 1.0 synthesis, which rebuilds byte-identical, and
+  `make eco-decode-nets` checks their functions again; a change to the 1.0
+  flow that renamed them would stop the ECO stage with an error.
+- A write to `ERRCNT` across a change of `hresetn` is not in the bench
+  (review table, MAP-21). Rejections counted between software's read of a
+  counter and its clearing write are cleared unread; each still has its
+  error completion (MAP-19).
+- The views of release 1.0 as handed over lacked the grade's derates on
+  their clock-to-output arcs (up to 84.4 ps early at SS); views written now
+  carry them, and `make check-timing-model` compares them with flat timing
+  (`doc/integration.rst`).
 - The idle-power check leaves out the switching of the 1,536 nets on the
   macros' read ports (about 0.2% of workload power, so the ratio is slightly
   pessimistic), and the simulation starts from unknown values.
@@ -111,15 +154,21 @@ sign-off run of the block takes over an hour on ten cores.
 
 ## Release
 
-Release 1.0 is the annotated tag `v1.0` on commit `f7f8c4d`. From a clean
-checkout of it with an empty HOME, `make signoff` ended with exit 0 and
-`SIGNOFF PASS coe: 28 passed; not applicable: lock, frozen, antenna, rebuilt,
-levels, faults`, every own check passed, and `make views` with
-`make check-handoff` built the hand-off views and passed their check
-(`check_views: PASS 19 checks`) and its bad cases, in the same clone
-(`runs/2026-12-24_signoff5.rst`). Two misses stay open with it, in
-`signoff/pending`: the block's share of static drop and one global-routing
-edge (see Status). Later commits on main hold only records and documents.
+Release 1.1 is commit `4376d59`; release 1.0 is commit `f7f8c4d`. Neither
+tag is in the repository as carried: the commands under Releases make them at
+hand-off. From a clean checkout of `4376d59` with an empty HOME,
+`make signoff` ended with exit 0 after building and judging both layouts
+(`SIGNOFF PASS coe: 28 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults` and `SIGNOFF PASS coe_eco: 29 passed; not
+applicable: lock, antenna, rebuilt, levels, faults`), all 14 own-check steps
+passed on layout 9 and all 16 on the ECO's layout, and `make views`,
+`make check-views` and `make check-timing-model` passed for each layout
+(`check_views: PASS 19 checks`, `check_timing_model: PASS`, largest
+difference 6.4 ps). `.ci/run` in another clean clone of the same commit gave
+`ci: 30 passed, 0 failed` in 996 s. The routed DEFs equal those of the
+working tree. Two misses stay open with both releases, in `signoff/pending`:
+the block's share of static drop and one global-routing edge (see Status).
+Later commits on main hold only records and documents.
 
 ## Required tools
 
@@ -138,12 +187,13 @@ edge (see Status). Later commits on main hold only records and documents.
 | `rtl/` | the block's Verilog, one module per file |
 | `macros/` | behavioural models of the four SRAM macros |
 | `model/`, `tb/` | the reference model and the top-level testbench |
+| `eco/` | ECO 1 as patches to the RTL, the reference model and the testbench, and the design file of its patched copy |
 | `tests/` | the lane unit testbench, the four-state and scan-shift testbenches, and small test inputs |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `grade/` | the long-life grade and its clock-trunk layer check |
 | `flow/` | the flow's settings and Tcl library |
 | `scripts/` | the floorplan and scan check, and other own checks |
-| `signoff/` | the sign-off configuration, the specification's limits and the open items |
+| `signoff/` | the sign-off configurations of release 1.0 (`coe.toml`) and of ECO 1 (`coe_eco.toml`), the specification's limits and the open items |
 | `doc/` | the plan, the interface specification, the review table and the integration notes |
 | `runs/` | the run table, run records and layout pictures |
 | `tools/` | everything that names the tools |
