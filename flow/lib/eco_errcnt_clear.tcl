@@ -1,9 +1,3 @@
-# ECO 1: a write clears an ERRCNT word, and ID reads 0x434F4502
-# Every change is a gate on the D pin of a register whose next state the patched RTL changes, so no
-# 1.0 cell is removed. The gates read register outputs (QN, so the true value is the inverse), the
-# buffered input ports, and decode nets of the 1.0 netlist, which synthesis names the same on every
-# rebuild. Each decode net's function was found by simulating the routed 1.0 netlist with random
-# values, and the equivalence proof of the routed ECO netlist against the patched RTL checks every use.
 set block [ord::get_db_block]
 set ::eco_cells {}
 set ::eco_nets {}
@@ -150,8 +144,12 @@ proc existing {name {polarity 1}} {
 # register window: ID and the ERRCNT write
 site_of u_regs/error_out
 
-# decode nets: u_regs/_0197_ is the inverse of format_ok, _0170_ a transfer in a decode slot,
-# _0206_ an ERRCNT offset, and _0221_ a fabric register read that decode accepts
+# Decode nets of the routed 1.0 netlist are read by name here and below. Synthesis gives them the same
+# names on every rebuild of 1.0; make eco-decode-nets finds each one's function again by simulating that
+# netlist with random values and fails if a name moves, and the equivalence proof of the routed ECO
+# netlist against the patched RTL checks every use.
+# u_regs/_0197_ is the inverse of format_ok, _0170_ a transfer in a decode slot, _0206_ an ERRCNT
+# offset, and _0221_ a fabric register read that decode accepts
 set format_ok [gate window_format_ok INVx1 [list A [existing u_regs/_0197_]]]
 
 # ERRCNT write: it now opens a core request instead of an ERROR. The old next state of error_out
