@@ -6,7 +6,16 @@ export FLOW_HOME
 
 RTL := $(sort $(wildcard rtl/*.v))
 SDC ?= constraints/coe_flow.sdc
-CONSTRAINTS := $(sort $(wildcard constraints/*)) $(SDC)
+# the constraint files of the layout's modes; the 1.2 GHz bin has its own folder
+CONSTRAINT_DIR ?= constraints
+CONSTRAINTS := $(sort $(wildcard $(CONSTRAINT_DIR)/*.sdc)) $(SDC)
+# the layout flow's settings; a layout with its own file names it here, and that file and the scripts beside it
+# join each stage's key
+LAYOUT_CONFIG ?= flow/config.mk
+layout_config_files := $(if $(filter-out flow/config.mk,$(LAYOUT_CONFIG)),$(LAYOUT_CONFIG) $(wildcard $(dir $(LAYOUT_CONFIG))*.tcl))
+layout_config := $(if $(layout_config_files),DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG))
+# the name of the layout's pictures in runs/
+PICTURES ?= coe
 GRADE := build/grade/coe_grade.sdc
 
 include tools/tools.mk
@@ -75,7 +84,7 @@ synth: $(BUILD)/synth.done
 # floorplan: die, pins, macros, taps, power grid and the scan swap
 floorplan_files := flow/config.mk flow/lib/setup.tcl flow/lib/floorplan.tcl flow/lib/pins.tcl flow/lib/scan_swap.tcl \
   flow/lib/macros.tcl flow/lib/taps.tcl flow/lib/power_grid.tcl flow/lib/macro_stacks.tcl flow/lib/post_grid.tcl \
-  flow/lib/grid_check.tcl tools/tools.mk
+  flow/lib/grid_check.tcl tools/tools.mk $(layout_config_files)
 floorplan_key := $(call key,floorplan,$(floorplan_files) $(CONSTRAINTS),$(THREADS))
 
 $(BUILD)/floorplan.done: $(floorplan_key) $(KEYS)/synth.sum $(KEYS)/grade.sum
@@ -84,7 +93,7 @@ $(BUILD)/floorplan.done: $(floorplan_key) $(KEYS)/synth.sum $(KEYS)/grade.sum
 	cp $(BUILD)/synth/coe.v $(RESULTS)/1_2_yosys.v
 	echo "source $(CURDIR)/$(SDC)" > $(RESULTS)/1_2_yosys.sdc
 	@start=$$(date +%s); \
-	$(run_layout) do-1_synth do-floorplan > $(BUILD)/floorplan.log 2>&1 || { tail -30 $(BUILD)/floorplan.log; exit 1; }; \
+	$(run_layout) $(layout_config) do-1_synth do-floorplan > $(BUILD)/floorplan.log 2>&1 || { tail -30 $(BUILD)/floorplan.log; exit 1; }; \
 	$(call stage_time,floorplan,$$start)
 	@grep -h "^floorplan:\|^pins:\|^macros:\|^taps:\|^scan swap:" $(BUILD)/floorplan.log
 	@$(call result_sum,$(RESULTS)/2_floorplan.odb,floorplan)
@@ -94,13 +103,14 @@ $(KEYS)/floorplan.sum: $(BUILD)/floorplan.done ;
 floorplan: $(BUILD)/floorplan.done
 
 # placement: global, scan stitch, repair and detailed placement
-place_files := flow/config.mk flow/lib/setup.tcl flow/lib/scan_stitch.tcl flow/lib/placement.tcl flow/lib/picture.tcl tools/tools.mk
+place_files := flow/config.mk flow/lib/setup.tcl flow/lib/scan_stitch.tcl flow/lib/placement.tcl flow/lib/picture.tcl tools/tools.mk \
+  $(layout_config_files)
 place_key := $(call key,place,$(place_files) $(CONSTRAINTS),$(THREADS))
 
 $(BUILD)/place.done: $(place_key) $(KEYS)/floorplan.sum $(KEYS)/grade.sum
 	rm -f $(RESULTS)/3_*
 	@start=$$(date +%s); \
-	$(run_layout) do-place > $(BUILD)/place.log 2>&1 || { tail -30 $(BUILD)/place.log; exit 1; }; \
+	$(run_layout) $(layout_config) do-place > $(BUILD)/place.log 2>&1 || { tail -30 $(BUILD)/place.log; exit 1; }; \
 	$(call stage_time,place,$$start)
 	@grep -h "^scan stitch:" $(BUILD)/place.log
 	cp $(RESULTS)/3_place.def $(BUILD)/placed.def
@@ -110,7 +120,7 @@ $(BUILD)/place.done: $(place_key) $(KEYS)/floorplan.sum $(KEYS)/grade.sum
 	QT_QPA_PLATFORM=offscreen PICTURE=$(CURDIR)/$(BUILD)/placed_full.png DEF=$(BUILD)/placed.def \
 	  LEFS="$(SYNTH_LEFS)" openroad -no_splash -exit flow/lib/picture.tcl > $(BUILD)/picture.log 2>&1
 	@! grep "Failed to write" $(BUILD)/picture.log
-	convert $(BUILD)/placed_full.png -resize 640x -colors 96 -strip PNG8:runs/coe_placed.png
+	convert $(BUILD)/placed_full.png -resize 640x -colors 96 -strip PNG8:runs/$(PICTURES)_placed.png
 	@$(call result_sum,$(RESULTS)/3_place.odb,place)
 	touch $@
 $(KEYS)/place.sum: $(BUILD)/place.done ;
@@ -118,13 +128,14 @@ $(KEYS)/place.sum: $(BUILD)/place.done ;
 place: $(BUILD)/place.done
 
 # clock tree: trunk to the root gates, trees below them, timing repair with the tree in place
-cts_files := flow/config.mk flow/lib/setup.tcl flow/lib/clock_trunk.tcl flow/lib/clock.tcl tools/tools.mk tools/trunk_layers.tcl
+cts_files := flow/config.mk flow/lib/setup.tcl flow/lib/clock_trunk.tcl flow/lib/clock.tcl tools/tools.mk tools/trunk_layers.tcl \
+  $(layout_config_files)
 cts_key := $(call key,cts,$(cts_files) $(CONSTRAINTS),$(THREADS))
 
 $(BUILD)/cts.done: $(cts_key) $(KEYS)/place.sum $(KEYS)/grade.sum
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	@start=$$(date +%s); \
-	$(run_layout) do-cts > $(BUILD)/cts.log 2>&1 || { tail -30 $(BUILD)/cts.log; exit 1; }; \
+	$(run_layout) $(layout_config) do-cts > $(BUILD)/cts.log 2>&1 || { tail -30 $(BUILD)/cts.log; exit 1; }; \
 	$(call stage_time,cts,$$start)
 	@grep -h "^clock trunk:" $(BUILD)/cts.log
 	@$(call result_sum,$(RESULTS)/4_cts.odb,cts)
@@ -134,13 +145,13 @@ $(KEYS)/cts.sum: $(BUILD)/cts.done ;
 cts: $(BUILD)/cts.done
 
 # global routing with its repairs; it stops on overflow
-grt_files := flow/config.mk flow/lib/setup.tcl flow/lib/route.tcl tools/tools.mk tools/trunk_layers.tcl
+grt_files := flow/config.mk flow/lib/setup.tcl flow/lib/route.tcl tools/tools.mk tools/trunk_layers.tcl $(layout_config_files)
 grt_key := $(call key,grt,$(grt_files) $(CONSTRAINTS),$(THREADS))
 
 $(BUILD)/grt.done: $(grt_key) $(KEYS)/cts.sum $(KEYS)/grade.sum
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	@start=$$(date +%s); \
-	$(run_layout) do-grt > $(BUILD)/grt.log 2>&1 || { tail -30 $(BUILD)/grt.log; exit 1; }; \
+	$(run_layout) $(layout_config) do-grt > $(BUILD)/grt.log 2>&1 || { tail -30 $(BUILD)/grt.log; exit 1; }; \
 	$(call stage_time,grt,$$start)
 	@grep -h "^clock trunk:\|GRT-0096\|overflow" $(BUILD)/grt.log | tail -4
 	@$(call result_sum,$(RESULTS)/5_1_grt.odb,grt)
@@ -151,13 +162,13 @@ grt: $(BUILD)/grt.done
 
 # detailed routing, fill, the final views and the GDS merge; then the grade's layer check
 route_files := flow/config.mk flow/lib/setup.tcl flow/lib/via_keepout.tcl flow/lib/post_route.tcl \
-  flow/lib/via_keepout_clear.tcl flow/lib/picture.tcl tools/tools.mk tools/routed_repair.tcl
+  flow/lib/via_keepout_clear.tcl flow/lib/picture.tcl tools/tools.mk tools/routed_repair.tcl $(layout_config_files)
 route_key := $(call key,route,$(route_files) $(CONSTRAINTS),$(THREADS))
 
 $(BUILD)/route.done: $(route_key) $(KEYS)/grt.sum $(KEYS)/grade.sum
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
 	@start=$$(date +%s); \
-	$(run_layout) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	$(run_layout) $(layout_config) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(BUILD)/route.log 2>&1 || \
 	  { tail -30 $(BUILD)/route.log; exit 1; }; \
 	$(call stage_time,route,$$start)
@@ -168,7 +179,7 @@ $(BUILD)/route.done: $(route_key) $(KEYS)/grt.sum $(KEYS)/grade.sum
 	QT_QPA_PLATFORM=offscreen PICTURE=$(CURDIR)/$(BUILD)/routed_full.png DEF=$(BUILD)/final.def PICTURE_WIRES=1 \
 	  LEFS="$(SYNTH_LEFS)" openroad -no_splash -exit flow/lib/picture.tcl > $(BUILD)/picture_routed.log 2>&1
 	@! grep "Failed to write" $(BUILD)/picture_routed.log
-	convert $(BUILD)/routed_full.png -resize 640x -colors 96 -strip PNG8:runs/coe_routed.png
+	convert $(BUILD)/routed_full.png -resize 640x -colors 96 -strip PNG8:runs/$(PICTURES)_routed.png
 	@$(call result_sum,$(BUILD)/final.def,route)
 	touch $@
 $(KEYS)/route.sum: $(BUILD)/route.done ;
@@ -180,13 +191,15 @@ route final: $(BUILD)/route.done
 clean:
 	rm -rf $(BUILD)
 
-# sign-off: release 1.0's layout from the sources, then ECO 1 on it; each gets the sign-off command and the
-# project's own checks on its routed layout, and both must pass
+# sign-off: release 1.0's layout from the sources, then ECO 1 on it, then the 1.2 GHz bin; each gets the sign-off
+# command and the project's own checks on its routed layout, and all three must pass
 .PHONY: signoff signoff-base check-clock-slew
 signoff:
 	@$(MAKE) --no-print-directory signoff-base; base=$$?; \
 	$(MAKE) --no-print-directory eco-signoff; eco=$$?; \
-	echo "make signoff: release 1.0 layout exit $$base, ECO 1 layout exit $$eco"; test $$base -eq 0 -a $$eco -eq 0
+	$(MAKE) --no-print-directory bin-signoff; bin=$$?; \
+	echo "make signoff: release 1.0 layout exit $$base, ECO 1 layout exit $$eco, 1.2 GHz bin exit $$bin"; \
+	test $$base -eq 0 -a $$eco -eq 0 -a $$bin -eq 0
 
 # the clock slew check reads the parasitics that the sign-off run extracts
 signoff-base:
@@ -216,7 +229,7 @@ check_step = mkdir -p $(CHECKS); if $(2) > $(CHECKS)/$(1).log 2>&1; then echo "$
 ci:
 	rm -rf $(CHECKS)
 	$(MAKE) --no-print-directory check-sources check-lane check-four-state check-idle-gates check-grade check-flow \
-	  check-early check-floorplan check-routed check-slvt check-equiv check-scan-shift check-handoff check-eco
+	  check-early check-floorplan check-routed check-slvt check-equiv check-scan-shift check-handoff check-eco check-bin
 	@cat $(CHECKS)/summary
 	@echo "ci: $$(grep -c ' passed$$' $(CHECKS)/summary) passed, $$(grep -c ' failed$$' $(CHECKS)/summary) failed"
 	@! grep -q ' failed$$' $(CHECKS)/summary
@@ -255,8 +268,8 @@ routed_check = env MODE=$(1) SDC=$(2) ODB=$(3) DRC_REPORT=$(4) SPEF=$(ROUTED_SPE
   LIBS_SLOW="$(SYNTH_LIBS)" LIBS_FAST="$(FAST_LIBS)" $(run_layout_script) scripts/check_routed.tcl
 
 check-routed:
-	@$(call check_step,routed-func,$(call routed_check,func,constraints/coe_func.sdc,$(BUILD)/final.odb,$(ROUTED_DRC)))
-	@$(call check_step,routed-shift,$(call routed_check,shift,constraints/coe_shift.sdc,$(BUILD)/final.odb,$(ROUTED_DRC)))
+	@$(call check_step,routed-func,$(call routed_check,func,$(CONSTRAINT_DIR)/coe_func.sdc,$(BUILD)/final.odb,$(ROUTED_DRC)))
+	@$(call check_step,routed-shift,$(call routed_check,shift,$(CONSTRAINT_DIR)/coe_shift.sdc,$(BUILD)/final.odb,$(ROUTED_DRC)))
 	@$(call check_step,routed-bad-cases,$(MAKE) --no-print-directory routed-bad)
 
 # the same check on a damaged copy of the layout, a constraint that matches nothing, a clock
@@ -265,18 +278,18 @@ ROUTED_BAD := build/routed-bad
 routed-bad:
 	@rm -rf $(ROUTED_BAD) && mkdir -p $(ROUTED_BAD)
 	@ODB=$(BUILD)/final.odb DAMAGED=$(ROUTED_BAD)/damaged.odb $(run_layout_script) tests/cases/routed_damage.tcl > $(ROUTED_BAD)/damage.log 2>&1
-	@! $(call routed_check,func,constraints/coe_func.sdc,$(ROUTED_BAD)/damaged.odb,$(ROUTED_DRC)) > $(ROUTED_BAD)/damaged.log 2>&1
+	@! $(call routed_check,func,$(CONSTRAINT_DIR)/coe_func.sdc,$(ROUTED_BAD)/damaged.odb,$(ROUTED_DRC)) > $(ROUTED_BAD)/damaged.log 2>&1
 	@grep -q "is PLACED, not fixed" $(ROUTED_BAD)/damaged.log
 	@grep -q "nets have no wires" $(ROUTED_BAD)/damaged.log
 	@grep -q "supply pin .* is not on VDD" $(ROUTED_BAD)/damaged.log
-	@sed 's/^set_load 10 \[all_outputs\]$$/&\nset_load 10 [get_ports no_such_port]/' constraints/coe_common.sdc > constraints/.bad_common.sdc
-	@sed 's/coe_common.sdc/.bad_common.sdc/; s/-period 909 /-period 600 /' constraints/coe_func.sdc > constraints/.bad_func.sdc
-	@! $(call routed_check,func,constraints/.bad_func.sdc,$(BUILD)/final.odb,$(ROUTED_DRC)) > $(ROUTED_BAD)/sdc.log 2>&1; \
-	  status=$$?; rm -f constraints/.bad_common.sdc constraints/.bad_func.sdc; exit $$status
+	@sed 's/^set_load 10 \[all_outputs\]$$/&\nset_load 10 [get_ports no_such_port]/' $(CONSTRAINT_DIR)/coe_common.sdc > $(CONSTRAINT_DIR)/.bad_common.sdc
+	@sed 's/coe_common.sdc/.bad_common.sdc/; s/-period [0-9$$a-z_]* /-period 600 /' $(CONSTRAINT_DIR)/coe_func.sdc > $(CONSTRAINT_DIR)/.bad_func.sdc
+	@! $(call routed_check,func,$(CONSTRAINT_DIR)/.bad_func.sdc,$(BUILD)/final.odb,$(ROUTED_DRC)) > $(ROUTED_BAD)/sdc.log 2>&1; \
+	  status=$$?; rm -f $(CONSTRAINT_DIR)/.bad_common.sdc $(CONSTRAINT_DIR)/.bad_func.sdc; exit $$status
 	@grep -q "constraint matches nothing" $(ROUTED_BAD)/sdc.log
 	@grep -q "func setup at slow: -.*not in the pending list" $(ROUTED_BAD)/sdc.log
 	@printf 'violation type: Short\n  srcs: net1 net2\n' > $(ROUTED_BAD)/drc.rpt
-	@! $(call routed_check,func,constraints/coe_func.sdc,$(BUILD)/final.odb,$(ROUTED_BAD)/drc.rpt) > $(ROUTED_BAD)/drc.log 2>&1
+	@! $(call routed_check,func,$(CONSTRAINT_DIR)/coe_func.sdc,$(BUILD)/final.odb,$(ROUTED_BAD)/drc.rpt) > $(ROUTED_BAD)/drc.log 2>&1
 	@grep -q "the router left 1 violations" $(ROUTED_BAD)/drc.log
 	@echo "routed check: failed on every bad case"
 
@@ -338,15 +351,16 @@ check-four-state:
 CELL_MODELS := $(OWNSIM)/scan/cells.v
 scan_flops = $$(grep -c '^ *SDF[A-Za-z0-9]*_ASAP7_75t_[LSR]* ' $(1))
 
-$(CELL_MODELS): $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+$(CELL_MODELS): $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) tb/cells/ICGx2_ASAP7_75t_L.v
 	mkdir -p $(dir $@)
 	awk '/^primitive/ { name = $$2; sub(/\(.*/, "", name); keep = !(name in seen); seen[name] = 1; inside = 1 } \
-	  inside && keep { print } /^endprimitive/ { inside = 0 }' $^ > $@.new
+	  inside && keep { print } /^endprimitive/ { inside = 0 }' $(filter-out tb/%,$^) > $@.new
 	for flavour in L SL; do \
 	  awk -v flavour=$$flavour '/^primitive/ { inside = 1 } /^module ICG/ { gate = 1 } \
 	    !gate && !inside { gsub(/_ASAP7_75t_R/, "_ASAP7_75t_" flavour); print } \
-	    /^endmodule/ { gate = 0 } /^endprimitive/ { inside = 0 }' $^ >> $@.new; \
+	    /^endmodule/ { gate = 0 } /^endprimitive/ { inside = 0 }' $(filter-out tb/%,$^) >> $@.new; \
 	done
+	sed 's/ICGx2_ASAP7_75t_L\b/ICGx2_ASAP7_75t_SL/' tb/cells/ICGx2_ASAP7_75t_L.v >> $@.new
 	mv $@.new $@
 
 scan-shift: $(CELL_MODELS)
@@ -421,7 +435,7 @@ $(VIEWS)/layout.done: $(BUILD)/final.odb flow/views/layout.tcl flow/lib/setup.tc
 $(VIEWS)/coe.lef $(VIEWS)/coe.v $(VIEWS)/coe_pg.v $(VIEWS)/coe_SS.spef $(VIEWS)/coe_TT.spef $(VIEWS)/coe_FF.spef: $(VIEWS)/layout.done ;
 
 # constraints of each mode, written out with every budget resolved on the routed layout at SS
-$(VIEWS)/coe_func.sdc $(VIEWS)/coe_shift.sdc: $(VIEWS)/coe_%.sdc: constraints/coe_%.sdc $(CONSTRAINTS) $(GRADE) \
+$(VIEWS)/coe_func.sdc $(VIEWS)/coe_shift.sdc: $(VIEWS)/coe_%.sdc: $(CONSTRAINT_DIR)/coe_%.sdc $(CONSTRAINTS) $(GRADE) \
   flow/views/constraints.tcl $(VIEWS)/layout.done
 	@$(call view_session,constraints,LIBS="$(SYNTH_LIBS)" SPEF=$(VIEWS)/coe_SS.spef SDC=$(CURDIR)/$< OUT=$@,sdc_$*)
 
@@ -433,7 +447,7 @@ $(VIEWS)/coe_SS.lib $(VIEWS)/coe_TT.lib $(VIEWS)/coe_FF.lib: $(VIEWS)/coe_%.lib:
 # the views against the RTL ports, the die, the pin edges and the placed cells, and each mode's constraints read
 # on the netlist
 view_check = python3 scripts/check_views.py --rtl rtl/coe.v --def $(BUILD)/final.def --views $(1) --libs "$(SYNTH_LIBS)" \
-  --work $(1)/check
+  --work $(1)/check $(if $(SAME_ABSTRACT),--same-abstract $(SAME_ABSTRACT))
 
 check-views:
 	@$(call view_check,$(VIEWS))
@@ -659,3 +673,84 @@ check-eco:
 	@$(call check_step,eco-decode-nets,$(MAKE) --no-print-directory eco-decode-nets)
 	@$(call check_step,eco-decode-nets-bad-case,$(MAKE) --no-print-directory eco-decode-nets-bad)
 	@$(call check_step,eco-equivalence,$(MAKE) --no-print-directory $(ECO_SETTINGS) equiv)
+
+# The 1.2 GHz speed bin
+# The function of release 1.1 (the 1.0 RTL with ECO 1's patch) laid out again for an 833 ps core clock. Its
+# settings stand in bin1200/ and constraints/1200/, which sets the period once; a timing patch of its own, if any,
+# stands in bin1200/ and is applied after ECO 1's. It builds into build/1200 with the stages of release 1.0.
+BIN := build/1200
+BIN_SRC := $(BIN)/src
+BIN_PATCHES := $(sort $(wildcard bin1200/*.patch))
+BIN_RTL := $(patsubst rtl/%,$(BIN_SRC)/rtl/%,$(RTL))
+BIN_SETTINGS = BUILD=$(BIN) RTL="$(BIN_RTL)" SDC=constraints/1200/coe_flow.sdc CONSTRAINT_DIR=constraints/1200 \
+  LAYOUT_CONFIG=bin1200/config.mk PICTURES=coe_1200 CHECKS=build/checks-1200 EQUIV=build/equiv-1200 \
+  OWNSIM=build/ownsim-1200 IDLE_POWER=build/idle-power-1200 ROUTED_BAD=build/routed-bad-1200 BENCH_SOURCES=$(ECO_SRC) \
+  SIGNOFF_OUT=build/signoff/coe_1200 CLOCK_SLEW_PARASITICS=build/signoff/coe_1200/parasitics \
+  SAME_ABSTRACT=build/eco/views/coe.lef TIMING_MODEL=build/timing-model-1200
+
+.PHONY: bin bin-src bin-signoff bin-checks
+bin-src: $(BIN_SRC)/applied
+$(BIN_SRC)/applied: $(ECO_SRC)/applied $(BIN_PATCHES)
+	rm -rf $(BIN_SRC) && mkdir -p $(BIN_SRC)
+	cp -r $(ECO_SRC)/rtl $(BIN_SRC)/
+	for patch in $(BIN_PATCHES); do patch -d $(BIN_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+bin:
+	$(MAKE) --no-print-directory bin-src
+	$(MAKE) --no-print-directory $(BIN_SETTINGS) route
+
+# sign-off of the bin: the sign-off command with the bin's configuration, and the own checks on its routed layout,
+# its RTL and the bench of release 1.1
+bin-signoff:
+	$(MAKE) --no-print-directory bin
+	signoff run signoff/coe_1200.toml 2>&1 | tee build/signoff_1200.log
+	rm -rf build/checks-1200
+	$(MAKE) --no-print-directory $(BIN_SETTINGS) bin-checks
+	@cat build/checks-1200/summary
+	@! grep -q ' failed$$' build/checks-1200/summary
+	@tail -1 build/signoff_1200.log | grep -q "^SIGNOFF PASS"
+
+bin-checks:
+	@test "$(BUILD)" = "$(BIN)" || { echo "the bin's checks run with BUILD=$(BIN)"; exit 1; }
+	$(MAKE) --no-print-directory $(BIN_SETTINGS) check-routed check-slvt check-clock-slew check-idle-power check-equiv \
+	  check-scan-shift check-four-state check-idle-gates check-floorplan
+
+# views of the bin, whose abstract must equal that of release 1.1, and the timing models at 833 ps
+.PHONY: bin-views bin-check-views bin-abstract-bad bin-handoff
+bin-views:
+	$(MAKE) --no-print-directory BUILD=$(ECO) views
+	$(MAKE) --no-print-directory $(BIN_SETTINGS) views
+
+bin-check-views: bin-views
+	$(MAKE) --no-print-directory $(BIN_SETTINGS) check-views check-timing-model
+
+# the view check on a copy of the bin's views whose abstract has the hresp pin one track further along its edge,
+# which it must fail as no longer equal to release 1.1's
+BIN_ABSTRACT_BAD := $(BIN)/views-abstract-bad
+bin-abstract-bad: bin-views
+	@rm -rf $(BIN_ABSTRACT_BAD) && mkdir -p $(BIN_ABSTRACT_BAD)
+	@for view in $(BIN)/views/coe*; do ln -s $(abspath $$view) $(BIN_ABSTRACT_BAD)/; done
+	@rm $(BIN_ABSTRACT_BAD)/coe.lef
+	@awk '/^  PIN hresp$$/ { moved = 1 } moved && $$1 == "RECT" { $$2 += 0.144; $$4 += 0.144; moved = 0 } { print }' \
+	  $(BIN)/views/coe.lef > $(BIN_ABSTRACT_BAD)/coe.lef
+	@! cmp -s $(BIN)/views/coe.lef $(BIN_ABSTRACT_BAD)/coe.lef
+	@! $(MAKE) --no-print-directory $(BIN_SETTINGS) VIEWS=$(BIN_ABSTRACT_BAD) check-views > $(BIN_ABSTRACT_BAD).log 2>&1
+	@grep "check lef-same: FAIL pin hresp: shapes differ" $(BIN_ABSTRACT_BAD).log
+	@echo "abstract check: failed on the moved pin"
+
+bin-handoff:
+	@$(call check_step,bin-views,$(MAKE) --no-print-directory bin-views)
+	@$(call check_step,bin-view-check,$(MAKE) --no-print-directory $(BIN_SETTINGS) check-views)
+	@$(call check_step,bin-abstract-bad-case,$(MAKE) --no-print-directory bin-abstract-bad)
+	@$(call check_step,bin-timing-model,$(MAKE) --no-print-directory $(BIN_SETTINGS) check-timing-model)
+
+# the bin in CI: its bench on its RTL through the sign-off command, its flow through detailed routing, the early
+# sign-off on its placement and the proof of its routed netlist against its RTL
+.PHONY: check-bin
+check-bin:
+	@$(call check_step,bin-bench,$(MAKE) --no-print-directory bin-src eco-src && \
+	  signoff run signoff/coe_1200.toml -j 8 --only lock$(comma)design$(comma)bench --out build/signoff-ci-1200)
+	@$(call check_step,bin-flow-to-route,$(MAKE) --no-print-directory bin)
+	@$(call check_step,bin-signoff-early,signoff run signoff/coe_1200.toml --early $(BIN)/placed.def --out build/signoff-early-1200)
+	@$(call check_step,bin-equivalence,$(MAKE) --no-print-directory $(BIN_SETTINGS) equiv)

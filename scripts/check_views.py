@@ -140,7 +140,7 @@ def lef_macro(path):
         if not line.endswith(";") and not re.fullmatch(r"(MACRO|PIN|END|PORT|OBS|UNITS)\b.*", line):
             raise Unparsed(f"{path} line {number}: not understood: {line}")
         statements.append((number, line.rstrip(";").split()))
-    macro = {"pins": {}, "obs": set(), "size": None, "class": None}
+    macro = {"pins": {}, "obs": set(), "obs_rects": [], "size": None, "class": None}
     stack = []
     pin = None
     layer = None
@@ -187,8 +187,8 @@ def lef_macro(path):
                 macro["obs"].add(layer)
         elif where == "port" and keyword == "RECT" and len(words) == 5 and layer:
             pin["shapes"].append((layer, tuple(float(value) for value in words[1:])))
-        elif where == "obs" and keyword == "RECT" and layer:
-            continue
+        elif where == "obs" and keyword == "RECT" and len(words) == 5 and layer:
+            macro["obs_rects"].append((layer, tuple(float(value) for value in words[1:])))
         elif where == "macro" and keyword == "OBS":
             stack.append("obs")
         else:
@@ -601,6 +601,7 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--libs", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--same-abstract", help="a LEF abstract that this one must equal, pin for pin and shape for shape")
     arguments = parser.parse_args()
     views = arguments.views
 
@@ -717,6 +718,33 @@ def main():
         stripes = sum(len(macro["pins"].get(name, {"shapes": []})["shapes"]) for name in ("VDD", "VSS"))
         return faults, f"VDD and VSS on M9 ({stripes} stripes), obstructions on M1 to M9"
     check("lef-supplies", supplies)
+
+    # a drop-in for another layout: its abstract, the other's, equal in size, class, pins, shapes and obstructions
+    def same_abstract():
+        if not macro:
+            return ["the LEF could not be read"], ""
+        other = lef_macro(arguments.same_abstract)
+        faults = []
+        for what in ("size", "class"):
+            if macro[what] != other[what]:
+                faults.append(f"{what} {macro[what]}, in {arguments.same_abstract} {other[what]}")
+        for name in sorted(set(macro["pins"]) | set(other["pins"])):
+            mine, theirs = macro["pins"].get(name), other["pins"].get(name)
+            if mine is None or theirs is None:
+                faults.append(f"pin {name} only in {'the other abstract' if mine is None else 'this abstract'}")
+                continue
+            for what in ("direction", "use"):
+                if mine[what] != theirs[what]:
+                    faults.append(f"pin {name}: {what} {mine[what]}, in the other {theirs[what]}")
+            if sorted(mine["shapes"]) != sorted(theirs["shapes"]):
+                faults.append(f"pin {name}: shapes differ")
+        if sorted(macro["obs_rects"]) != sorted(other["obs_rects"]):
+            faults.append("obstructions differ")
+        shapes = sum(len(pin["shapes"]) for pin in macro["pins"].values())
+        return faults, f"equal to {arguments.same_abstract}: {len(macro['pins'])} pins, {shapes} shapes, " \
+                       f"{len(macro['obs_rects'])} obstructions"
+    if arguments.same_abstract:
+        check("lef-same", same_abstract)
 
     def layout():
         return check_gds(view("coe.gds"), arguments.layout, die_area(arguments.layout))
