@@ -305,6 +305,7 @@ slvt-bad:
 	@grep "check_slvt_share: FAIL" build/slvt-bad/check.log
 
 # equivalence of the routed netlist with the RTL, and the same proof on a copy whose hreadyout buffer is an inverter
+# of the kit (INVx2, whatever the buffer's size)
 .PHONY: equiv equiv-bad four-state four-state-bad check-equiv check-four-state
 EQUIV := build/equiv
 OWNSIM := build/ownsim
@@ -317,7 +318,7 @@ equiv:
 equiv-bad:
 	@test -f $(BUILD)/final.v || { echo "equivalence: no routed netlist $(BUILD)/final.v"; exit 1; }
 	mkdir -p $(EQUIV)
-	sed '/^ BUF[A-Za-z0-9_]* [^ ]* (.A([^)]*),$$/{N;s/^ BUF\([A-Za-z0-9_]* .*\n *\.Y(hreadyout));\)/ INV\1/}' \
+	sed '/^ BUF[A-Za-z0-9_]* [^ ]* (.A([^)]*),$$/{N;s/^ BUF[A-Za-z0-9_]* \(.*\n *\.Y(hreadyout));\)/ INVx2_ASAP7_75t_L \1/}' \
 	  $(BUILD)/final.v > $(EQUIV)/changed_gate.v
 	! cmp -s $(BUILD)/final.v $(EQUIV)/changed_gate.v
 	@$(call run_equivalence,$(EQUIV)/changed_gate.v,$(EQUIV)/changed_gate); status=$$?; \
