@@ -66,3 +66,9 @@ run_gate_bench = $(SIMULATOR_EXE) sim -nospecify --seed 1 --threads 1 --build-th
 run_idle_gates = $(SIMULATOR_EXE) sim +define+COE_GATE_PROBE --seed 1 --threads 4 --build-threads 4 -I $(BENCH_SOURCES)/tb \
   $(wildcard tb/cells/*.v) $(wildcard macros/*.v) $(1) $(BENCH_SOURCES)/model/coe_model.sv $(BENCH_SOURCES)/tb/coe_tb.sv \
   --top coe_tb +test=idle
+
+# the work-request builder of two releases side by side on random traffic; $(1) the two renamed copies, $(2) the
+# seed, $(3) the cycles, $(4) 1 to hold the tracker's credit rule; it exits non-zero on a difference
+run_builder_compare = $(SIMULATOR_EXE) sim --seed 1 --threads 1 --build-threads 1 tb/cells/ICGx2_ASAP7_75t_L.v \
+  rtl/coe_clock_gate.v rtl/coe_sram_sp_256x128.v macros/fakeram_256x128.v $(1) tests/builder_compare_tb.v \
+  --top builder_compare_tb +seed=$(2) +cycles=$(3) +credit=$(4)
