@@ -536,9 +536,11 @@ ir-estimate:
 
 # insertion delay and skew of each clock, both modes at SS, TT and FF, on the parasitics that the sign-off run extracts
 .PHONY: clock-report
+CLOCK_REPORT = build/clock-report
 clock-report: THREADS := 4
 clock-report:
-	ANALYZE='$(run_layout_script)' NETLIST=$(BUILD)/final.v WORK=build/clock-report tclsh scripts/clock_report.tcl
+	ANALYZE='$(run_layout_script)' NETLIST=$(BUILD)/final.v WORK=$(CLOCK_REPORT) CONSTRAINT_DIR=$(CONSTRAINT_DIR) \
+	  $(if $(CLOCK_SLEW_PARASITICS),PARASITICS=$(CLOCK_SLEW_PARASITICS)) tclsh scripts/clock_report.tcl
 
 # idle clock gates
 # The idle run with a probe in every root clock gate, which reaches inside the block and so is left out of the
@@ -687,7 +689,7 @@ BIN_SETTINGS = BUILD=$(BIN) RTL="$(BIN_RTL)" SDC=constraints/1200/coe_flow.sdc C
   LAYOUT_CONFIG=bin1200/config.mk PICTURES=coe_1200 CHECKS=build/checks-1200 EQUIV=build/equiv-1200 \
   OWNSIM=build/ownsim-1200 IDLE_POWER=build/idle-power-1200 ROUTED_BAD=build/routed-bad-1200 BENCH_SOURCES=$(ECO_SRC) \
   SIGNOFF_OUT=build/signoff/coe_1200 CLOCK_SLEW_PARASITICS=build/signoff/coe_1200/parasitics \
-  SAME_ABSTRACT=build/eco/views/coe.lef TIMING_MODEL=build/timing-model-1200
+  SAME_ABSTRACT=build/eco/views/coe.lef TIMING_MODEL=build/timing-model-1200 CLOCK_REPORT=build/clock-report-1200
 
 .PHONY: bin bin-src bin-signoff bin-checks
 bin-src: $(BIN_SRC)/applied
@@ -715,7 +717,48 @@ bin-signoff:
 bin-checks:
 	@test "$(BUILD)" = "$(BIN)" || { echo "the bin's checks run with BUILD=$(BIN)"; exit 1; }
 	$(MAKE) --no-print-directory $(BIN_SETTINGS) check-routed check-slvt check-clock-slew check-idle-power check-equiv \
-	  check-scan-shift check-four-state check-idle-gates check-floorplan
+	  check-scan-shift check-four-state check-idle-gates check-floorplan check-builder-compare
+
+# the bin's work-request builder against that of release 1.1 on random traffic, 40 seeds under the tracker's credit
+# rule and 10 without it, comparing every output, control register and live queue entry in every cycle; the
+# proof of the routed netlist ties the bin only to its own RTL. The bad cases are a copy whose entry gate follows
+# the read pointer and one whose head count of sends ahead misses a retired send, and each must fail.
+BUILDER_COMPARE := build/builder-compare
+builder_copies = mkdir -p $(1) && sed 's/^module coe_wr_builder (/module wrb_rel11 (/' $(ECO_SRC)/rtl/coe_wr_builder.v \
+  > $(1)/wrb_rel11.v && sed -e 's/^module coe_wr_builder (/module wrb_bin1200 (/' $(2) $(BIN_SRC)/rtl/coe_wr_builder.v \
+  > $(1)/wrb_bin1200.v && test $$(grep -c '^module wrb_' $(1)/wrb_rel11.v $(1)/wrb_bin1200.v | grep -c ':1$$') -eq 2
+builder_run = $(call run_builder_compare,$(1)/wrb_rel11.v $(1)/wrb_bin1200.v,$(2),$(3),$(4)) > $(1)/seed$(2).log 2>&1
+
+.PHONY: builder-compare builder-compare-bad check-builder-compare
+builder-compare: bin-src
+	@rm -rf $(BUILDER_COMPARE)/good
+	@$(call builder_copies,$(BUILDER_COMPARE)/good)
+	@for seed in $$(seq 1 50); do credit=$$(test $$seed -le 40 && echo 1 || echo 0); \
+	  $(call builder_run,$(BUILDER_COMPARE)/good,$$seed,1000000,$$credit) || \
+	    { tail -5 $(BUILDER_COMPARE)/good/seed$$seed.log; exit 1; }; \
+	  grep -h "cycles compared" $(BUILDER_COMPARE)/good/seed$$seed.log; done
+
+builder-compare-bad: bin-src
+	@rm -rf $(BUILDER_COMPARE)/plain $(BUILDER_COMPARE)/gate $(BUILDER_COMPARE)/count
+	@$(call builder_copies,$(BUILDER_COMPARE)/plain)
+	@$(call builder_copies,$(BUILDER_COMPARE)/gate,-e 's/(wb_send & send_write_sel\[i\])/(wb_send \& send_read_sel[i])/')
+	@$(call builder_copies,$(BUILDER_COMPARE)/count,-e 's/send_count_retired : oldest_ahead_down;/send_count_retired : oldest_ahead;/')
+	@for case in gate count; do \
+	  cmp -s $(BUILDER_COMPARE)/$$case/wrb_bin1200.v $(BUILDER_COMPARE)/plain/wrb_bin1200.v && \
+	    { echo "builder compare: the $$case case changed nothing"; exit 1; }; \
+	  if $(call builder_run,$(BUILDER_COMPARE)/$$case,1,200000,1); then \
+	    echo "builder compare: the $$case case passed"; exit 1; fi; \
+	  grep -q "COMPARE FAIL" $(BUILDER_COMPARE)/$$case/seed1.log || { tail -5 $(BUILDER_COMPARE)/$$case/seed1.log; exit 1; }; \
+	  echo "builder compare: the $$case case failed, $$(grep -h 'cycles compared' $(BUILDER_COMPARE)/$$case/seed1.log)"; done
+
+check-builder-compare:
+	@$(call check_step,builder-compare,$(MAKE) --no-print-directory builder-compare)
+	@$(call check_step,builder-compare-bad-case,$(MAKE) --no-print-directory builder-compare-bad)
+
+# insertion delay and skew of the bin's clocks, on the parasitics of its sign-off run
+.PHONY: bin-clock-report
+bin-clock-report:
+	$(MAKE) --no-print-directory $(BIN_SETTINGS) clock-report
 
 # views of the bin, whose abstract must equal that of release 1.1, and the timing models at 833 ps
 .PHONY: bin-views bin-check-views bin-abstract-bad bin-handoff
@@ -747,7 +790,7 @@ bin-handoff:
 	@$(call check_step,bin-timing-model,$(MAKE) --no-print-directory $(BIN_SETTINGS) check-timing-model)
 
 # the bin in CI: its bench on its RTL through the sign-off command, its flow through detailed routing, the early
-# sign-off on its placement and the proof of its routed netlist against its RTL
+# sign-off on its placement, the proof of its routed netlist against its RTL and its builder against release 1.1's
 .PHONY: check-bin
 check-bin:
 	@$(call check_step,bin-bench,$(MAKE) --no-print-directory bin-src eco-src && \
@@ -755,3 +798,4 @@ check-bin:
 	@$(call check_step,bin-flow-to-route,$(MAKE) --no-print-directory bin)
 	@$(call check_step,bin-signoff-early,signoff run signoff/coe_1200.toml --early $(BIN)/placed.def --out build/signoff-early-1200)
 	@$(call check_step,bin-equivalence,$(MAKE) --no-print-directory $(BIN_SETTINGS) equiv)
+	@$(MAKE) --no-print-directory check-builder-compare
