@@ -206,7 +206,11 @@ set mode $env(CLOCK_REPORT_MODE)
 set corner $env(CLOCK_REPORT_CORNER)
 set derate $env(CLOCK_REPORT_DERATE)
 set spef $env(CLOCK_REPORT_SPEF)
-set sdc [file join $root constraints coe_$mode.sdc]
+if {[info exists env(CONSTRAINT_DIR)]} {
+  set sdc [file join $root $env(CONSTRAINT_DIR) coe_$mode.sdc]
+} else {
+  set sdc [file join $root constraints coe_$mode.sdc]
+}
 foreach path [list $spef $sdc] {
   if {![file readable $path]} {
     fail "cannot read $path"
