@@ -1,14 +1,7 @@
 #!/usr/bin/env python3
-"""The worst setup and hold path of each path group, in each mode at SS and FF, from the timing reports
-that the sign-off command writes into its output folder (timing/MODE/CORNER/setup.rpt and hold.rpt).
+"""usage: worst_paths.py TIMING_FOLDER --title TITLE --run RUN
 
-Each row gives the start, the end, the slack and a line on what the delay is made of: the launch clock
-(or a port's budget from its reference arrival), the data path's cells with the delay cells among them,
-and the capture clock with uncertainty, pessimism removal and the library's setup or hold time.
-
-usage: worst_paths.py TIMING_FOLDER --title TITLE --run RUN
-It writes reStructuredText to standard output and exits 1 if a report is missing or a path cannot be
-read, so that a table never stands with a row left out.
+A missing report or a path that cannot be read fails the run, so that no table stands with a row left out.
 """
 import argparse
 import os
