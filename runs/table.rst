@@ -56,6 +56,14 @@ Date        Run                         Stage        WNS     TNS  Hold WNS  Over
 2026-12-24  ECO 1 edit 2, sign-off      eco          +25.3   0    +3.5      n/a       0       n/r
 2026-12-24  ECO 1 edit 3, sign-off      eco          +25.3   0    +3.3      n/a       0       n/r
 2026-12-25  release 1.1 sign-off, PASS  eco          +25.3   0    +3.3      n/a       0       74.9%
+2026-12-25  bin run 1, 1.1 settings      cts+grt      -50.4   n/r  n/r       26        24      n/r
+2026-12-25  bin run 2, gate balance     cts          -22.2   n/r  n/r       n/a       n/a     n/r
+2026-12-25  bin run 3, late ready       cts+grt      -49.2   n/r  n/r       25        n/a     n/r
+2026-12-25  bin run 4, price from env   cts+grt      -49.2   n/r  n/r       25        n/a     n/r
+2026-12-25  bin run 5, repair, SLVT     cts+grt      -11.7   n/r  n/r       116       n/a     n/r
+2026-12-25  bin run 5, sign-off         route        +16.0   0    +6.5      116       0       n/r
+2026-12-25  bin run 6, intake keep      cts+grt      -24.1   n/r  n/r       n/r       n/a     n/r
+2026-12-25  bin sign-off 1, PASS        route        +16.0   0    +6.5      116       0       n/r
 ==========  ==========================  ===========  ======  ===  ========  ========  ======  =====
 
 Up to route7 the overflow is that of global routing's first pass. From the trials on, it is that
@@ -71,3 +79,7 @@ edit of the routed 1.0 database (``runs/2026-12-24_eco1.rst``). Release 1.1 sign
 ``make signoff`` of both layouts in a clean clone (``runs/2026-12-25_release11.rst``); its row
 gives the ECO's layout, whose worst hold is over both modes. The ECO stage has no global routing of its
 own, and DRC is the router's count after the stage.
+
+The bin rows are the 1.2 GHz bin at 833 ps (``runs/2026-12-25_bin1200.rst``). Their cts+grt slack
+is that of global routing, except run 2, which was judged after the tree. Bin sign-off 1 is the
+whole sign-off command and the own checks on run 5's layout in the working tree.

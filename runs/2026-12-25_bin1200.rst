@@ -1,0 +1,161 @@
+The 1.2 GHz bin: layout runs
+============================
+
+The bin is the function of release 1.1 laid out again with ``core_clk`` at 833 ps (``make bin``,
+into ``build/1200/``), as a drop-in for the 1.1 block: the same die, pins and M9 straps. Every run below started from synthesis with the bin's constraints
+(``constraints/1200/``) and ran the stages of release 1.0 at eight threads; a whole flow took
+3 to 5 minutes. Each run was judged at the clock tree and at global routing, with the worst paths
+read from the saved database (``report_checks`` on the placed or global-routed wires at SS), and
+routed only where timing was nearly met.
+
+Run 1: the settings of release 1.1 at 833 ps
+--------------------------------------------
+
+Nothing changed but the period. After the tree's repair the worst slack was -65.9 ps, and global
+routing ended with -50.4 ps on 26 ends, 26 gcell edges over and, in detailed routing, 24
+violations and a short that stopped the final report. It was not routed further.
+
+The failing ends were all enables of root clock gates that a port reaches within the cycle: the
+two slot gates of each intake (``lc_tvalid``, ``rx_tvalid``), the eight completion-entry gates
+(``cpl_ready``) and the eight send-entry gates (``wr_ready``, ``tx_tready``). A root gate stands at
+the end of the trunk and takes its clock about 190 ps into the cycle at SS, while its registers
+take theirs at about 400 ps, and the port budget counts from that mean arrival. Below 1.0's gates,
+the clock balance put delay buffers between the gate and its branch (0 to 7 of them, 27 ps
+each), which made the gate's clock earlier still.
+
+Run 2: balance ahead of the gates, entry gates without the ready inputs
+-----------------------------------------------------------------------
+
+Two changes, each for a cause read in run 1:
+
+- ``bin1200/clock.tcl`` puts the balance buffers between the trunk and the gate's clock pin. The
+  registers' arrival stays as it was, and the gate takes its clock as late as its branch allows.
+- ``bin1200/entry_gates.patch``: the entry under the write pointer of the send and completion
+  queues takes every new entry, whether it is pushed or passes straight to the head. The pointer
+  moves only on a push, so an entry that the head took stays free and is never read; the gates'
+  enables no longer wait for ``wr_ready``, ``tx_tready`` or ``cpl_ready``.
+
+After the tree's repair the worst slack was -22.2 ps, now on the registers that count the queues
+(``cpl_stored``, ``cpl_count``, ``cpl_pending``, ``sends_ahead``, ``cpl_head_ahead``): a ready
+input, 410 ps into the cycle, ran through the push and pop decode and then a 4-bit adder chain.
+
+Run 3: ready-dependent counts chosen last
+-----------------------------------------
+
+``bin1200/late_ready.patch`` works each count out from the registers for both outcomes (kept and
+retired, pushed and popped, and the head's count of sends ahead with whether it is zero), and lets
+the ready-dependent terms only choose among them. The bench passed on the patched RTL (lock,
+design and bench of ``signoff/coe_1200.toml``, 16 of 16 items).
+
+At global routing the queue counters met, and the worst ends were the intake slot gates again:
+-49.2 ps at ``u_lc_intake/u_gate_slot_0``. This synthesis gave those branches fewer balance
+buffers, so the gates took their clock earlier, and the enable ran through five to eight cells
+that timing repair had rebuilt around the port's fanout. Global routing ended 25 edges over.
+
+Run 4: the repair's price of period from the environment
+--------------------------------------------------------
+
+The repair's log said that it stopped because further steps gained less than they cost, with over
+a third of the cell area free, and named the settings for a higher price of period. Given as
+environment variables in the bin's make settings they changed nothing: the run was identical to
+run 3, figure for figure. They now stand in a hook (``bin1200/repair.tcl``).
+
+Run 5: the repair's settings and SLVT gates (the bin's layout)
+--------------------------------------------------------------
+
+- ``bin1200/repair.tcl``, sourced before the tree's repair and before global routing:
+  ``set_opt_config -area_per_period 10 -close_reachable 1`` and ``set_effort high``.
+- The 64 root gates take the SLVT flavour of their cell (``bin1200/clock.tcl``), whose enable setup
+  at SS is about 10 ps shorter (34.8 against 44.5 ps at the smallest slews).
+
+After the tree's repair -14.1 ps; at global routing one end missed, the enable of
+``u_rx_intake/u_gate_slot_0`` at -11.7 ps, and 116 gcell edges stood one track over at the end of
+the stage. Detailed routing ended with 0 violations, and the router's extraction read +14.0 ps
+setup and +3.6 ps hold before its repair on the extracted wires (+14.0 and +6.7 after). The
+sign-off command's slack and electrical checks on this layout
+(``signoff run signoff/coe_1200.toml --only slack,electrical``) passed: setup +16.0 ps at SS,
+hold +6.5 ps, 36 of 36 slack items and 13 of 13 electrical items.
+
+Run 6: intake enables kept whole (not taken)
+--------------------------------------------
+
+To shorten the slot gates' enables, a patch to the intake kept the open slot (from registers) and
+the enable (``s_tvalid`` and the open slot, or reset) as wires of their own through synthesis
+(``keep``), into ``build/1200b``. At global routing it was worse than run 5: -24.1 ps at
+``u_lc_intake/u_gate_slot_0`` and ten ends missing. The patch was dropped.
+
+Hold buffers
+------------
+
+The tree's repair found 4,484 ends missing hold in run 5 and added 5,112 buffers; global routing's
+repair added 2,251 and the routed repair 899. Most ends are transfers between registers under
+different root gates: below the trunk, each branch has a gate and three levels of clock buffers,
+about 210 ps at SS, which sign-off takes early on one side and late on the other (0.95 and 1.134),
+and the pessimism removed stops at the trunk. Ports add their own: an input has a hold budget of 0
+from the mean arrival, against a capture clock that is late by the same spread.
+
+Bin sign-off 1
+--------------
+
+Run 5's layout was judged whole in the working tree (``signoff run signoff/coe_1200.toml -j 12
+--record``, then the own checks of ``make bin-signoff``) after a rebuild from an empty build folder,
+which gave the same routed DEF (sha256 ``e906eb84...``), while the 1.0 and 1.1 layouts rebuilt
+byte-identical (``4bedec6f...`` and ``ea4301c7...``). The patches' comments were reworded after
+the run; synthesis of the bin then gave the same netlist, byte for byte, so no later stage ran
+again.
+
+::
+
+    PASS  frozen       5 of 5 items passed, 221 s
+    PASS  slack        36 of 36 items passed, 226 s
+    PASS  gatesim      24 of 24 items passed, 536 s
+    PASS  ir           2 of 2 items passed, 604 s
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS coe_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=============================================  ============================  ============================
+Figure                                         Release 1.1 (ECO's layout)    Bin, run 5
+=============================================  ============================  ============================
+Period of ``core_clk``                         909 ps                        833 ps
+Setup slack, func SS                           +25.3 ps                      +16.0 ps
+Hold slack, worst of both modes (FF)           +3.3 ps                       +6.5 ps
+Logic cells routed                             92,510                        93,963
+SLVT share                                     4.70%                         14.06%
+Slowest clock transition at SS                 55.0 ps                       51.3 ps
+Power, workload at TT (sign-off)               196.2 mW                      205.8 mW
+Standard cells, workload / idle at TT          50.615 / 1.146 mW             57.446 / 1.683 mW
+Idle to workload ratio                         2.26%                         2.93%
+Static drop, VDD / VSS                         1.29% / 1.26%                 1.44% / 1.30%
+Global routing at its end                      1 edge over (layout 9)        116 edges one track over
+Router violations after detailed routing       0                             0
+=============================================  ============================  ============================
+
+The own checks passed on the bin's layout (``build/checks-1200/summary``): routed layout in both
+modes and its bad cases, SLVT share, clock slew, idle power and its bad case, equivalence of the
+routed netlist with the bin's RTL and its bad case, scan shift through all 36 chains (18,487
+flip-flops), four-state, idle clock gates, the floorplan and scan check (14 passed), and the
+builder comparison against release 1.1 (50 seeds of one million cycles, no output, control
+register or live entry differing) with its two bad cases.
+
+The idle-power check first ran the bench at release 1.1's period of 909 ps (3.14%, idle 1.655 mW,
+workload 52.755 mW). It now runs the bench at the bin's period, which make reads from the bin's
+constraints, and the figures above are from that run.
+
+The worst path of each path group at SS and FF is in ``runs/paths/bin1200.rst``, generated from
+this run's timing reports. The tightest setup end is the enable of ``u_rx_intake/u_gate_slot_0``
+(+16.0 ps from ``rx_tvalid``), and the tightest hold end is in the step tracker at FF (+6.5 ps).
+Lane 8's loop from ``s4_sum`` to ``s1_pick_big``, which limits release 1.1 at +32.5 ps, meets
+with +71.0 ps here.
+
+Views
+-----
+
+``make bin-check-views`` wrote the bin's views and those of release 1.1 and passed: the view check
+(``check_views: PASS 20 checks``, with ``check lef-same: PASS equal to build/eco/views/coe.lef:
+2207 pins, 2336 shapes, 13 obstructions``) and the timing-model check at 833 ps
+(``check_timing_model: PASS``, largest difference 7.1 ps, on the late output arcs of ``tx_`` at
+SS against a limit of 8.3 ps). ``make bin-abstract-bad`` failed as it must, on the copy whose
+``hresp`` pin was moved one track (``check lef-same: FAIL pin hresp: shapes differ``).
+
+Not run in this record: DRC outside the sampled windows, and a clean-clone run of the bin, which
+release 1.2 sign-off makes.
