@@ -387,8 +387,10 @@ check-scan-shift:
 .PHONY: idle-power idle-power-bad check-idle-power
 IDLE_POWER := build/idle-power
 
+BENCH_PLUSARGS :=
+
 idle-power: $(CELL_MODELS)
-	SIMULATE='$(call run_gate_bench,$(CELL_MODELS),idle_power_top)' ANALYZE='openroad -no_init -no_splash -threads 1 -exit' WORK=$(IDLE_POWER) \
+	SIMULATE='$(call run_gate_bench,$(CELL_MODELS),idle_power_top) $(BENCH_PLUSARGS)' ANALYZE='openroad -no_init -no_splash -threads 1 -exit' WORK=$(IDLE_POWER) \
 	  LAYOUT=$(BUILD) SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef python3 scripts/idle_power_ratio.py
 
 idle-power-bad:
@@ -685,7 +687,9 @@ BIN := build/1200
 BIN_SRC := $(BIN)/src
 BIN_PATCHES := $(sort $(wildcard bin1200/*.patch))
 BIN_RTL := $(patsubst rtl/%,$(BIN_SRC)/rtl/%,$(RTL))
-BIN_SETTINGS = BUILD=$(BIN) RTL="$(BIN_RTL)" SDC=constraints/1200/coe_flow.sdc CONSTRAINT_DIR=constraints/1200 \
+# the bench runs at the bin's period for its power figures
+BIN_PERIOD_NS := $(shell awk '$$1 == "set" && $$2 == "core_period" { print $$3 / 1000 }' constraints/1200/period.sdc)
+BIN_SETTINGS = BENCH_PLUSARGS=+period_ns=$(BIN_PERIOD_NS) BUILD=$(BIN) RTL="$(BIN_RTL)" SDC=constraints/1200/coe_flow.sdc CONSTRAINT_DIR=constraints/1200 \
   LAYOUT_CONFIG=bin1200/config.mk PICTURES=coe_1200 CHECKS=build/checks-1200 EQUIV=build/equiv-1200 \
   OWNSIM=build/ownsim-1200 IDLE_POWER=build/idle-power-1200 ROUTED_BAD=build/routed-bad-1200 BENCH_SOURCES=$(ECO_SRC) \
   SIGNOFF_OUT=build/signoff/coe_1200 CLOCK_SLEW_PARASITICS=build/signoff/coe_1200/parasitics \
