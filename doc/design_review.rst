@@ -15,7 +15,10 @@ ECO 1 against the requirements and the specification by concrete cases (an
 address sweep of every word offset, the clear against rejections in every
 pipeline position, at saturation, across both resets, and the bubble's effect
 on the macros, forward paths and clock gates), which found no functional
-fault. Severity is high for a wrong result, a loss or a
+fault. Rows R4-01 to R4-04 come from a review of the two timing patches of
+the 1.2 GHz bin against the work-request builder of release 1.1, by worked
+cases, a proof with registers matched and a random comparison of both
+builders side by side; it found no fault. Severity is high for a wrong result, a loss or a
 hang in normal traffic, medium for a wrong budget or a fault in a corner case,
 low for a limitation, and none where the item holds.
 
@@ -46,6 +49,10 @@ ECO 1 sign-off         Release 1.1: sign-off from a clean checkout     ``make ec
                                                                        and the whole sign-off command with the
                                                                        ECO's configuration (28 passed, record
                                                                        recorded afterwards)
+bin sign-off 1         The 1.2 GHz bin: layout runs                    the whole sign-off command with the
+                                                                       bin's configuration (``SIGNOFF PASS``,
+                                                                       29 passed) and the bin's own checks on
+                                                                       its routed layout, in the working tree
 CI at ``02913f4``      none (README, section Status)                   ``make ci`` in a fresh clone of commit
                                                                        ``02913f4``, the same layout: 18 of 18
                                                                        steps passed, the floorplan check among
@@ -562,3 +569,55 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        repeated across the release; a clear after a read showing the core
        out of reset must answer OKAY)
      - fixed in the specification, passed in ECO 1 sign-off and release 1.1 sign-off
+   * - R4-01
+     - Entry-gate patch of the bin. A send reaches an empty send queue with
+       the head free, so it goes straight to the head. Release 1.1 clocks no
+       entry, while the bin also loads the entry under ``send_write_sel``.
+       The pointer stays and ``send_stored`` stays 0, so that entry is the
+       one under ``send_read_sel``, which the head does not read while the
+       store is empty, and the next push overwrites it. The completion queue
+       behaves alike, and ``sends_ahead`` is still written only on a push.
+       In every other case (push with pop, a full store, ready held low,
+       reset, ``scan_en``) the enables equal those of release 1.1.
+     - none
+     - No change. The entry written on a bypass is never read.
+     - own check builder-compare (outputs, control registers and live
+       entries of both builders compared in every cycle)
+     - holds, passed in bin sign-off 1
+   * - R4-02
+     - Entry-gate patch, registers. No register is added or removed and no
+       function moves to another cycle, but after each bypass a free entry
+       holds a value that release 1.1 would not. A proof of the bin's RTL
+       against release 1.1 with registers matched therefore fails at the 16
+       entry gate enables, and the bin's equivalence check ties its routed
+       netlist only to its own RTL. Scan capture loads other values into
+       those flip-flops, and each bypass clocks one entry, which adds
+       power under load.
+     - low
+     - The builder comparison against release 1.1 became an own check of
+       the bin and runs in CI. The full-load power is the bin's own figure
+       (sign-off power, own check idle-power). No test patterns are
+       generated for either bin.
+     - own check builder-compare and its two bad cases; sign-off power
+     - open as a limitation, the comparison is random and not a proof
+   * - R4-03
+     - Late-ready patch of the bin. Take a completion loaded from an empty
+       store while one send is written back and another retires. Release
+       1.1 takes ``send_count`` + 1 - 1 and the bin takes
+       ``send_count_retired``, the same 4-bit value. A held completion with
+       a count of 0 while a send retires stays at 0, and a head loaded from
+       the store while a send retires takes ``oldest_ahead_down`` in both.
+       The stored counts take the four cases of push and pop alike, and no
+       count wraps under the credit rule.
+     - none
+     - No change.
+     - proof with registers matched (review only); own check
+       builder-compare
+     - holds, passed in bin sign-off 1
+   * - R4-04
+     - The comments that both patches add began their sentences with
+       capitals, against the project's lower-case comments.
+     - low
+     - Reworded. Synthesis of the bin gave the same netlist.
+     - review only, no test
+     - fixed

@@ -15,9 +15,11 @@ M9 only, with ECO 1 made on its routed database. ECO 1 makes a write to
 0x434F4502 (interface specification, section Engine registers). It adds 106
 gates and moves, removes and resizes no cell, so the outline, pins, macros,
 power grid, clock tree and scan chains of layout 9 below hold for both
-releases. Each figure below names the run that made it, by its name in the
-table of runs (Runs), where what was not run is also listed. The README
-names each release's commit and sign-off run.
+releases. Release 1.2 adds a second speed bin of the same function with
+``core_clk`` at 833 ps (1.2 GHz), laid out again on the same die and pins
+(section The 1.2 GHz bin). Each figure below names the run that made it, by
+its name in the table of runs (Runs), where what was not run is also listed.
+The README names each release's commit and sign-off run.
 
 Instances
 ---------
@@ -495,6 +497,58 @@ follows.
   part of the trunk and stay on M6 and M7. The ``hclk`` pin is on M5, so the
   via down to it counts as pin access.
 
+The 1.2 GHz bin
+---------------
+
+The bin is the function of release 1.1 with ``core_clk`` at 833 ps, laid out again from
+synthesis. It takes the place of the 1.1 block without a change to the chip's floorplan. Its die,
+core, pins (shape, layer, edge and order) and M9 supply straps are those of layout 9, and its LEF
+abstract is the same as that of release 1.1, pin for pin and obstruction for obstruction (view
+check lef-same, bin sign-off 1). Every port budget stays in nanoseconds, so the chip's delays
+outside the block are as in section Port budgets, and every other figure of these notes holds for
+both bins unless the table below gives it. ``core_rst_n`` is bounded by the bin's period (833 ps)
+to its synchronizer.
+
+The bin has two timing changes in the work-request builder, applied after ECO 1's patch. The entry
+under the write pointer of each queue takes every new entry, and the counts that the ready inputs
+decide are chosen last. Neither changes the block's behaviour at its ports (design review, rows
+R4-01 to R4-04).
+
+=============================================  ======================  ======================
+Figure                                         Release 1.1, 909 ps     Bin, 833 ps
+=============================================  ======================  ======================
+``core_clk`` insertion at SS, min to max       307.1 to 344.1 ps       332.5 to 366.2 ps
+``core_clk`` mean insertion, SS / TT / FF      327.3 / 244.7 / 197.9   350.4 / 262.6 / 212.5
+``core_clk`` mean insertion at SS, grade       367.8 ps                393.8 ps
+``core_clk`` skew, SS / TT / FF                37.0 / 32.1 / 30.2 ps   33.7 / 30.6 / 28.4 ps
+``hclk`` mean insertion at SS, skew            138.6 ps, 22.5 ps       134.7 ps, 23.1 ps
+Power, workload at TT                          196.2 mW                205.8 mW
+Standard cells, workload / idle at TT          50.615 / 1.146 mW       57.446 / 1.683 mW
+Idle to workload ratio                         2.26%                   2.93%
+Static drop, VDD / VSS                         1.29% / 1.26%           1.44% / 1.30%
+SLVT share of logic cells                      4.70%                   14.06%
+=============================================  ======================  ======================
+
+The insertion figures come from ``make clock-report`` (release 1.1: layout 9, whose tree ECO 1
+keeps; the bin: ``make bin-clock-report`` on bin sign-off 1's parasitics), without derates unless
+the row says grade. Power and drop are the sign-off figures, and the standard-cell figures those
+of own check idle-power, with the bench run at each bin's own period.
+
+The timing models differ in every arc, because the bin's netlist, placement and tree are its own.
+Each bin's models are held to flat timing of its own routed netlist by the timing-model check,
+within the limits of section Timing models against flat timing. On the bin the largest
+difference was 7.1 ps, on the late output arcs of ``tx_`` at SS (bin sign-off 1).
+
+A chip that takes either bin must balance its clock to the mean arrival of the bin it holds, since
+the bin's registers take ``core_clk`` about 23 ps later at SS. The Liberty views of each bin carry
+its own insertion delays, so a chip timed from the views sees the difference without a change to
+its constraints. The chip's grid must hold its own drop to 0.56% with the bin, against 0.71% with
+release 1.1, to keep the specification's 2% per rail.
+
+The bin's views come from its routed database with ``make bin-views`` into ``build/1200/views/``,
+with the file names of section Hand-off views, and ``make bin-check-views`` runs the view check,
+with the abstract held equal to release 1.1's, and the timing-model check at 833 ps.
+
 Departures and open items
 -------------------------
 
@@ -537,6 +591,11 @@ Runs
 ====================  ============================================  ==========================================
 Run                   Record                                        What ran
 ====================  ============================================  ==========================================
+bin sign-off 1        The 1.2 GHz bin: layout runs                  the whole sign-off command with the
+                                                                    bin's configuration (``SIGNOFF PASS``, 29
+                                                                    passed), the bin's own checks, its views
+                                                                    with the view and timing-model checks,
+                                                                    and its clock report, in the working tree
 release 1.1 sign-off  Release 1.1: sign-off from a clean checkout   ``make signoff``, then ``make views``,
                                                                     the view check and the timing-model
                                                                     check on each layout, in a clean clone

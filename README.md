@@ -6,18 +6,34 @@ local rank have contributed to a chunk, posts the next-stage send as a work
 request. It takes two 512-bit AXI4-Stream intakes, reduces one beat per cycle
 in sixteen FP32 and INT32 lanes behind sixteen partial-sum register files, and
 is configured through a 32-bit AHB-Lite register window. It is built in ASAP7
-at a 1.1 GHz core clock with the long-life grade applied.
+at a 1.1 GHz core clock with the long-life grade applied, and in a 1.2 GHz
+speed bin of the same function, die and pins.
 
 ![routed layout](runs/coe_routed.png)
 
+![routed layout of the 1.2 GHz bin](runs/coe_1200_routed.png)
+
 ## Status
 
-Two releases stand on one layout. Release 1.0 is layout 9, signed off from a
+Releases 1.0 and 1.1 stand on one layout. Release 1.0 is layout 9, signed off from a
 clean checkout (`runs/2026-12-24_signoff5.rst`). Release 1.1 is ECO 1 made on
 the routed database of release 1.0: a write to `ERRCNT1` to `ERRCNT5` clears
 that counter, and `ID` reads 0x434F4502 (`doc/interface.rst`, section Engine
 registers). The ECO adds 106 gates on the D pins of the changed registers and
 moves, removes or resizes no cell (`runs/2026-12-24_eco1.rst`).
+
+The 1.2 GHz bin is the function of release 1.1 laid out again with
+`core_clk` at 833 ps, as a drop-in for the 1.1 block: the same die, core,
+pins and M9 straps, held by a [frozen] table against the routed 1.1 layout
+and by the view check, which finds its LEF abstract equal to that of 1.1.
+Its settings are in `bin1200/` and `constraints/1200/` (the period is set once,
+in `constraints/1200/period.sdc`), and it builds into `build/1200/`. Two timing
+patches in the work-request builder are applied after ECO 1's
+(`runs/2026-12-25_bin1200.rst`, design review rows R4-01 to R4-04). The bin
+is **signed off** in the working tree: `SIGNOFF PASS coe_1200: 29 passed`
+and every own check of `make bin-signoff` passed (bin sign-off 1). It is
+released as 1.2 once `make signoff` of all three layouts passes from a clean
+checkout (section Release).
 
 Both releases are **signed off**. `make signoff` in a clean clone of commit
 `4376d59` with an empty HOME built both layouts from the sources and ended
@@ -27,17 +43,19 @@ passed` on the ECO's layout, and every own check passed on each, in 110 min
 view and timing-model checks passed on both layouts in the same clone. Lock is
 not applicable in a clone and passes in the working tree.
 
-Two misses stand in `signoff/pending` under the project's own keys, for both
-layouts, since ECO 1 leaves the grid and the global routing of layout 9 as
-they are:
+Two misses stand in `signoff/pending` under the project's own keys, for every
+layout, since ECO 1 leaves the grid and the global routing of layout 9 as
+they are and the bin keeps the grid:
 
 - `ir_block_share`: the static drop reads 1.29% on VDD and 1.26% on VSS at
-  the progress macro. That meets the specification's 2% per rail but is over
-  the plan's 1% share of the block, so the chip's grid must keep its drop to
-  0.71%. Layout 8, with M5 straps over the macros, read 1.02%.
+  the progress macro, and 1.44% and 1.30% on the bin. That meets the
+  specification's 2% per rail but is over the plan's 1% share of the block,
+  so the chip's grid must keep its drop to 0.71%, or 0.56% with the bin.
+  Layout 8, with M5 straps over the macros, read 1.02%.
 - `grt_overflow`: global routing of layout 9 ends with 1 gcell edge one track
-  over, at the progress macro's pin edge (22 after its first pass). Detailed
-  routing leaves no violation.
+  over, at the progress macro's pin edge (22 after its first pass), and that
+  of the bin with 116 edges one track over. Detailed routing leaves no
+  violation on either.
 
 **RTL freeze.** The RTL of release 1.0 is frozen at commit `748d8ae`, on the
 floorplan of a 211.410 x 140.940 um die and a 209.250 x 138.780 um core,
@@ -64,39 +82,49 @@ git tag -a v1.1 4376d59 -m "Orsayn-COE release 1.1, ECO 1"
 The figures are those of release 1.1 (the ECO's layout) from release 1.1 sign-off, the run of
 `make signoff` in a clean clone of commit `4376d59` (`runs/2026-12-25_release11.rst`), unless a
 row says otherwise. Release 1.0's figures are in `runs/2026-12-24_signoff5.rst`; they differ only where
-the release 1.0 column says so.
+the release 1.0 column says so. The bin's figures come from bin sign-off 1, the whole sign-off
+command and `make bin-checks` on the bin's layout in the working tree at commit `8f1886a`
+(`runs/2026-12-25_bin1200.rst`), whose routed DEF later commits rebuild byte-identical; its
+coverage and mutant figures come from `signoff run signoff/coe_1200.toml --only coverage,mutants`
+at commit `6516374`.
 
-| Target | Specification | Release 1.1 | Release 1.0, where it differs | Source |
-|---|---|---|---|---|
-| Core clock, setup at SS with the grade | 909 ps, slack >= 0 | +25.3 ps | +26.6 ps | sign-off slack, func SS |
-| Hold at every corner, both modes | slack >= 0 | +3.3 ps (FF) | | sign-off slack |
-| Fabric clock | 2.0 ns | met in both modes | | sign-off slack |
-| Sustained reduce rate | >= 95% of one beat per cycle | 100% (1,000 beats per 1,000 cycles) | | bench run workload |
-| Last contribution to first payload beat | <= 9 cycles | 9 cycles | | bench run workload |
-| Chunk-interleaved rate | stated, not bounded | 400 beats per 1,000 cycles | | bench run interleave |
-| Size | about 78,000 cells, 20 macros | 92,510 logic cells routed, 20 macros | 92,404 | SLVT check |
-| Outline | 1.5:1, 62% starting utilization | 211.4 x 140.9 um, 1.500, 62.2% | | floorplan |
-| SLVT share | <= 35% of cells | 4.70% of 92,510 logic cells | 4.71% | `scripts/check_slvt_share.tcl` |
-| Data transition at SS | <= 110 ps | 0 pins over, worst 101.8 ps | | sign-off electrical |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supplies on M1 rails, M8 and M9, no supply wire on M2 to M7 | | sign-off routing; floorplan check on layout 9 |
-| Static IR drop | <= 2% per rail | 1.29% VDD, 1.26% VSS (plan's block share 1%: missed) | | sign-off ir |
-| DRC, LVS | clean | clean in the sampled windows; LVS passes | | sign-off drc, lvs |
-| Router DRC, overflow | 0 | 0 after the ECO's routing; layout 9 ends global routing 1 edge over | | routing; `runs/2026-12-24_macro_stacks.rst` |
-| Clock trunk below M6 | 0 um outside vias and pin access | 0.000 um | | grade layer check |
-| Equivalence | routed netlist equal to the RTL | proved against the patched RTL | against the 1.0 RTL | sign-off equiv, rtl; `make equiv` |
-| Coverage | 90% of lines and branches | 98.9% lines, 98.1% branches | | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | | sign-off mutants |
-| Clock slew at every tree pin | <= 60 ps at SS | 55.0 ps (TT 49.4, FF 47.3), both modes | | `scripts/check_clock_slew.tcl` |
-| Idle power ratio | <= 15% of full load | 2.26% (idle 1.146 mW, workload 50.615 mW, standard cells at TT) | 2.26% | `make idle-power`, routed netlist simulated |
-| ECO size (the ECO's own goals) | at most 157 cells added, none removed or moved, at most 331 nets rerouted | 106 added, 0 removed, 0 moved, 0 resized, 228 nets rerouted | n/a | sign-off frozen, goals |
+| Target | Specification | Release 1.1 | Release 1.0, where it differs | 1.2 GHz bin | Source |
+|---|---|---|---|---|---|
+| Core clock, setup at SS with the grade | 909 ps (bin: 833 ps), slack >= 0 | +25.3 ps | +26.6 ps | +16.0 ps | sign-off slack, func SS |
+| Hold at every corner, both modes | slack >= 0 | +3.3 ps (FF) | | +6.5 ps (FF) | sign-off slack |
+| Fabric clock | 2.0 ns | met in both modes | | met in both modes | sign-off slack |
+| Sustained reduce rate | >= 95% of one beat per cycle | 100% (1,000 beats per 1,000 cycles) | | 100% | bench run workload |
+| Last contribution to first payload beat | <= 9 cycles | 9 cycles | | 9 cycles | bench run workload |
+| Chunk-interleaved rate | stated, not bounded | 400 beats per 1,000 cycles | | 400 | bench run interleave |
+| Size | about 78,000 cells, 20 macros | 92,510 logic cells routed, 20 macros | 92,404 | 93,963, 20 macros | SLVT check |
+| Outline | 1.5:1, 62% starting utilization | 211.4 x 140.9 um, 1.500, 62.2% | | the same die and core | floorplan; sign-off frozen |
+| SLVT share | <= 35% of cells | 4.70% of 92,510 logic cells | 4.71% | 14.06% | `scripts/check_slvt_share.tcl` |
+| Data transition at SS | <= 110 ps | 0 pins over, worst 101.8 ps | | 0 pins over, worst 102.1 ps | sign-off electrical |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supplies on M1 rails, M8 and M9, no supply wire on M2 to M7 | | the same | sign-off routing; floorplan check |
+| Static IR drop | <= 2% per rail | 1.29% VDD, 1.26% VSS (plan's block share 1%: missed) | | 1.44% VDD, 1.30% VSS (share missed) | sign-off ir |
+| DRC, LVS | clean | clean in the sampled windows; LVS passes | | the same | sign-off drc, lvs |
+| Router DRC, overflow | 0 | 0 after the ECO's routing; layout 9 ends global routing 1 edge over | | 0; global routing ends 116 edges over | routing; `runs/2026-12-24_macro_stacks.rst` |
+| Clock trunk below M6 | 0 um outside vias and pin access | 0.000 um | | 0.000 um | grade layer check |
+| Equivalence | routed netlist equal to the RTL | proved against the patched RTL | against the 1.0 RTL | proved against the bin's RTL | sign-off equiv, rtl; `make equiv` |
+| Coverage | 90% of lines and branches | 98.9% lines, 98.1% branches | | 98.9% lines, 98.3% branches | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | | 28 of 30, 18 of 20 | sign-off mutants |
+| Clock slew at every tree pin | <= 60 ps at SS | 55.0 ps (TT 49.4, FF 47.3), both modes | | 51.3 ps (TT 42.1, FF 40.3) | `scripts/check_clock_slew.tcl` |
+| Idle power ratio | <= 15% of full load | 2.26% (idle 1.146 mW, workload 50.615 mW, standard cells at TT) | 2.26% | 2.93% (idle 1.683 mW, workload 57.446 mW) | `make idle-power`, routed netlist simulated |
+| ECO size (the ECO's own goals) | at most 157 cells added, none removed or moved, at most 331 nets rerouted | 106 added, 0 removed, 0 moved, 0 resized, 228 nets rerouted | n/a | n/a | sign-off frozen, goals |
+| Drop-in (the bin's [frozen] table) | ports, pins, pin order, outline and M9 of the routed 1.1 layout | n/a | n/a | 5 of 5 items passed; LEF abstract equal to 1.1's | sign-off frozen; `make bin-check-views` |
 
 ## Building
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through the sign-off command, the lane unit test, the four-state simulation, the idle clock-gate run, the trunk layer check on its bad and good cases, the flow through routing, the early sign-off, the floorplan and scan check, the routed-layout check in both modes, the SLVT share, equivalence, the scan-shift simulation, the hand-off views with their check and the timing-model check, and ECO 1 (its bench through the sign-off command, its layout, its decode nets and the equivalence of its routed netlist with the patched RTL), each with its bad case where it has one; it ends with one `ci: N passed, N failed` line (30 steps, 996 s in the CI run of release 1.1) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through the sign-off command, the lane unit test, the four-state simulation, the idle clock-gate run, the trunk layer check on its bad and good cases, the flow through routing, the early sign-off, the floorplan and scan check, the routed-layout check in both modes, the SLVT share, equivalence, the scan-shift simulation, the hand-off views with their check and the timing-model check, ECO 1 (its bench through the sign-off command, its layout, its decode nets and the equivalence of its routed netlist with the patched RTL), and the 1.2 GHz bin (its bench through the sign-off command, its flow through detailed routing, its early sign-off, the equivalence of its routed netlist with its RTL, and the builder comparison with its bad cases), each with its bad case where it has one; it ends with one `ci: N passed, N failed` line (30 steps, 996 s in the CI run of release 1.1, before the bin's steps) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route` | the flow stages; each reruns only when its inputs' content changes |
-| `make signoff` | both layouts from the sources: release 1.0's layout with the whole sign-off command (`signoff/coe.toml`) and the own checks, then ECO 1 on it with its own sign-off configuration (`signoff/coe_eco.toml`) and the same own checks (`make eco-signoff`); it passes only when both read `SIGNOFF PASS` |
+| `make signoff` | all three layouts from the sources: release 1.0's layout with the whole sign-off command (`signoff/coe.toml`) and the own checks, then ECO 1 on it with its own sign-off configuration (`signoff/coe_eco.toml`) and the same own checks (`make eco-signoff`), then the 1.2 GHz bin with `signoff/coe_1200.toml` and its own checks (`make bin-signoff`); it passes only when all three read `SIGNOFF PASS` and every own check passes |
+| `make bin` | the 1.2 GHz bin: ECO 1's patched RTL with the patches in `bin1200/` applied to a copy in `build/1200/src/`, laid out with the stages of release 1.0 and the bin's settings into `build/1200/` |
+| `make bin-signoff`, `bin-checks` | the bin's layout, the sign-off command with the bin's configuration, and the own checks on the bin's layout (those of release 1.0, the idle clock gates, the floorplan and scan check and the builder comparison) |
+| `make bin-views`, `bin-check-views`, `bin-abstract-bad` | the views of release 1.1 and of the bin, the view check with the bin's abstract held equal to release 1.1's and the timing-model check at 833 ps, and the abstract check on a copy with one pin moved, which must fail |
+| `make builder-compare`, `builder-compare-bad` | the bin's work-request builder against release 1.1's on random traffic, and the same run on two broken copies, which must fail |
+| `make bin-clock-report` | insertion delay and skew of the bin's clocks on its sign-off parasitics |
 | `make eco` | ECO 1: the patches in `eco/` applied to a copy in `build/eco/src/`, the patched RTL synthesized for the proofs, and the change made on the routed 1.0 database by `flow/lib/eco.tcl` into `build/eco/` |
 | `make eco-signoff`, `eco-checks` | the ECO's layout, the sign-off command with the ECO's configuration, and the own checks on the ECO's layout with the patched RTL and bench |
 | `make eco-decode-nets` | the 1.0 decode nets that the ECO's gates read, found again by simulating the routed 1.0 netlist |
@@ -108,24 +136,45 @@ the release 1.0 column says so.
 | `make check-routed`, `equiv`, `four-state`, `scan-shift`, `check-clock-slew`, `check-idle-gates`, `idle-power` | the project's own checks on the RTL and the routed layout |
 
 Results go to `build/`, which may be a link to a cache folder. `make signoff`
-of both layouts took 110 min on eight threads (release 1.1 sign-off).
+of the two 1.1 layouts took 110 min on eight threads (release 1.1 sign-off);
+the bin's flow took 5 min from an empty folder and its whole sign-off command
+about 40 min at 12 cores (bin sign-off 1).
 
 ## Open items and known weaknesses
 
+- Lane 8's loop in release 1.1 carries five hold buffers (`hold29080`,
+  `hold29081`, `hold34508`, `hold35027`, `hold35516`, 192.8 ps at SS with the
+  release's parasitics) on the segment from `s4_sum[13]` that the setup-critical
+  load `_2220_/A2` shares with a hold-critical branch to the builder's send
+  entries. The path to `lane[8].u_lane/s1_pick_big` keeps +32.5 ps of setup at
+  SS (release 1.1 sign-off), but most of its delay is hold repair on the wrong
+  side of the fork. The bin, laid out again, meets it with +71.0 ps.
+- The bin's tightest setup ends are the enables of the intake slot clock
+  gates, which a valid input reaches within the cycle (+16.0 ps at
+  `u_rx_intake/u_gate_slot_0`, bin sign-off 1). A root gate takes its clock
+  at the end of the trunk, ahead of its registers, while the port budget
+  counts from their mean arrival.
+- The bin's equivalence check proves its routed netlist against its own RTL.
+  Its RTL is tied to release 1.1 by the locked bench and by the random
+  builder comparison, which is not a proof, because the bin's entry gates
+  load free entries that release 1.1 leaves as they are (design review,
+  R4-02).
 - The static drop (1.29% VDD, 1.26% VSS) is over the plan's 1% share of the
   block, at the step-state macros, whose 19 stripes a net meet their stacks
   every 3.2 um through a single V5 cut. Three grids of stacks were tried, each
   judged at global routing (`runs/2026-12-24_macro_stacks.rst`); the M5
   straps of layout 8 read 1.02% but put supply wire on M5, against the
   specification's power layers.
-- Global routing ends with one gcell edge one track over (22 after its first
-  pass); detailed routing leaves no violation.
-- Four mutants survive the sign-off bench in both releases (28 of 30 and 18
+- Global routing ends with one gcell edge one track over on layout 9 (22
+  after its first pass) and with 116 edges one track over on the bin, each
+  with free tracks; detailed routing leaves no violation on either.
+- Four mutants survive the sign-off bench in every release (28 of 30 and 18
   of 20 are caught). 14 and 15 keep a clock gate or the topology macro's
   enable open; the own check `make check-idle-gates` fails on 14's change,
   and 15 differs only during a core reset. 103 and 106 (104 and 107 in the
-  ECO's draw) show no legal input (`runs/2026-12-24_mutants3.rst`). None lies
-  in the ECO's logic. The gate check is not run on the netlists, since it
+  ECO's draw, 105 and 108 in the bin's) show no legal input
+  (`runs/2026-12-24_mutants3.rst`). None lies in the ECO's or the bin's
+  logic. The gate check is not run on the netlists, since it
   binds into the kit's gate cell.
 - Seven lines and six branches of `coe_step_tracker.v` are not covered
   (98.9% and 98.1% are). No input reaches them, because the register window
@@ -188,12 +237,13 @@ Later commits on main hold only records and documents.
 | `macros/` | behavioural models of the four SRAM macros |
 | `model/`, `tb/` | the reference model and the top-level testbench |
 | `eco/` | ECO 1 as patches to the RTL, the reference model and the testbench, and the design file of its patched copy |
-| `tests/` | the lane unit testbench, the four-state and scan-shift testbenches, and small test inputs |
-| `constraints/` | SDC by mode (`func`, `shift`) |
+| `tests/` | the lane unit testbench, the four-state, scan-shift and builder-comparison testbenches, and small test inputs |
+| `constraints/` | SDC by mode (`func`, `shift`), and those of the 1.2 GHz bin in `constraints/1200/` |
+| `bin1200/` | the 1.2 GHz bin's layout settings, hooks and timing patches |
 | `grade/` | the long-life grade and its clock-trunk layer check |
 | `flow/` | the flow's settings and Tcl library |
 | `scripts/` | the floorplan and scan check, and other own checks |
-| `signoff/` | the sign-off configurations of release 1.0 (`coe.toml`) and of ECO 1 (`coe_eco.toml`), the specification's limits and the open items |
+| `signoff/` | the sign-off configurations of release 1.0 (`coe.toml`), of ECO 1 (`coe_eco.toml`) and of the 1.2 GHz bin (`coe_1200.toml`), the specification's limits and the open items |
 | `doc/` | the plan, the interface specification, the review table and the integration notes |
-| `runs/` | the run table, run records and layout pictures |
+| `runs/` | the run table, run records, layout pictures, the sign-off figures (`signoff.csv`) and the worst paths of each release (`runs/paths/`) |
 | `tools/` | everything that names the tools |
