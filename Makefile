@@ -544,6 +544,18 @@ clock-report:
 	ANALYZE='$(run_layout_script)' NETLIST=$(BUILD)/final.v WORK=$(CLOCK_REPORT) CONSTRAINT_DIR=$(CONSTRAINT_DIR) \
 	  $(if $(CLOCK_SLEW_PARASITICS),PARASITICS=$(CLOCK_SLEW_PARASITICS)) tclsh scripts/clock_report.tcl
 
+# hold buffers on the setup paths within 100 ps at SS, by where each path starts, and whether the ends that
+# start at a register need them for their own hold at FF, on the sign-off parasitics
+.PHONY: hold-on-setup
+HOLD_ON_SETUP = $(BUILD)/hold-on-setup
+hold-on-setup: THREADS := 4
+hold-on-setup:
+	@mkdir -p $(HOLD_ON_SETUP)
+	@for corner in SS FF; do NETLIST=$(BUILD)/final.v PARASITICS=$(SIGNOFF_OUT)/parasitics CONSTRAINT_DIR=$(CONSTRAINT_DIR) \
+	  MARGIN_PS=100 CORNER=$$corner LIST=$(HOLD_ON_SETUP)/ends.tsv $(run_layout_script) scripts/hold_on_setup.tcl \
+	  > $(HOLD_ON_SETUP)/$$corner.log 2>&1 || { tail -5 $(HOLD_ON_SETUP)/$$corner.log; exit 1; }; done
+	@grep -h "^hold_on_setup:" $(HOLD_ON_SETUP)/SS.log $(HOLD_ON_SETUP)/FF.log
+
 # idle clock gates
 # The idle run with a probe in every root clock gate, which reaches inside the block and so is left out of the
 # sign-off bench. It must fail on a copy whose first partial-sum gate has its enable tied high.
@@ -759,10 +771,14 @@ check-builder-compare:
 	@$(call check_step,builder-compare,$(MAKE) --no-print-directory builder-compare)
 	@$(call check_step,builder-compare-bad-case,$(MAKE) --no-print-directory builder-compare-bad)
 
-# insertion delay and skew of the bin's clocks, on the parasitics of its sign-off run
-.PHONY: bin-clock-report
+# insertion delay and skew of the bin's clocks, on the parasitics of its sign-off run, and its hold buffers on
+# setup paths
+.PHONY: bin-clock-report bin-hold-on-setup
 bin-clock-report:
 	$(MAKE) --no-print-directory $(BIN_SETTINGS) clock-report
+
+bin-hold-on-setup:
+	$(MAKE) --no-print-directory $(BIN_SETTINGS) hold-on-setup
 
 # views of the bin, whose abstract must equal that of release 1.1, and the timing models at 833 ps
 .PHONY: bin-views bin-check-views bin-abstract-bad bin-handoff
