@@ -780,6 +780,26 @@ bin-clock-report:
 bin-hold-on-setup:
 	$(MAKE) --no-print-directory $(BIN_SETTINGS) hold-on-setup
 
+# a trial on the bin's routed database, not part of its layout: the hold buffers that drive a setup-critical end
+# alone and that its hold at FF does not need come out, the touched nets are routed again, and the sign-off
+# command's slack and electrical checks judge the result
+BIN_TRIM := $(BIN)-trim
+.PHONY: bin-hold-trim
+bin-hold-trim: bin-hold-on-setup
+	rm -rf $(BIN_TRIM) && mkdir -p $(BIN_TRIM)/reports $(BIN_TRIM)/synth
+	ln -s $(abspath $(BIN))/synth/coe.v $(BIN_TRIM)/synth/coe.v
+	env START_ODB=$(BIN)/final.odb LIBS="$(SYNTH_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LIB=$(CURDIR)/flow/lib \
+	  SDC=$(CURDIR)/constraints/1200/coe_flow.sdc MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  CLOCK_TRUNK_RULE_TCL=$(CURDIR)/tools/trunk_layers.tcl ECO_CHANGE_TCL=$(CURDIR)/bin1200/trial/hold_trim.tcl \
+	  HOLD_FF_LOG=$(BIN)/hold-on-setup/FF.log HOLD_ENDS=$(BIN)/hold-on-setup/ends.tsv HOLD_MARGIN_PS=5 \
+	  REPORTS=$(BIN_TRIM)/reports OUT_ODB=$(BIN_TRIM)/final.odb FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  $(run_layout_script) flow/lib/eco.tcl > $(BIN_TRIM)/trim.log 2>&1 || { tail -20 $(BIN_TRIM)/trim.log; exit 1; }
+	@grep -h "^hold trim:\|Number of violations" $(BIN_TRIM)/trim.log | tail -2
+	env ODB=$(BIN_TRIM)/final.odb DEF=$(BIN_TRIM)/final.def NETLIST=$(BIN_TRIM)/final.v \
+	  $(run_layout_script) bin1200/trial/write_layout.tcl > $(BIN_TRIM)/write.log 2>&1 || { tail -5 $(BIN_TRIM)/write.log; exit 1; }
+	signoff run signoff/coe_1200.toml -j 4 -D layout=$(BIN_TRIM) --only slack,electrical --out build/signoff-1200-trim
+	$(MAKE) --no-print-directory $(BIN_SETTINGS) BUILD=$(BIN_TRIM) SIGNOFF_OUT=build/signoff-1200-trim hold-on-setup
+
 # views of the bin, whose abstract must equal that of release 1.1, and the timing models at 833 ps
 .PHONY: bin-views bin-check-views bin-abstract-bad bin-handoff
 bin-views:
