@@ -94,6 +94,39 @@ about 210 ps at SS, which sign-off takes early on one side and late on the other
 and the pessimism removed stops at the trunk. Ports add their own: an input has a hold budget of 0
 from the mean arrival, against a capture clock that is late by the same spread.
 
+Hold buffers on setup paths, and a trim trial
+---------------------------------------------
+
+``make bin-hold-on-setup`` lists the setup ends within 100 ps at SS on bin sign-off 1's
+parasitics, by where each path starts, and asks at FF whether each end that starts at a register
+needs the hold buffers on its path. Of 2,232 ends, 1,523 start at an input port, whose setup and
+hold paths are the same, and 709 at a register. 288 of the latter run through hold buffers, and 197
+of those ends meet hold at FF with more slack than the buffers' delay. The tightest is
+``u_tracker/rd_count[4]`` at +29.1 ps, through two buffers (25.0 ps at FF) that feed a rebuffer
+with other loads. The repair added those buffers at the tree and at global routing, on estimated
+wires, and sign-off's extracted wires leave them unneeded at the end.
+
+``make bin-hold-trim`` takes out, on a copy of the routed database, the hold buffers that drive such
+an end alone while the end keeps 5 ps of hold at FF, and routes the touched nets again
+(``build/1200-trim``, not the bin's layout):
+
+============================================  =========  ===========
+Figure                                        Bin        Trim trial
+============================================  =========  ===========
+Hold buffers taken out (ends)                 n/a        207 (150)
+Router violations                             0          0
+Setup / hold slack, sign-off                  +16.0 /    +16.1 /
+                                              +6.5 ps    +6.5 ps
+Register ends within 100 ps at SS             709        582
+Of those, through hold buffers                288        138
+Of those, meeting hold without them at FF     197        47
+============================================  =========  ===========
+
+The trial leaves the worst setup end unchanged, since it is a port path, and moves 127 register ends
+out of the 100 ps window. The 47 ends that remain have their buffers ahead of a cell with other
+loads, which a trim cannot take out without moving the branch. The trial was made after release
+1.2's commit and is not part of the bin's layout.
+
 Bin sign-off 1
 --------------
 

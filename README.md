@@ -22,6 +22,14 @@ that counter, and `ID` reads 0x434F4502 (`doc/interface.rst`, section Engine
 registers). The ECO adds 106 gates on the D pins of the changed registers and
 moves, removes or resizes no cell (`runs/2026-12-24_eco1.rst`).
 
+Releases 1.0 and 1.1 are **signed off**. `make signoff` in a clean clone of commit
+`4376d59` with an empty HOME built both layouts from the sources and ended
+with `SIGNOFF PASS coe: 28 passed` on layout 9, `SIGNOFF PASS coe_eco: 29
+passed` on the ECO's layout, and every own check passed on each, in 110 min
+(release 1.1 sign-off, `runs/2026-12-25_release11.rst`). `make views` with the
+view and timing-model checks passed on both layouts in the same clone. Lock is
+not applicable in a clone and passes in the working tree.
+
 The 1.2 GHz bin is the function of release 1.1 laid out again with
 `core_clk` at 833 ps, as a drop-in for the 1.1 block: the same die, core,
 pins and M9 straps, held by a [frozen] table against the routed 1.1 layout
@@ -34,14 +42,6 @@ is **signed off** in the working tree: `SIGNOFF PASS coe_1200: 29 passed`
 and every own check of `make bin-signoff` passed (bin sign-off 1). It is
 released as 1.2 once `make signoff` of all three layouts passes from a clean
 checkout (section Release).
-
-Both releases are **signed off**. `make signoff` in a clean clone of commit
-`4376d59` with an empty HOME built both layouts from the sources and ended
-with `SIGNOFF PASS coe: 28 passed` on layout 9, `SIGNOFF PASS coe_eco: 29
-passed` on the ECO's layout, and every own check passed on each, in 110 min
-(release 1.1 sign-off, `runs/2026-12-25_release11.rst`). `make views` with the
-view and timing-model checks passed on both layouts in the same clone. Lock is
-not applicable in a clone and passes in the working tree.
 
 Two misses stand in `signoff/pending` under the project's own keys, for every
 layout, since ECO 1 leaves the grid and the global routing of layout 9 as
@@ -125,6 +125,8 @@ at commit `6516374`.
 | `make bin-views`, `bin-check-views`, `bin-abstract-bad` | the views of release 1.1 and of the bin, the view check with the bin's abstract held equal to release 1.1's and the timing-model check at 833 ps, and the abstract check on a copy with one pin moved, which must fail |
 | `make builder-compare`, `builder-compare-bad` | the bin's work-request builder against release 1.1's on random traffic, and the same run on two broken copies, which must fail |
 | `make bin-clock-report` | insertion delay and skew of the bin's clocks on its sign-off parasitics |
+| `make hold-on-setup`, `bin-hold-on-setup` | the hold buffers on the setup paths within 100 ps at SS, and whether each end that starts at a register needs them for its hold at FF |
+| `make bin-hold-trim` | a trial on a copy of the bin's routed database, not part of its layout: the unneeded hold buffers that drive such an end alone come out, and the sign-off command's slack and electrical checks judge the result |
 | `make eco` | ECO 1: the patches in `eco/` applied to a copy in `build/eco/src/`, the patched RTL synthesized for the proofs, and the change made on the routed 1.0 database by `flow/lib/eco.tcl` into `build/eco/` |
 | `make eco-signoff`, `eco-checks` | the ECO's layout, the sign-off command with the ECO's configuration, and the own checks on the ECO's layout with the patched RTL and bench |
 | `make eco-decode-nets` | the 1.0 decode nets that the ECO's gates read, found again by simulating the routed 1.0 netlist |
@@ -149,6 +151,18 @@ about 40 min at 12 cores (bin sign-off 1).
   entries. The path to `lane[8].u_lane/s1_pick_big` keeps +32.5 ps of setup at
   SS (release 1.1 sign-off), but most of its delay is hold repair on the wrong
   side of the fork. The bin, laid out again, meets it with +71.0 ps.
+- The bin's hold repair still puts delay where setup pays for it. Of the 709
+  register-to-register setup ends within 100 ps at SS, 288 run through hold
+  buffers, and 197 of those ends meet hold at FF without them
+  (`make bin-hold-on-setup` on bin sign-off 1's parasitics). For 150 of them
+  the buffers drive the end alone and were added on estimated wires; for the
+  rest they sit ahead of a cell with other loads. The tightest is
+  `u_tracker/rd_count[4]` at +29.1 ps, through 25.0 ps of such buffers at
+  FF. The bin meets 833 ps with them. A trial that takes out the first kind
+  (`make bin-hold-trim`, not part of the bin's layout) removed 207 buffers,
+  kept sign-off slack at +16.1 ps and +6.5 ps and left 47 such ends; the
+  flow has no repair yet that puts the delay on the hold-critical branch
+  alone.
 - The bin's tightest setup ends are the enables of the intake slot clock
   gates, which a valid input reaches within the cycle (+16.0 ps at
   `u_rx_intake/u_gate_slot_0`, bin sign-off 1). A root gate takes its clock
