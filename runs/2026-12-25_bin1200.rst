@@ -103,8 +103,8 @@ needs the hold buffers on its path. Of 2,232 ends, 1,523 start at an input port,
 hold paths are the same, and 709 at a register. 288 of the latter run through hold buffers, and 197
 of those ends meet hold at FF with more slack than the buffers' delay. The tightest is
 ``u_tracker/rd_count[4]`` at +29.1 ps, through two buffers (25.0 ps at FF) that feed a rebuffer
-with other loads. The repair added those buffers at the tree and at global routing, on estimated
-wires, and sign-off's extracted wires leave them unneeded at the end.
+with other loads, and its hold at FF is +25.7 ps with them, so that the router's repair padded it
+as narrow.
 
 ``make bin-hold-trim`` takes out, on a copy of the routed database, the hold buffers that drive such
 an end alone while the end keeps 5 ps of hold at FF, and routes the touched nets again
@@ -122,7 +122,9 @@ Of those, through hold buffers                288        138
 Of those, meeting hold without them at FF     197        47
 ============================================  =========  ===========
 
-The trial leaves the worst setup end unchanged, since it is a port path, and moves 127 register ends
+Of the 207 buffers, the repair after the tree had added 15, that at global routing 95 (both on
+estimated wires) and the routed repair 97, which pads ends that meet hold narrowly in the router's
+own extraction. The trial leaves the worst setup end unchanged, since it is a port path, and moves 127 register ends
 out of the 100 ps window. The 47 ends that remain have their buffers ahead of a cell with other
 loads, which a trim cannot take out without moving the branch. The trial was made after release
 1.2's commit and is not part of the bin's layout.

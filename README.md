@@ -155,8 +155,8 @@ about 40 min at 12 cores (bin sign-off 1).
   register-to-register setup ends within 100 ps at SS, 288 run through hold
   buffers, and 197 of those ends meet hold at FF without them
   (`make bin-hold-on-setup` on bin sign-off 1's parasitics). For 150 of them
-  the buffers drive the end alone and were added on estimated wires; for the
-  rest they sit ahead of a cell with other loads. The tightest is
+  the buffers drive the end alone, and for the rest they sit ahead of a cell
+  with other loads. The tightest is
   `u_tracker/rd_count[4]` at +29.1 ps, through 25.0 ps of such buffers at
   FF. The bin meets 833 ps with them. A trial that takes out the first kind
   (`make bin-hold-trim`, not part of the bin's layout) removed 207 buffers,
