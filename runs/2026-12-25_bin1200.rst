@@ -98,13 +98,16 @@ Hold buffers on setup paths, and a trim trial
 ---------------------------------------------
 
 ``make bin-hold-on-setup`` lists the setup ends within 100 ps at SS on bin sign-off 1's
-parasitics, by where each path starts, and asks at FF whether each end that starts at a register
-needs the hold buffers on its path. Of 2,232 ends, 1,523 start at an input port, whose setup and
-hold paths are the same, and 709 at a register. 288 of the latter run through hold buffers, and 197
-of those ends meet hold at FF with more slack than the buffers' delay. The tightest is
-``u_tracker/rd_count[4]`` at +29.1 ps, through two buffers (25.0 ps at FF) that feed a rebuffer
-with other loads, and its hold at FF is +25.7 ps with them, so that the router's repair padded it
-as narrow.
+parasitics, by where each path starts, and for each end that starts at a register times at FF the
+hold paths to that end through its hold buffers. Of 2,232 ends, 1,523 start at an input port, whose
+setup and hold paths are the same, and 709 at a register. 288 of the latter run through hold
+buffers, and for 211 of them the hold paths through the buffers keep more slack than the buffers'
+delay, so the buffers serve another end or are spare. The tightest is ``u_tracker/rd_count[4]`` at
++29.1 ps, through two buffers (25.0 ps at FF) ahead of a rebuffer with other loads, whose hold paths
+to ``rd_count[4]`` keep 117.4 ps. The same report on release 1.1 (``make hold-on-setup
+BUILD=build/eco`` on release 1.2 sign-off's parasitics of the ECO's layout) finds lane 8's loop at
++25.9 ps through the five buffers (85.5 ps at FF), whose hold paths to ``s1_pick_big`` keep
+216.8 ps, and 46 of its 77 such ends.
 
 ``make bin-hold-trim`` takes out, on a copy of the routed database, the hold buffers that drive such
 an end alone while the end keeps 5 ps of hold at FF, and routes the touched nets again
@@ -119,13 +122,13 @@ Setup / hold slack, sign-off                  +16.0 /    +16.1 /
                                               +6.5 ps    +6.5 ps
 Register ends within 100 ps at SS             709        582
 Of those, through hold buffers                288        138
-Of those, meeting hold without them at FF     197        47
+Of those, not needing them at FF              211        61
 ============================================  =========  ===========
 
 Of the 207 buffers, the repair after the tree had added 15, that at global routing 95 (both on
 estimated wires) and the routed repair 97, which pads ends that meet hold narrowly in the router's
 own extraction. The trial leaves the worst setup end unchanged, since it is a port path, and moves 127 register ends
-out of the 100 ps window. The 47 ends that remain have their buffers ahead of a cell with other
+out of the 100 ps window. The 61 ends that remain have their buffers ahead of a cell with other
 loads, which a trim cannot take out without moving the branch. The trial was made after release
 1.2's commit and is not part of the bin's layout.
 

@@ -1,7 +1,7 @@
 # hold buffers on the setup paths nearest to failing, func at SS with the grade, split by where each
 # path starts. A second session at FF reads the ends that start at a register and tells, for each,
-# whether its own hold needs the buffers: where its hold slack exceeds their delay, they serve another
-# branch and only cost setup.
+# whether the hold paths to that end through the buffers need them: where their hold slack exceeds
+# the buffers' delay, the buffers serve another end or are spare, and only cost setup.
 set root [file dirname [file dirname [file normalize [info script]]]]
 set liberty [file join $env(FLOW_HOME) platforms asap7 lib NLDM]
 
@@ -76,7 +76,12 @@ if {$corner eq "FF"} {
   set needed 0
   foreach line $ends {
     lassign [split $line \t] slack start end buffers
-    set hold [get_property [get_pins $end] slack_min]
+    set path_end [lindex [find_timing_paths -path_delay min -through [get_pins [lindex $buffers 0]/Y] \
+      -to [get_pins $end]] 0]
+    if {$path_end eq ""} {
+      fail "no hold path to $end through [lindex $buffers 0]"
+    }
+    set hold [expr {[$path_end slack] * 1e12}]
     set delay 0.0
     foreach buffer $buffers {
       set delay [expr {$delay + [buffer_delay $buffer]}]
@@ -88,7 +93,7 @@ if {$corner eq "FF"} {
       incr needed
       set verdict "needed by this end"
     }
-    puts [format "%8.1f  %s -> %s, %d hold buffers of %.1f ps at FF, hold slack %.1f ps at FF: %s" \
+    puts [format "%8.1f  %s -> %s, %d hold buffers of %.1f ps at FF, hold slack %.1f ps through them at FF: %s" \
       $slack $start $end [llength $buffers] $delay $hold $verdict]
   }
   puts "hold_on_setup: at FF, [llength $ends] ends from registers, $needed need their hold buffers, $served do not"

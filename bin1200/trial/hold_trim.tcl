@@ -7,7 +7,7 @@ set ::eco_nets {}
 set spare {}
 set channel [open $::env(HOLD_FF_LOG)]
 foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*\S+\s+\S+ -> (\S+), \d+ hold buffers of (\S+) ps at FF, hold slack (\S+) ps at FF: not needed} \
+  if {[regexp {^\s*\S+\s+\S+ -> (\S+), \d+ hold buffers of (\S+) ps at FF, hold slack (\S+) ps through them at FF: not needed} \
       $line -> end delay hold] && $hold >= $delay + $::env(HOLD_MARGIN_PS)} {
     dict set spare $end 1
   }

@@ -150,19 +150,22 @@ about 40 min at 12 cores (bin sign-off 1).
   load `_2220_/A2` shares with a hold-critical branch to the builder's send
   entries. The path to `lane[8].u_lane/s1_pick_big` keeps +32.5 ps of setup at
   SS (release 1.1 sign-off), but most of its delay is hold repair on the wrong
-  side of the fork. The bin, laid out again, meets it with +71.0 ps.
+  side of the fork: the hold paths to `s1_pick_big` through those buffers keep
+  216.8 ps at FF, against their 85.5 ps (`make hold-on-setup BUILD=build/eco`
+  on release 1.2 sign-off's parasitics). The bin, laid out again, meets that
+  path with +71.0 ps.
 - The bin's hold repair still puts delay where setup pays for it. Of the 709
   register-to-register setup ends within 100 ps at SS, 288 run through hold
-  buffers, and 197 of those ends meet hold at FF without them
-  (`make bin-hold-on-setup` on bin sign-off 1's parasitics). For 150 of them
-  the buffers drive the end alone, and for the rest they sit ahead of a cell
-  with other loads. The tightest is
-  `u_tracker/rd_count[4]` at +29.1 ps, through 25.0 ps of such buffers at
-  FF. The bin meets 833 ps with them. A trial that takes out the first kind
-  (`make bin-hold-trim`, not part of the bin's layout) removed 207 buffers,
-  kept sign-off slack at +16.1 ps and +6.5 ps and left 47 such ends; the
-  flow has no repair yet that puts the delay on the hold-critical branch
-  alone.
+  buffers, and for 211 of them the hold paths through those buffers keep
+  more slack than the buffers' delay at FF (`make bin-hold-on-setup` on bin
+  sign-off 1's parasitics). For 150 the buffers drive the end alone and are
+  spare; for the rest they sit ahead of a cell with other loads, as lane 8's
+  do in release 1.1. The tightest is `u_tracker/rd_count[4]` at +29.1 ps,
+  through 25.0 ps of such buffers at FF. The bin meets 833 ps with them. A
+  trial that takes out the spare ones (`make bin-hold-trim`, not part of the
+  bin's layout) removed 207 buffers, kept sign-off slack at +16.1 ps and
+  +6.5 ps and left 61 such ends; the flow has no repair yet that puts the
+  delay on the hold-critical branch alone.
 - The bin's tightest setup ends are the enables of the intake slot clock
   gates, which a valid input reaches within the cycle (+16.0 ps at
   `u_rx_intake/u_gate_slot_0`, bin sign-off 1). A root gate takes its clock
