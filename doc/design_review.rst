@@ -49,6 +49,11 @@ ECO 1 sign-off         Release 1.1: sign-off from a clean checkout     ``make ec
                                                                        and the whole sign-off command with the
                                                                        ECO's configuration (28 passed, record
                                                                        recorded afterwards)
+release 1.2 sign-off   Release 1.2: sign-off from a clean checkout     ``make signoff`` in a clean clone of
+                                                                       commit ``963310a``: all three layouts,
+                                                                       the whole sign-off command on each
+                                                                       (``SIGNOFF PASS``, 28, 29 and 29
+                                                                       passed) and the own checks on each
 bin sign-off 1         The 1.2 GHz bin: layout runs                    the whole sign-off command with the
                                                                        bin's configuration (``SIGNOFF PASS``,
                                                                        29 passed) and the bin's own checks on
@@ -583,7 +588,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
      - No change. The entry written on a bypass is never read.
      - own check builder-compare (outputs, control registers and live
        entries of both builders compared in every cycle)
-     - holds, passed in bin sign-off 1
+     - holds, passed in bin sign-off 1 and release 1.2 sign-off
    * - R4-02
      - Entry-gate patch, registers. No register is added or removed and no
        function moves to another cycle, but after each bypass a free entry
@@ -613,7 +618,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
      - No change.
      - proof with registers matched (review only); own check
        builder-compare
-     - holds, passed in bin sign-off 1
+     - holds, passed in bin sign-off 1 and release 1.2 sign-off
    * - R4-04
      - The comments that both patches add began their sentences with
        capitals, against the project's lower-case comments.

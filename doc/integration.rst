@@ -17,7 +17,8 @@ gates and moves, removes and resizes no cell, so the outline, pins, macros,
 power grid, clock tree and scan chains of layout 9 below hold for both
 releases. Release 1.2 adds a second speed bin of the same function with
 ``core_clk`` at 833 ps (1.2 GHz), laid out again on the same die and pins
-(section The 1.2 GHz bin). Each figure below names the run that made it, by
+(section The 1.2 GHz bin), and carries layout 9 and the ECO's layout
+unchanged. Each figure below names the run that made it, by
 its name in the table of runs (Runs), where what was not run is also listed.
 The README names each release's commit and sign-off run.
 
@@ -504,7 +505,7 @@ The bin is the function of release 1.1 with ``core_clk`` at 833 ps, laid out aga
 synthesis. It takes the place of the 1.1 block without a change to the chip's floorplan. Its die,
 core, pins (shape, layer, edge and order) and M9 supply straps are those of layout 9, and its LEF
 abstract is the same as that of release 1.1, pin for pin and obstruction for obstruction (view
-check lef-same, bin sign-off 1). Every port budget stays in nanoseconds, so the chip's delays
+check lef-same, bin sign-off 1 and release 1.2 sign-off). Every port budget stays in nanoseconds, so the chip's delays
 outside the block are as in section Port budgets, and every other figure of these notes holds for
 both bins unless the table below gives it. ``core_rst_n`` is bounded by the bin's period (833 ps)
 to its synchronizer.
@@ -537,7 +538,7 @@ of own check idle-power, with the bench run at each bin's own period.
 The timing models differ in every arc, because the bin's netlist, placement and tree are its own.
 Each bin's models are held to flat timing of its own routed netlist by the timing-model check,
 within the limits of section Timing models against flat timing. On the bin the largest
-difference was 7.1 ps, on the late output arcs of ``tx_`` at SS (bin sign-off 1).
+difference was 7.2 ps, on the late output arcs of ``tx_`` at FF (bin sign-off 1).
 
 A chip that takes either bin must balance its clock to the mean arrival of the bin it holds, since
 the bin's registers take ``core_clk`` about 23 ps later at SS. The Liberty views of each bin carry
@@ -557,12 +558,13 @@ The sign-off list of open misses holds the first two rows, under the project's o
 ===============================  ====================================================  ================================
 Item                             Figure                                                Run or source
 ===============================  ====================================================  ================================
-Block share of static drop       1.29% on VDD and 1.26% on VSS at the progress         layout 9 sign-off
-                                 macro, against the plan's 1% share (the
-                                 specification's 2% is met)
-Global routing                   ends with 1 gcell edge one track over on M6, at the   stacks 3, layout 9
+Block share of static drop       1.29% on VDD and 1.26% on VSS at the progress         layout 9 sign-off; release 1.2
+                                 macro, 1.44% and 1.30% on the bin, against the        sign-off
+                                 plan's 1% share (the specification's 2% is met)
+Global routing                   ends with 1 gcell edge one track over on M6, at the   stacks 3, layout 9; bin run 5
                                  progress macro's pin edge (22 after its first
-                                 pass); detailed routing leaves no violation
+                                 pass), and with 116 edges one track over on the
+                                 bin; detailed routing leaves no violation
 Placeholder memories             no layout, typical-only Liberty, so timing and        layout 9 sign-off
                                  power through them are estimates
 Scan chain order and polarity    not among the views                                   layout flow report, own check
@@ -591,6 +593,12 @@ Runs
 ====================  ============================================  ==========================================
 Run                   Record                                        What ran
 ====================  ============================================  ==========================================
+release 1.2 sign-off  Release 1.2: sign-off from a clean checkout   ``make signoff``, then the views with the
+                                                                    view and timing-model checks of all three
+                                                                    layouts, in a clean clone of commit
+                                                                    ``963310a``: ``SIGNOFF PASS`` on each
+                                                                    (28, 29 and 29 passed), every own check
+                                                                    and every view check passed
 bin sign-off 1        The 1.2 GHz bin: layout runs                  the whole sign-off command with the
                                                                     bin's configuration (``SIGNOFF PASS``, 29
                                                                     passed), the bin's own checks, its views

@@ -191,8 +191,8 @@ Views
 ``make bin-check-views`` wrote the bin's views and those of release 1.1 and passed: the view check
 (``check_views: PASS 20 checks``, with ``check lef-same: PASS equal to build/eco/views/coe.lef:
 2207 pins, 2336 shapes, 13 obstructions``) and the timing-model check at 833 ps
-(``check_timing_model: PASS``, largest difference 7.1 ps, on the late output arcs of ``tx_`` at
-SS against a limit of 8.3 ps). ``make bin-abstract-bad`` failed as it must, on the copy whose
+(``check_timing_model: PASS``, largest difference 7.2 ps, on the late output arcs of ``tx_`` at
+FF against a limit of 8.3 ps). ``make bin-abstract-bad`` failed as it must, on the copy whose
 ``hresp`` pin was moved one track (``check lef-same: FAIL pin hresp: shapes differ``).
 
 Not run in this record: DRC outside the sampled windows, and a clean-clone run of the bin, which

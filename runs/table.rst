@@ -46,7 +46,7 @@ Date        Run                         Stage        WNS     TNS  Hold WNS  Over
 2026-12-24  route8, sign-off, 6 slew    route        +20.0   0    +4.9      0         0       75.6%
 2026-12-24  route8 repaired, sign-off   route        +17.7   0    +4.9      0         0       75.6%
 2026-12-24  whole sign-off 4, PASS      route        +17.7   0    +4.9      0         0       75.4%
-2026-12-24  stacks at every crossing     cts+grt      +12.2   0    +6.1      17        n/a     75.4%
+2026-12-24  stacks at every crossing    cts+grt      +12.2   0    +6.1      17        n/a     75.4%
 2026-12-24  stacks 1, pin edges 1.5 um  cts+grt      +13.4   0    +6.7      3         n/a     75.5%
 2026-12-24  stacks 2, checkerboard      cts+grt      +11.0   0    +5.5      7         n/a     75.1%
 2026-12-24  stacks 3, layout 9          cts+grt      +6.6    0    +5.7      1         n/a     75.1%
@@ -56,7 +56,7 @@ Date        Run                         Stage        WNS     TNS  Hold WNS  Over
 2026-12-24  ECO 1 edit 2, sign-off      eco          +25.3   0    +3.5      n/a       0       n/r
 2026-12-24  ECO 1 edit 3, sign-off      eco          +25.3   0    +3.3      n/a       0       n/r
 2026-12-25  release 1.1 sign-off, PASS  eco          +25.3   0    +3.3      n/a       0       74.9%
-2026-12-25  bin run 1, 1.1 settings      cts+grt      -50.4   n/r  n/r       26        24      n/r
+2026-12-25  bin run 1, 1.1 settings     cts+grt      -50.4   n/r  n/r       26        24      n/r
 2026-12-25  bin run 2, gate balance     cts          -22.2   n/r  n/r       n/a       n/a     n/r
 2026-12-25  bin run 3, late ready       cts+grt      -49.2   n/r  n/r       25        n/a     n/r
 2026-12-25  bin run 4, price from env   cts+grt      -49.2   n/r  n/r       25        n/a     n/r
@@ -64,7 +64,8 @@ Date        Run                         Stage        WNS     TNS  Hold WNS  Over
 2026-12-25  bin run 5, sign-off         route        +16.0   0    +6.5      116       0       n/r
 2026-12-25  bin run 6, intake keep      cts+grt      -24.1   n/r  n/r       n/r       n/a     n/r
 2026-12-25  bin sign-off 1, PASS        route        +16.0   0    +6.5      116       0       n/r
-2026-12-25  bin hold trim trial          eco          +16.1   0    +6.5      n/a       0       n/r
+2026-12-25  release 1.2 sign-off, PASS  route        +16.0   0    +6.5      116       0       n/r
+2026-12-25  bin hold trim trial         eco          +16.1   0    +6.5      n/a       0       n/r
 ==========  ==========================  ===========  ======  ===  ========  ========  ======  =====
 
 Up to route7 the overflow is that of global routing's first pass. From the trials on, it is that
@@ -83,4 +84,6 @@ own, and DRC is the router's count after the stage.
 
 The bin rows are the 1.2 GHz bin at 833 ps (``runs/2026-12-25_bin1200.rst``). Their cts+grt slack
 is that of global routing, except run 2, which was judged after the tree. Bin sign-off 1 is the
-whole sign-off command and the own checks on run 5's layout in the working tree.
+whole sign-off command and the own checks on run 5's layout in the working tree, and release 1.2
+sign-off the run of ``make signoff`` of all three layouts in a clean clone
+(``runs/2026-12-25_release12.rst``), whose row gives the bin.

@@ -37,11 +37,15 @@ and by the view check, which finds its LEF abstract equal to that of 1.1.
 Its settings are in `bin1200/` and `constraints/1200/` (the period is set once,
 in `constraints/1200/period.sdc`), and it builds into `build/1200/`. Two timing
 patches in the work-request builder are applied after ECO 1's
-(`runs/2026-12-25_bin1200.rst`, design review rows R4-01 to R4-04). The bin
-is **signed off** in the working tree: `SIGNOFF PASS coe_1200: 29 passed`
-and every own check of `make bin-signoff` passed (bin sign-off 1). It is
-released as 1.2 once `make signoff` of all three layouts passes from a clean
-checkout (section Release).
+(`runs/2026-12-25_bin1200.rst`, design review rows R4-01 to R4-04).
+
+Release 1.2 holds all three layouts and is **signed off**. `make signoff` in
+a clean clone of commit `963310a` with an empty HOME built the three layouts
+from the sources and ended with `SIGNOFF PASS coe: 28 passed`,
+`SIGNOFF PASS coe_eco: 29 passed` and `SIGNOFF PASS coe_1200: 29 passed`,
+and every own check passed on each, in 179 min (release 1.2 sign-off,
+`runs/2026-12-25_release12.rst`). `make views` with the view and
+timing-model checks passed on all three in the same clone.
 
 Two misses stand in `signoff/pending` under the project's own keys, for every
 layout, since ECO 1 leaves the grid and the global routing of layout 9 as
@@ -69,12 +73,14 @@ a scripted stage on the routed database.
 |---|---|---|---|
 | 1.0 | `f7f8c4d` | whole sign-off 5: `make signoff` in a clean clone, `SIGNOFF PASS coe: 28 passed` (`runs/2026-12-24_signoff5.rst`) | `ir_block_share`, `grt_overflow` |
 | 1.1 | `4376d59` | release 1.1 sign-off: `make signoff` in a clean clone, `SIGNOFF PASS coe: 28 passed` and `SIGNOFF PASS coe_eco: 29 passed` (`runs/2026-12-25_release11.rst`) | `ir_block_share`, `grt_overflow` |
+| 1.2 | `963310a` | release 1.2 sign-off: `make signoff` in a clean clone, `SIGNOFF PASS` on `coe` (28 passed), `coe_eco` (29) and `coe_1200` (29) (`runs/2026-12-25_release12.rst`) | `ir_block_share`, `grt_overflow` |
 
 At hand-off each release is tagged on its commit:
 
 ```
 git tag -a v1.0 f7f8c4d -m "Orsayn-COE release 1.0"
 git tag -a v1.1 4376d59 -m "Orsayn-COE release 1.1, ECO 1"
+git tag -a v1.2 963310a -m "Orsayn-COE release 1.2, 1.2 GHz bin"
 ```
 
 ## Targets and results
@@ -82,11 +88,11 @@ git tag -a v1.1 4376d59 -m "Orsayn-COE release 1.1, ECO 1"
 The figures are those of release 1.1 (the ECO's layout) from release 1.1 sign-off, the run of
 `make signoff` in a clean clone of commit `4376d59` (`runs/2026-12-25_release11.rst`), unless a
 row says otherwise. Release 1.0's figures are in `runs/2026-12-24_signoff5.rst`; they differ only where
-the release 1.0 column says so. The bin's figures come from bin sign-off 1, the whole sign-off
-command and `make bin-checks` on the bin's layout in the working tree at commit `8f1886a`
-(`runs/2026-12-25_bin1200.rst`), whose routed DEF later commits rebuild byte-identical; its
-coverage and mutant figures come from `signoff run signoff/coe_1200.toml --only coverage,mutants`
-at commit `6516374`.
+the release 1.0 column says so. The bin's figures come from release 1.2 sign-off, the run of
+`make signoff` in a clean clone of commit `963310a` (`runs/2026-12-25_release12.rst`), which gave
+the same figures as bin sign-off 1 in the working tree at commit `8f1886a`
+(`runs/2026-12-25_bin1200.rst`); its coverage and mutant figures come from
+`signoff run signoff/coe_1200.toml --only coverage,mutants` at commit `6516374`.
 
 | Target | Specification | Release 1.1 | Release 1.0, where it differs | 1.2 GHz bin | Source |
 |---|---|---|---|---|---|
@@ -117,7 +123,7 @@ at commit `6516374`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through the sign-off command, the lane unit test, the four-state simulation, the idle clock-gate run, the trunk layer check on its bad and good cases, the flow through routing, the early sign-off, the floorplan and scan check, the routed-layout check in both modes, the SLVT share, equivalence, the scan-shift simulation, the hand-off views with their check and the timing-model check, ECO 1 (its bench through the sign-off command, its layout, its decode nets and the equivalence of its routed netlist with the patched RTL), and the 1.2 GHz bin (its bench through the sign-off command, its flow through detailed routing, its early sign-off, the equivalence of its routed netlist with its RTL, and the builder comparison with its bad cases), each with its bad case where it has one; it ends with one `ci: N passed, N failed` line (30 steps, 996 s in the CI run of release 1.1, before the bin's steps) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through the sign-off command, the lane unit test, the four-state simulation, the idle clock-gate run, the trunk layer check on its bad and good cases, the flow through routing, the early sign-off, the floorplan and scan check, the routed-layout check in both modes, the SLVT share, equivalence, the scan-shift simulation, the hand-off views with their check and the timing-model check, ECO 1 (its bench through the sign-off command, its layout, its decode nets and the equivalence of its routed netlist with the patched RTL), and the 1.2 GHz bin (its bench through the sign-off command, its flow through detailed routing, its early sign-off, the equivalence of its routed netlist with its RTL, and the builder comparison with its bad cases), each with its bad case where it has one; it ends with one `ci: N passed, N failed` line (36 steps, 1,435 s in the CI run of release 1.2, beside part of the release run) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route` | the flow stages; each reruns only when its inputs' content changes |
 | `make signoff` | all three layouts from the sources: release 1.0's layout with the whole sign-off command (`signoff/coe.toml`) and the own checks, then ECO 1 on it with its own sign-off configuration (`signoff/coe_eco.toml`) and the same own checks (`make eco-signoff`), then the 1.2 GHz bin with `signoff/coe_1200.toml` and its own checks (`make bin-signoff`); it passes only when all three read `SIGNOFF PASS` and every own check passes |
 | `make bin` | the 1.2 GHz bin: ECO 1's patched RTL with the patches in `bin1200/` applied to a copy in `build/1200/src/`, laid out with the stages of release 1.0 and the bin's settings into `build/1200/` |
@@ -138,9 +144,8 @@ at commit `6516374`.
 | `make check-routed`, `equiv`, `four-state`, `scan-shift`, `check-clock-slew`, `check-idle-gates`, `idle-power` | the project's own checks on the RTL and the routed layout |
 
 Results go to `build/`, which may be a link to a cache folder. `make signoff`
-of the two 1.1 layouts took 110 min on eight threads (release 1.1 sign-off);
-the bin's flow took 5 min from an empty folder and its whole sign-off command
-about 40 min at 12 cores (bin sign-off 1).
+of the three layouts took 179 min (release 1.2 sign-off), of which the
+sign-off command took 40 to 50 min a layout.
 
 ## Open items and known weaknesses
 
@@ -220,21 +225,22 @@ about 40 min at 12 cores (bin sign-off 1).
 
 ## Release
 
-Release 1.1 is commit `4376d59`; release 1.0 is commit `f7f8c4d`. Neither
-tag is in the repository as carried: the commands under Releases make them at
-hand-off. From a clean checkout of `4376d59` with an empty HOME,
-`make signoff` ended with exit 0 after building and judging both layouts
-(`SIGNOFF PASS coe: 28 passed; not applicable: lock, frozen, antenna,
-rebuilt, levels, faults` and `SIGNOFF PASS coe_eco: 29 passed; not
-applicable: lock, antenna, rebuilt, levels, faults`), all 14 own-check steps
-passed on layout 9 and all 16 on the ECO's layout, and `make views`,
-`make check-views` and `make check-timing-model` passed for each layout
-(`check_views: PASS 19 checks`, `check_timing_model: PASS`, largest
-difference 6.4 ps). `.ci/run` in another clean clone of the same commit gave
-`ci: 30 passed, 0 failed` in 996 s. The routed DEFs equal those of the
-working tree. Two misses stay open with both releases, in `signoff/pending`:
-the block's share of static drop and one global-routing edge (see Status).
-Later commits on main hold only records and documents.
+Release 1.2 is commit `963310a`; release 1.1 is commit `4376d59` and
+release 1.0 commit `f7f8c4d`. No tag is in the repository as carried: the
+commands under Releases make them at hand-off. From a clean checkout of
+`963310a` with an empty HOME, `make signoff` ended with exit 0 after building
+and judging all three layouts (`SIGNOFF PASS coe: 28 passed; not applicable:
+lock, frozen, antenna, rebuilt, levels, faults`, `SIGNOFF PASS coe_eco: 29
+passed` and `SIGNOFF PASS coe_1200: 29 passed; not applicable: lock,
+antenna, rebuilt, levels, faults`), all 14, 16 and 19 own-check steps
+passed, and `make views` with the view and timing-model checks passed for
+each layout, the bin's abstract equal to release 1.1's. `.ci/run` in another
+clean clone of the same commit gave `ci: 36 passed, 0 failed` in 1,435 s. The
+routed DEFs of layout 9 and the ECO equal those of releases 1.0 and 1.1. Two
+misses stay open with every release, in `signoff/pending`: the block's share
+of static drop and the global-routing edges (see Status). Later commits on
+main hold records, documents, and the hold report and trim trial, which leave
+every layout as it is.
 
 ## Required tools
 
