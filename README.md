@@ -52,7 +52,8 @@ layout, since ECO 1 leaves the grid and the global routing of layout 9 as
 they are and the bin keeps the grid:
 
 - `ir_block_share`: the static drop reads 1.29% on VDD and 1.26% on VSS at
-  the progress macro, and 1.44% and 1.30% on the bin. That meets the
+  the progress macro, and on the bin 1.44% on VDD (in standard cells at
+  x 118 um, y 33 um) and 1.30% on VSS (at the progress macro). That meets the
   specification's 2% per rail but is over the plan's 1% share of the block,
   so the chip's grid must keep its drop to 0.71%, or 0.56% with the bin.
   Layout 8, with M5 straps over the macros, read 1.02%.
@@ -65,7 +66,9 @@ they are and the bin keeps the grid:
 floorplan of a 211.410 x 140.940 um die and a 209.250 x 138.780 um core,
 which the locked limits hold as a goal (die area at most 29,797 um2). Later
 changes come as ECOs: the patches in `eco/`, applied by make to a copy, and
-a scripted stage on the routed database.
+a scripted stage on the routed database. The 1.2 GHz bin is laid out again
+from the 1.1 RTL with its own timing patches, and keeps the die, pins and M9
+straps.
 
 ## Releases
 
