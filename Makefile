@@ -552,7 +552,7 @@ hold-on-setup: THREADS := 4
 hold-on-setup:
 	@mkdir -p $(HOLD_ON_SETUP)
 	@for corner in SS FF; do NETLIST=$(BUILD)/final.v PARASITICS=$(SIGNOFF_OUT)/parasitics CONSTRAINT_DIR=$(CONSTRAINT_DIR) \
-	  MARGIN_PS=100 CORNER=$$corner LIST=$(HOLD_ON_SETUP)/ends.tsv $(run_layout_script) scripts/hold_on_setup.tcl \
+	  MARGIN_PS=100 MARGIN_PS_HOLD=5 CORNER=$$corner LIST=$(HOLD_ON_SETUP)/ends.tsv $(run_layout_script) scripts/hold_on_setup.tcl \
 	  > $(HOLD_ON_SETUP)/$$corner.log 2>&1 || { tail -5 $(HOLD_ON_SETUP)/$$corner.log; exit 1; }; done
 	@grep -h "^hold_on_setup:" $(HOLD_ON_SETUP)/SS.log $(HOLD_ON_SETUP)/FF.log
 
@@ -780,9 +780,10 @@ bin-clock-report:
 bin-hold-on-setup:
 	$(MAKE) --no-print-directory $(BIN_SETTINGS) hold-on-setup
 
-# a trial on the bin's routed database, not part of its layout: the hold buffers that drive a setup-critical end
-# alone and that its hold at FF does not need come out, the touched nets are routed again, and the sign-off
-# command's slack and electrical checks judge the result
+# a trial on the bin's routed database, not part of its layout: the branch toward a setup-critical end leaves
+# from ahead of the hold buffers next to it where every hold path through it keeps their delay at FF, buffers
+# left driving nothing come out, the touched nets are routed again, and the sign-off command's slack and
+# electrical checks judge the result
 BIN_TRIM := $(BIN)-trim
 .PHONY: bin-hold-trim
 bin-hold-trim: bin-hold-on-setup
@@ -791,7 +792,7 @@ bin-hold-trim: bin-hold-on-setup
 	env START_ODB=$(BIN)/final.odb LIBS="$(SYNTH_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LIB=$(CURDIR)/flow/lib \
 	  SDC=$(CURDIR)/constraints/1200/coe_flow.sdc MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
 	  CLOCK_TRUNK_RULE_TCL=$(CURDIR)/tools/trunk_layers.tcl ECO_CHANGE_TCL=$(CURDIR)/bin1200/trial/hold_trim.tcl \
-	  HOLD_FF_LOG=$(BIN)/hold-on-setup/FF.log HOLD_ENDS=$(BIN)/hold-on-setup/ends.tsv HOLD_MARGIN_PS=5 \
+	  HOLD_MOVES=$(BIN)/hold-on-setup/moves.tsv \
 	  REPORTS=$(BIN_TRIM)/reports OUT_ODB=$(BIN_TRIM)/final.odb FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  $(run_layout_script) flow/lib/eco.tcl > $(BIN_TRIM)/trim.log 2>&1 || { tail -20 $(BIN_TRIM)/trim.log; exit 1; }
 	@grep -h "^hold trim:\|Number of violations" $(BIN_TRIM)/trim.log | tail -2

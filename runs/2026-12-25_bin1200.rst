@@ -109,28 +109,30 @@ BUILD=build/eco`` on release 1.2 sign-off's parasitics of the ECO's layout) find
 +25.9 ps through the five buffers (85.5 ps at FF), whose hold paths to ``s1_pick_big`` keep
 216.8 ps, and 46 of its 77 such ends.
 
-``make bin-hold-trim`` takes out, on a copy of the routed database, the hold buffers that drive such
-an end alone while the end keeps 5 ps of hold at FF, and routes the touched nets again
-(``build/1200-trim``, not the bin's layout):
+For each such end the report also finds the first pin of the branch toward the end after the run
+of hold buffers next to it, and whether every hold path through that pin keeps the run's delay and
+5 ps at FF. That holds for 195 ends. ``make bin-hold-trim`` then connects each such branch ahead of
+its run, on a copy of the routed database, takes out the hold buffers left driving nothing, and
+routes the touched nets again (``build/1200-trim``, not the bin's layout):
 
 ============================================  =========  ===========
-Figure                                        Bin        Trim trial
+Figure                                        Bin        Trial
 ============================================  =========  ===========
-Hold buffers taken out (ends)                 n/a        207 (150)
+Branches moved ahead of their hold buffers    n/a        177
+Hold buffers taken out                        n/a        253
 Router violations                             0          0
-Setup / hold slack, sign-off                  +16.0 /    +16.1 /
+Setup / hold slack, sign-off                  +16.0 /    +16.0 /
                                               +6.5 ps    +6.5 ps
-Register ends within 100 ps at SS             709        582
-Of those, through hold buffers                288        138
-Of those, not needing them at FF              211        61
+Register ends within 100 ps at SS             709        544
+Of those, through hold buffers                288        96
+Of those, not needing them at FF              211        43
 ============================================  =========  ===========
 
-Of the 207 buffers, the repair after the tree had added 15, that at global routing 95 (both on
-estimated wires) and the routed repair 97, which pads ends that meet hold narrowly in the router's
-own extraction. The trial leaves the worst setup end unchanged, since it is a port path, and moves 127 register ends
-out of the 100 ps window. The 61 ends that remain have their buffers ahead of a cell with other
-loads, which a trim cannot take out without moving the branch. The trial was made after release
-1.2's commit and is not part of the bin's layout.
+The trial leaves the worst setup end unchanged, since it is a port path, and moves 165 register ends
+out of the 100 ps window. In the 43 ends that remain, other hold paths through the branch need the
+buffers, so the branch would have to leave nearer the end. A first trial, which only took out runs
+that drive an end alone, removed 207 buffers for 150 ends with the same sign-off slack. Neither
+trial is part of the bin's layout or of release 1.2.
 
 Bin sign-off 1
 --------------

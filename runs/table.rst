@@ -66,6 +66,7 @@ Date        Run                         Stage        WNS     TNS  Hold WNS  Over
 2026-12-25  bin sign-off 1, PASS        route        +16.0   0    +6.5      116       0       n/r
 2026-12-25  release 1.2 sign-off, PASS  route        +16.0   0    +6.5      116       0       n/r
 2026-12-25  bin hold trim trial         eco          +16.1   0    +6.5      n/a       0       n/r
+2026-12-25  bin branch move trial       eco          +16.0   0    +6.5      n/a       0       n/r
 ==========  ==========================  ===========  ======  ===  ========  ========  ======  =====
 
 Up to route7 the overflow is that of global routing's first pass. From the trials on, it is that

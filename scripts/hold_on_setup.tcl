@@ -10,7 +10,7 @@ proc fail {detail} {
   exit 1
 }
 
-foreach name {NETLIST PARASITICS CONSTRAINT_DIR MARGIN_PS CORNER LIST} {
+foreach name {NETLIST PARASITICS CONSTRAINT_DIR MARGIN_PS MARGIN_PS_HOLD CORNER LIST} {
   if {![info exists env($name)]} {
     fail "$name is not set"
   }
@@ -74,6 +74,8 @@ if {$corner eq "FF"} {
   close $channel
   set served 0
   set needed 0
+  set movable 0
+  set moves [open [file join [file dirname $list] moves.tsv] w]
   foreach line $ends {
     lassign [split $line \t] slack start end buffers
     set path_end [lindex [find_timing_paths -path_delay min -through [get_pins [lindex $buffers 0]/Y] \
@@ -95,8 +97,36 @@ if {$corner eq "FF"} {
     }
     puts [format "%8.1f  %s -> %s, %d hold buffers of %.1f ps at FF, hold slack %.1f ps through them at FF: %s" \
       $slack $start $end [llength $buffers] $delay $hold $verdict]
+
+    # the branch toward the end could leave from ahead of the run of hold buffers next to it, where every
+    # hold path through its first pin keeps the run's delay and the margin
+    set last [lindex $buffers 0]
+    set run [list $last]
+    while 1 {
+      set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $run end]/A]] \
+        -filter "direction == output"] 0]
+      if {$driver eq "" || [lsearch -exact $buffers [get_full_name [get_cells -of_objects $driver]]] < 0} {
+        break
+      }
+      lappend run [get_full_name [get_cells -of_objects $driver]]
+    }
+    set run_delay 0.0
+    foreach buffer $run {
+      set run_delay [expr {$run_delay + [buffer_delay $buffer]}]
+    }
+    set setup_path [lindex [find_timing_paths -path_delay max -through [get_pins $last/Y] -to [get_pins $end]] 0]
+    set pins [lmap pin [[$setup_path path] pins] {sta::get_full_name $pin}]
+    set branch [lindex $pins [expr {[lsearch -exact $pins $last/Y] - 1}]]
+    set through [lindex [find_timing_paths -path_delay min -through [get_pins $branch]] 0]
+    set branch_hold [expr {[$through slack] * 1e12}]
+    if {$branch_hold >= $run_delay + $env(MARGIN_PS_HOLD)} {
+      incr movable
+      puts $moves [join [list $end $branch [lindex $run end] $run [format %.1f $run_delay] [format %.1f $branch_hold]] \t]
+    }
   }
+  close $moves
   puts "hold_on_setup: at FF, [llength $ends] ends from registers, $needed need their hold buffers, $served do not"
+  puts "hold_on_setup: at FF, $movable ends could take their branch from ahead of the hold buffers next to it"
   exit 0
 }
 

@@ -1,66 +1,58 @@
-# a trial on the routed bin: the hold buffers that drive a setup-critical end alone come out where the
-# end's own hold at FF keeps the margin without them, as listed by the hold-on-setup report
+# a trial on the routed bin: the branch toward a setup-critical end leaves from ahead of the run of hold
+# buffers next to it, where the hold-on-setup report found that every hold path through the branch keeps
+# the run's delay and the margin at FF; a hold buffer left driving nothing comes out
 set ::eco_cells {}
 set ::eco_nets {}
 
-# ends whose hold slack at FF exceeds their buffers' delay by the margin
-set spare {}
-set channel [open $::env(HOLD_FF_LOG)]
-foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*\S+\s+\S+ -> (\S+), \d+ hold buffers of (\S+) ps at FF, hold slack (\S+) ps through them at FF: not needed} \
-      $line -> end delay hold] && $hold >= $delay + $::env(HOLD_MARGIN_PS)} {
-    dict set spare $end 1
-  }
-}
+set channel [open $::env(HOLD_MOVES)]
+set moves [split [string trim [read $channel]] \n]
 close $channel
 
-set channel [open $::env(HOLD_ENDS)]
-set ends [split [string trim [read $channel]] \n]
-close $channel
+set moved 0
 set removed 0
-set trimmed {}
-foreach line $ends {
-  lassign [split $line \t] slack start end buffers
-  if {![dict exists $spare $end] || [dict exists $trimmed $end]} {
+set done {}
+foreach line $moves {
+  lassign [split $line \t] end branch first run run_delay branch_hold
+  if {[dict exists $done $branch]} {
     continue
   }
-
-  # the run of hold buffers of this path, each with one load, that ends at the end's pin
-  set net [get_nets -of_objects [get_pins $end]]
-  set run {}
-  while 1 {
-    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-    if {$driver eq ""} {
-      break
+  set gone 0
+  foreach name $run {
+    if {[$block findInst $name] eq "NULL"} {
+      set gone 1
     }
-    set inst [get_full_name [get_cells -of_objects $driver]]
-    if {[lsearch -exact $buffers $inst] < 0 ||
-        [llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
-      break
-    }
-    lappend run $inst
-    set net [get_nets -of_objects [get_pins $inst/A]]
   }
-  if {[llength $run] == 0} {
+  if {$gone} {
     continue
   }
-  dict set trimmed $end 1
+  dict set done $branch 1
 
-  set target [$block findNet [get_full_name $net]]
-  set slash [string last / $end]
-  set load [[$block findInst [string range $end 0 [expr {$slash - 1}]]] findITerm [string range $end [expr {$slash + 1}] end]]
+  set slash [string last / $branch]
+  set load [[$block findInst [string range $branch 0 [expr {$slash - 1}]]] findITerm [string range $branch [expr {$slash + 1}] end]]
+  set old [$load getNet]
+  set target [[[$block findInst $first] findITerm A] getNet]
   $load disconnect
   $load connect $target
   lappend ::eco_nets [$target getName]
+  incr moved
+
+  # buffers of the run that drive nothing now, from the end's side
+  set old_name [$old getName]
+  set net_name $old_name
   foreach name $run {
     set inst [$block findInst $name]
     set out [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    if {$out ne "NULL" && [llength [$out getITerms]] == 0} {
-      odb::dbNet_destroy $out
+    if {[$out getName] ne $net_name || [llength [$out getITerms]] > 1} {
+      break
     }
+    set net_name [[[$inst findITerm A] getNet] getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
     incr removed
+  }
+  if {[$block findNet $old_name] ne "NULL"} {
+    lappend ::eco_nets $old_name
   }
 }
 set ::eco_nets [lsort -unique $::eco_nets]
-puts "hold trim: $removed hold buffers out for [dict size $trimmed] ends"
+puts "hold trim: $moved branches moved ahead of their hold buffers, $removed hold buffers out"

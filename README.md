@@ -134,8 +134,8 @@ the same figures as bin sign-off 1 in the working tree at commit `8f1886a`
 | `make bin-views`, `bin-check-views`, `bin-abstract-bad` | the views of release 1.1 and of the bin, the view check with the bin's abstract held equal to release 1.1's and the timing-model check at 833 ps, and the abstract check on a copy with one pin moved, which must fail |
 | `make builder-compare`, `builder-compare-bad` | the bin's work-request builder against release 1.1's on random traffic, and the same run on two broken copies, which must fail |
 | `make bin-clock-report` | insertion delay and skew of the bin's clocks on its sign-off parasitics |
-| `make hold-on-setup`, `bin-hold-on-setup` | the hold buffers on the setup paths within 100 ps at SS, and whether each end that starts at a register needs them for its hold at FF |
-| `make bin-hold-trim` | a trial on a copy of the bin's routed database, not part of its layout: the unneeded hold buffers that drive such an end alone come out, and the sign-off command's slack and electrical checks judge the result |
+| `make hold-on-setup`, `bin-hold-on-setup` | the hold buffers on the setup paths within 100 ps at SS, whether each end that starts at a register needs them for its hold at FF, and where its branch could leave from ahead of them |
+| `make bin-hold-trim` | a trial on a copy of the bin's routed database, not part of its layout: the branch toward such an end leaves from ahead of its hold buffers where the hold paths through it allow, buffers left driving nothing come out, and the sign-off command's slack and electrical checks judge the result |
 | `make eco` | ECO 1: the patches in `eco/` applied to a copy in `build/eco/src/`, the patched RTL synthesized for the proofs, and the change made on the routed 1.0 database by `flow/lib/eco.tcl` into `build/eco/` |
 | `make eco-signoff`, `eco-checks` | the ECO's layout, the sign-off command with the ECO's configuration, and the own checks on the ECO's layout with the patched RTL and bench |
 | `make eco-decode-nets` | the 1.0 decode nets that the ECO's gates read, found again by simulating the routed 1.0 netlist |
@@ -170,10 +170,11 @@ sign-off command took 40 to 50 min a layout.
   spare; for the rest they sit ahead of a cell with other loads, as lane 8's
   do in release 1.1. The tightest is `u_tracker/rd_count[4]` at +29.1 ps,
   through 25.0 ps of such buffers at FF. The bin meets 833 ps with them. A
-  trial that takes out the spare ones (`make bin-hold-trim`, not part of the
-  bin's layout) removed 207 buffers, kept sign-off slack at +16.1 ps and
-  +6.5 ps and left 61 such ends; the flow has no repair yet that puts the
-  delay on the hold-critical branch alone.
+  trial on a copy of the routed bin (`make bin-hold-trim`, not part of the
+  bin's layout) connected 177 such branches ahead of their buffers where
+  every hold path through the branch keeps the buffers' delay and 5 ps at
+  FF, took out 253 buffers, kept sign-off slack at +16.0 ps and +6.5 ps and
+  left 43 such ends; the bin's flow does not yet do this.
 - The bin's tightest setup ends are the enables of the intake slot clock
   gates, which a valid input reaches within the cycle (+16.0 ps at
   `u_rx_intake/u_gate_slot_0`, bin sign-off 1). A root gate takes its clock
