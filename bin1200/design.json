@@ -80,9 +80,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "bin1200/config.mk",
     "sdc": [
-      "constraints/coe_flow.sdc"
+      "constraints/1200/coe_flow.sdc"
     ]
   },
   "goal": {

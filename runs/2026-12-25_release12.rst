@@ -110,6 +110,16 @@ run's sign-off of layout 9 and the ECO's flow ran beside it: ``ci: 36 passed, 0 
 the bin's bench, flow through detailed routing, early sign-off, equivalence and builder
 comparison among them.
 
+After the release
+-----------------
+
+The bin's design file named the 1.0 flow's configuration and constraints as its flow. It now
+names ``bin1200/config.mk`` and ``constraints/1200/coe_flow.sdc``, and ``signoff run
+signoff/coe_1200.toml --only lock,design,sdc`` passed on it in the working tree (design 14 of 14,
+sdc 23 of 23). The sdc check's note that the main mode does not list the flow's constraints stands
+as before, since the modes read the bin's ``coe_func.sdc`` and ``coe_shift.sdc``. No layout,
+constraint or script of the flow changed.
+
 Not run
 -------
 

@@ -243,8 +243,9 @@ clean clone of the same commit gave `ci: 36 passed, 0 failed` in 1,435 s. The
 routed DEFs of layout 9 and the ECO equal those of releases 1.0 and 1.1. Two
 misses stay open with every release, in `signoff/pending`: the block's share
 of static drop and the global-routing edges (see Status). Later commits on
-main hold records, documents, and the hold report and trim trial, which leave
-every layout as it is.
+main hold records, documents, the hold report and trim trial, and the bin's
+design file, which now names the bin's own flow settings; none of them
+changes a layout.
 
 ## Required tools
 
