@@ -694,7 +694,8 @@ check-eco:
 # The 1.2 GHz speed bin
 # The function of release 1.1 (the 1.0 RTL with ECO 1's patch) laid out again for an 833 ps core clock. Its
 # settings stand in bin1200/ and constraints/1200/, which sets the period once; a timing patch of its own, if any,
-# stands in bin1200/ and is applied after ECO 1's. It builds into build/1200 with the stages of release 1.0.
+# stands in bin1200/ and is applied after ECO 1's. It builds into build/1200 with the stages of release 1.0; its
+# detailed routing ends with the hold trim (bin1200/hold_trim.tcl).
 BIN := build/1200
 BIN_SRC := $(BIN)/src
 BIN_PATCHES := $(sort $(wildcard bin1200/*.patch))
@@ -779,27 +780,6 @@ bin-clock-report:
 
 bin-hold-on-setup:
 	$(MAKE) --no-print-directory $(BIN_SETTINGS) hold-on-setup
-
-# a trial on the bin's routed database, not part of its layout: the branch toward a setup-critical end leaves
-# from ahead of the hold buffers next to it where every hold path through it keeps their delay at FF, buffers
-# left driving nothing come out, the touched nets are routed again, and the sign-off command's slack and
-# electrical checks judge the result
-BIN_TRIM := $(BIN)-trim
-.PHONY: bin-hold-trim
-bin-hold-trim: bin-hold-on-setup
-	rm -rf $(BIN_TRIM) && mkdir -p $(BIN_TRIM)/reports $(BIN_TRIM)/synth
-	ln -s $(abspath $(BIN))/synth/coe.v $(BIN_TRIM)/synth/coe.v
-	env START_ODB=$(BIN)/final.odb LIBS="$(SYNTH_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LIB=$(CURDIR)/flow/lib \
-	  SDC=$(CURDIR)/constraints/1200/coe_flow.sdc MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
-	  CLOCK_TRUNK_RULE_TCL=$(CURDIR)/tools/trunk_layers.tcl ECO_CHANGE_TCL=$(CURDIR)/bin1200/trial/hold_trim.tcl \
-	  HOLD_MOVES=$(BIN)/hold-on-setup/moves.tsv \
-	  REPORTS=$(BIN_TRIM)/reports OUT_ODB=$(BIN_TRIM)/final.odb FILL_CELLS="$(ECO_FILL_CELLS)" \
-	  $(run_layout_script) flow/lib/eco.tcl > $(BIN_TRIM)/trim.log 2>&1 || { tail -20 $(BIN_TRIM)/trim.log; exit 1; }
-	@grep -h "^hold trim:\|Number of violations" $(BIN_TRIM)/trim.log | tail -2
-	env ODB=$(BIN_TRIM)/final.odb DEF=$(BIN_TRIM)/final.def NETLIST=$(BIN_TRIM)/final.v \
-	  $(run_layout_script) bin1200/trial/write_layout.tcl > $(BIN_TRIM)/write.log 2>&1 || { tail -5 $(BIN_TRIM)/write.log; exit 1; }
-	signoff run signoff/coe_1200.toml -j 4 -D layout=$(BIN_TRIM) --only slack,electrical --out build/signoff-1200-trim
-	$(MAKE) --no-print-directory $(BIN_SETTINGS) BUILD=$(BIN_TRIM) SIGNOFF_OUT=build/signoff-1200-trim hold-on-setup
 
 # views of the bin, whose abstract must equal that of release 1.1, and the timing models at 833 ps
 .PHONY: bin-views bin-check-views bin-abstract-bad bin-handoff

@@ -129,13 +129,12 @@ the same figures as bin sign-off 1 in the working tree at commit `8f1886a`
 | `make ci` | the test command: lock, design, bench, coverage and mutants through the sign-off command, the lane unit test, the four-state simulation, the idle clock-gate run, the trunk layer check on its bad and good cases, the flow through routing, the early sign-off, the floorplan and scan check, the routed-layout check in both modes, the SLVT share, equivalence, the scan-shift simulation, the hand-off views with their check and the timing-model check, ECO 1 (its bench through the sign-off command, its layout, its decode nets and the equivalence of its routed netlist with the patched RTL), and the 1.2 GHz bin (its bench through the sign-off command, its flow through detailed routing, its early sign-off, the equivalence of its routed netlist with its RTL, and the builder comparison with its bad cases), each with its bad case where it has one; it ends with one `ci: N passed, N failed` line (36 steps, 1,435 s in the CI run of release 1.2, beside part of the release run) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route` | the flow stages; each reruns only when its inputs' content changes |
 | `make signoff` | all three layouts from the sources: release 1.0's layout with the whole sign-off command (`signoff/coe.toml`) and the own checks, then ECO 1 on it with its own sign-off configuration (`signoff/coe_eco.toml`) and the same own checks (`make eco-signoff`), then the 1.2 GHz bin with `signoff/coe_1200.toml` and its own checks (`make bin-signoff`); it passes only when all three read `SIGNOFF PASS` and every own check passes |
-| `make bin` | the 1.2 GHz bin: ECO 1's patched RTL with the patches in `bin1200/` applied to a copy in `build/1200/src/`, laid out with the stages of release 1.0 and the bin's settings into `build/1200/` |
+| `make bin` | the 1.2 GHz bin: ECO 1's patched RTL with the patches in `bin1200/` applied to a copy in `build/1200/src/`, laid out with the stages of release 1.0 and the bin's settings into `build/1200/`; its detailed routing ends with the hold trim (`bin1200/hold_trim.tcl`) |
 | `make bin-signoff`, `bin-checks` | the bin's layout, the sign-off command with the bin's configuration, and the own checks on the bin's layout (those of release 1.0, the idle clock gates, the floorplan and scan check and the builder comparison) |
 | `make bin-views`, `bin-check-views`, `bin-abstract-bad` | the views of release 1.1 and of the bin, the view check with the bin's abstract held equal to release 1.1's and the timing-model check at 833 ps, and the abstract check on a copy with one pin moved, which must fail |
 | `make builder-compare`, `builder-compare-bad` | the bin's work-request builder against release 1.1's on random traffic, and the same run on two broken copies, which must fail |
 | `make bin-clock-report` | insertion delay and skew of the bin's clocks on its sign-off parasitics |
 | `make hold-on-setup`, `bin-hold-on-setup` | the hold buffers on the setup paths within 100 ps at SS, whether each end that starts at a register needs them for its hold at FF, and where its branch could leave from ahead of them |
-| `make bin-hold-trim` | a trial on a copy of the bin's routed database, not part of its layout: the branch toward such an end leaves from ahead of its hold buffers where the hold paths through it allow, buffers left driving nothing come out, and the sign-off command's slack and electrical checks judge the result |
 | `make eco` | ECO 1: the patches in `eco/` applied to a copy in `build/eco/src/`, the patched RTL synthesized for the proofs, and the change made on the routed 1.0 database by `flow/lib/eco.tcl` into `build/eco/` |
 | `make eco-signoff`, `eco-checks` | the ECO's layout, the sign-off command with the ECO's configuration, and the own checks on the ECO's layout with the patched RTL and bench |
 | `make eco-decode-nets` | the 1.0 decode nets that the ECO's gates read, found again by simulating the routed 1.0 netlist |
