@@ -132,7 +132,8 @@ The trial leaves the worst setup end unchanged, since it is a port path, and mov
 out of the 100 ps window. In the 43 ends that remain, other hold paths through the branch need the
 buffers, so the branch would have to leave nearer the end. A first trial, which only took out runs
 that drive an end alone, removed 207 buffers for 150 ends with the same sign-off slack. Neither
-trial is part of the bin's layout or of release 1.2.
+trial is part of the bin's layout or of release 1.2; both were replaced by run 7, and the trial's
+target and scripts were removed at commit ``84722da``.
 
 Bin sign-off 1
 --------------
@@ -199,3 +200,71 @@ FF against a limit of 8.3 ps). ``make bin-abstract-bad`` failed as it must, on t
 
 Not run in this record: DRC outside the sampled windows, and a clean-clone run of the bin, which
 release 1.2 sign-off makes.
+
+Run 7: the hold trim in the bin's flow
+--------------------------------------
+
+The trim became part of the bin's detailed routing: ``bin1200/post_route.tcl``, the bin's hook
+after detailed routing, runs release 1.0's routed repair and then ``bin1200/hold_trim.tcl``, while
+the router still sees the V1 keepouts. The trim extracts the routed wires, reads the setup ends
+within 100 ps at the slow corner with the flow's constraints (``scan_en`` free, so the shift paths
+count too), and for each whose worst path passes hold buffers connects the branch ahead of as much
+of the run as the hold paths through it can spare. Where only some loads of the branch's gate can
+spare it, it copies the gate for those loads. It then routes the touched nets again. Each attempt
+below rebuilt the bin with ``make bin`` (4 minutes) and was judged with ``signoff run
+signoff/coe_1200.toml -j 8 --only slack,electrical`` and ``make hold-on-setup`` on that run's
+parasitics. The synthesized netlist and every stage before detailed routing were unchanged.
+
+==========================================  ==========  ==========  ==========  ==========
+Attempt                                     7a          7b          7c          7d
+==========================================  ==========  ==========  ==========  ==========
+Ends read                                   all         all         all         from
+                                                                                registers
+Hold judged                                 predicted,  with the    with the    with the
+                                            FF          move, all   move, all   move, all
+                                                        corners     corners     corners
+Margin kept                                 5 ps        5 ps        10 ps       10 ps
+Rounds, gate copies                         1, no       3, yes      3, yes      3, yes
+Branches moved / gates copied               843 / 0     n/r / 16    851 / 8     282 / 5
+Router violations                           0           0           0           0
+Setup / hold slack, sign-off (ps)           +16.3 /     +16.1 /     +16.3 /     +15.9 /
+                                            +4.8        +1.5        +3.9        +6.5
+==========================================  ==========  ==========  ==========  ==========
+
+- 7a judged each move by the hold slack through the branch at FF before the move, less the run's
+  early delay at FF. The hold slack fell from +6.5 to +4.8 ps.
+- A run between 7a and 7b, judged as 7a but in three rounds and with gate copies, ended with the
+  flow's own hold slack at 2.4 ps and was not judged by sign-off. It led to 7b's way of judging.
+- 7b judged each move with the move in place, at every corner, so that each move sees those
+  before it. It also copied gates and repeated the reading up to three times, because a move can
+  leave another path through hold buffers as the end's worst. (Lane 8's ``s1_pick_big`` took a
+  second move in round 2.) Sign-off's hold then read +1.5 ps, on ``lc_tdata[119]`` to
+  ``u_lc_intake/data_0[119]``, whose input buffer ``input455`` the trim had moved ahead of one hold
+  buffer. The flow read 6.8 ps there after the move.
+- 7c kept 10 ps. Sign-off's worst hold, +3.9 ps, was again a receive port's path
+  (``lc_tdata[29]`` to ``u_lc_intake/data_1[29]``), moved twice.
+- 7d leaves the paths from the ports alone. Their hold budgets are the neighbours' delays, and
+  the flow's hold read up to 5 ps above sign-off's there after a move. This is the bin's layout.
+
+In 7d the trim moved 282 branches (61 ahead of part of their run) and copied five gates: two lane
+inverters and three buffers of the template macro's write data and lane 1's shift. It took out 400
+hold buffers and routed 299 nets again, with 0 router violations. The third round still moved two
+branches, and the trim stops there. The routed netlist was proved equivalent to the bin's RTL
+(``make equiv``, 17 s).
+
+``make hold-on-setup`` on the 7d sign-off parasitics gave these figures:
+
+============================================  ==============  ==============
+Figure                                        Bin sign-off 1  Run 7d
+============================================  ==============  ==============
+Setup ends within 100 ps at SS                2,232           2,006
+Of those from registers                       709             484
+Of those, through hold buffers                288             50
+Of those, not needing them at FF              211             14
+============================================  ==============  ==============
+
+Of those 14, thirteen are ends of the intakes' read pointers in the step tracker (one buffer of
+11.5 to 19.6 ps). The hold paths there keep 14.3 to 23.1 ps through the buffer, so without it they
+would keep less than the trim's 10 ps. The last is lane 0's ``s1_pick_big`` at +100.0 ps, on the
+edge of the window. Of the 1,522 ends from the ports, 1,422 still run through hold buffers, which
+the trim leaves alone.

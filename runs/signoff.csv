@@ -29,7 +29,7 @@ coe_1200,bench_lanes,16
 coe_1200,bench_last_to_send_cycles,9
 coe_1200,bench_workload_end_ns,5722
 coe_1200,bench_workload_start_ns,2390
-coe_1200,cell_area_um2,13669.8
+coe_1200,cell_area_um2,13646.5
 coe_1200,core_area_um2,29039.7
 coe_1200,die_area_um2,29796.1
 coe_1200,excepted_endpoints,341
@@ -37,12 +37,12 @@ coe_1200,exceptions,11
 coe_1200,hold_slack_ns,0.006527
 coe_1200,max_delays_ns,10.833
 coe_1200,period_ns,0.833
-coe_1200,power_mw,205.815
+coe_1200,power_mw,205.766
 coe_1200,reduce_rate_pct,100
-coe_1200,setup_slack_ns,0.015956
+coe_1200,setup_slack_ns,0.015948
 coe_1200,synth_cells,65779
 coe_1200,timed_endpoints,81275
-coe_1200,wire_length_um,648823
+coe_1200,wire_length_um,648549
 coe_eco,bench_beats_per_kcycle,1000
 coe_eco,bench_idle_end_ns,3569
 coe_eco,bench_idle_start_ns,842
