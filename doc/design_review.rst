@@ -49,6 +49,12 @@ ECO 1 sign-off         Release 1.1: sign-off from a clean checkout     ``make ec
                                                                        and the whole sign-off command with the
                                                                        ECO's configuration (28 passed, record
                                                                        recorded afterwards)
+release 1.2 second     Release 1.2: second sign-off from a clean       ``make signoff`` in a clean clone of
+sign-off               checkout                                        commit ``3149884``: all three layouts,
+                                                                       the bin with its hold trim, the whole
+                                                                       sign-off command on each (``SIGNOFF
+                                                                       PASS``, 28, 29 and 29 passed) and the
+                                                                       own checks on each
 release 1.2 sign-off   Release 1.2: sign-off from a clean checkout     ``make signoff`` in a clean clone of
                                                                        commit ``963310a``: all three layouts,
                                                                        the whole sign-off command on each
@@ -588,7 +594,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
      - No change. The entry written on a bypass is never read.
      - own check builder-compare (outputs, control registers and live
        entries of both builders compared in every cycle)
-     - holds, passed in bin sign-off 1 and release 1.2 sign-off
+     - holds, passed in bin sign-off 1 and both sign-offs of release 1.2
    * - R4-02
      - Entry-gate patch, registers. No register is added or removed and no
        function moves to another cycle, but after each bypass a free entry
@@ -618,7 +624,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
      - No change.
      - proof with registers matched (review only); own check
        builder-compare
-     - holds, passed in bin sign-off 1 and release 1.2 sign-off
+     - holds, passed in bin sign-off 1 and both sign-offs of release 1.2
    * - R4-04
      - The comments that both patches add began their sentences with
        capitals, against the project's lower-case comments.

@@ -505,7 +505,7 @@ The bin is the function of release 1.1 with ``core_clk`` at 833 ps, laid out aga
 synthesis. It takes the place of the 1.1 block without a change to the chip's floorplan. Its die,
 core, pins (shape, layer, edge and order) and M9 supply straps are those of layout 9, and its LEF
 abstract is the same as that of release 1.1, pin for pin and obstruction for obstruction (view
-check lef-same, bin sign-off 1 and release 1.2 sign-off). Every port budget stays in nanoseconds, so the chip's delays
+check lef-same, bin sign-off 1 and both sign-offs of release 1.2). Every port budget stays in nanoseconds, so the chip's delays
 outside the block are as in section Port budgets, and every other figure of these notes holds for
 both bins unless the table below gives it. ``core_rst_n`` is bounded by the bin's period (833 ps)
 to its synchronizer.
@@ -524,26 +524,26 @@ Figure                                         Release 1.1, 909 ps     Bin, 833 
 ``core_clk`` skew, SS / TT / FF                37.0 / 32.1 / 30.2 ps   33.7 / 30.6 / 28.4 ps
 ``hclk`` mean insertion at SS, skew            138.6 ps, 22.5 ps       134.7 ps, 23.1 ps
 Power, workload at TT                          196.2 mW                205.8 mW
-Standard cells, workload / idle at TT          50.615 / 1.146 mW       57.446 / 1.683 mW
+Standard cells, workload / idle at TT          50.615 / 1.146 mW       57.373 / 1.683 mW
 Idle to workload ratio                         2.26%                   2.93%
-Static drop, VDD / VSS                         1.29% / 1.26%           1.44% / 1.30%
-SLVT share of logic cells                      4.70%                   14.06%
+Static drop, VDD / VSS                         1.29% / 1.26%           1.41% / 1.30%
+SLVT share of logic cells                      4.70%                   14.11%
 =============================================  ======================  ======================
 
 The insertion figures come from ``make clock-report`` (release 1.1: layout 9, whose tree ECO 1
-keeps; the bin: ``make bin-clock-report`` on bin sign-off 1's parasitics), without derates unless
+keeps; the bin: ``make bin-clock-report`` on bin sign-off 2's parasitics), without derates unless
 the row says grade. Power and drop are the sign-off figures, and the standard-cell figures those
 of own check idle-power, with the bench run at each bin's own period.
 
 The timing models differ in every arc, because the bin's netlist, placement and tree are its own.
 Each bin's models are held to flat timing of its own routed netlist by the timing-model check,
 within the limits of section Timing models against flat timing. On the bin the largest
-difference was 7.2 ps, on the late output arcs of ``tx_`` at FF (bin sign-off 1).
+difference was 7.2 ps, on the late output arcs of ``tx_`` at FF (release 1.2 second sign-off).
 
 A chip that takes either bin must balance its clock to the mean arrival of the bin it holds, since
 the bin's registers take ``core_clk`` about 23 ps later at SS. The Liberty views of each bin carry
 its own insertion delays, so a chip timed from the views sees the difference without a change to
-its constraints. The chip's grid must hold its own drop to 0.56% with the bin, against 0.71% with
+its constraints. The chip's grid must hold its own drop to 0.59% with the bin, against 0.71% with
 release 1.1, to keep the specification's 2% per rail.
 
 The bin's views come from its routed database with ``make bin-views`` into ``build/1200/views/``,
@@ -559,7 +559,7 @@ The sign-off list of open misses holds the first two rows, under the project's o
 Item                             Figure                                                Run or source
 ===============================  ====================================================  ================================
 Block share of static drop       1.29% on VDD and 1.26% on VSS at the progress         layout 9 sign-off; release 1.2
-                                 macro, 1.44% and 1.30% on the bin, against the        sign-off
+                                 macro, 1.41% and 1.30% on the bin, against the        sign-off
                                  plan's 1% share (the specification's 2% is met)
 Global routing                   ends with 1 gcell edge one track over on M6, at the   stacks 3, layout 9; bin run 5
                                  progress macro's pin edge (22 after its first
@@ -593,12 +593,19 @@ Runs
 ====================  ============================================  ==========================================
 Run                   Record                                        What ran
 ====================  ============================================  ==========================================
-release 1.2 sign-off  Release 1.2: sign-off from a clean checkout   ``make signoff``, then the views with the
-                                                                    view and timing-model checks of all three
+release 1.2 second    Release 1.2: second sign-off from a clean     ``make signoff``, then the views with the
+sign-off              checkout                                      view and timing-model checks of all three
                                                                     layouts, in a clean clone of commit
-                                                                    ``963310a``: ``SIGNOFF PASS`` on each
+                                                                    ``3149884``: ``SIGNOFF PASS`` on each
                                                                     (28, 29 and 29 passed), every own check
                                                                     and every view check passed
+bin sign-off 2        The 1.2 GHz bin: layout runs                  the whole sign-off command on the bin
+                                                                    with its hold trim (``SIGNOFF PASS``, 29
+                                                                    passed), the bin's own checks and its
+                                                                    clock report, in the working tree
+release 1.2 sign-off  Release 1.2: sign-off from a clean checkout   the same as release 1.2 second sign-off,
+                                                                    at commit ``963310a``, before the bin's
+                                                                    hold trim; replaced by the second
 bin sign-off 1        The 1.2 GHz bin: layout runs                  the whole sign-off command with the
                                                                     bin's configuration (``SIGNOFF PASS``, 29
                                                                     passed), the bin's own checks, its views

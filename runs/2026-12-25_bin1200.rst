@@ -268,3 +268,49 @@ Of those 14, thirteen are ends of the intakes' read pointers in the step tracker
 would keep less than the trim's 10 ps. The last is lane 0's ``s1_pick_big`` at +100.0 ps, on the
 edge of the window. Of the 1,522 ends from the ports, 1,422 still run through hold buffers, which
 the trim leaves alone.
+
+Bin sign-off 2
+--------------
+
+Run 7d's layout (routed DEF sha256 ``b3765d9d...``) was judged whole in the working tree at commit
+``84722da`` with ``signoff run signoff/coe_1200.toml --record``, then the bin's own checks of
+``make bin-signoff``. The figures went into ``runs/signoff.csv`` at commit ``3149884``.
+
+::
+
+    PASS  frozen       5 of 5 items passed, 312 s
+    PASS  slack        36 of 36 items passed, 278 s
+    PASS  ir           2 of 2 items passed, 686 s
+    PASS  sdc          23 of 23 items passed, 2398 s
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS coe_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=============================================  ============================  ============================
+Figure                                         Bin sign-off 1                Bin sign-off 2
+=============================================  ============================  ============================
+Setup slack, func SS                           +16.0 ps                      +15.9 ps
+Hold slack, worst of both modes (FF)           +6.5 ps                       +6.5 ps
+Logic cells routed                             93,963                        93,568
+SLVT share                                     14.06%                        14.11%
+Slowest clock transition at SS                 51.3 ps                       51.3 ps
+Power, workload at TT (sign-off)               205.8 mW                      205.8 mW
+Standard cells, workload / idle at TT          57.446 / 1.683 mW             57.373 / 1.683 mW
+Idle to workload ratio                         2.93%                         2.93%
+Static drop, VDD / VSS                         1.44% / 1.30%                 1.41% / 1.30%
+Worst data transition at SS                    102.1 ps                      102.1 ps
+Router violations after detailed routing       0                             0
+=============================================  ============================  ============================
+
+The drop peaks on VDD at the clock buffer ``clkbuf_leaf_2_u_psum__0002_`` (x 117.6, y 32.7 um),
+and on VSS at the step tracker's configuration macro. Every own check passed, 19 of 19
+(``build/checks-1200/summary``), as listed under bin sign-off 1: routed layout in both modes with
+its bad cases, SLVT share, clock slew, idle power, equivalence, scan shift (36 chains, 18,487
+flip-flops), four-state, idle clock gates, the floorplan and scan check (14 passed) and the builder
+comparison with its bad cases. ``make bin-clock-report`` on this run's parasitics gave the clock
+figures of bin sign-off 1 unchanged (``core_clk`` mean insertion 350.4 ps at SS, skew 33.7 ps),
+since the trim leaves the tree as it is.
+
+Lane 8's loop, the example of a shared segment in release 1.1, gained from the trim. A timing
+session on this run's SS parasitics (a query typed for this record, not a make target), with the
+bin's functional constraints and the grade, finds the worst setup path to ``lane[8].u_lane/s1_pick_big`` at +114.3 ps, from ``s4_sum[15]``. The
+path from ``s4_sum[13]`` keeps +171.4 ps. Bin sign-off 1 read +71.0 ps on that loop.

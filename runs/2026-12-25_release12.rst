@@ -1,6 +1,10 @@
 Release 1.2: sign-off from a clean checkout
 ===========================================
 
+This run is the first sign-off of release 1.2. Release 1.2 second sign-off, at commit
+``3149884`` (``runs/2026-12-25_release12_second.rst``), replaces it, because the bin now ends its
+detailed routing with the hold trim. The figures below are those of ``963310a``.
+
 Release 1.2 holds three layouts at commit ``963310a``: layout 9 (release 1.0), ECO 1 on it
 (release 1.1) and the 1.2 GHz bin (``runs/2026-12-25_bin1200.rst``). The run named release 1.2
 sign-off built and judged all three from a clean clone with an empty HOME.

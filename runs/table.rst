@@ -67,6 +67,12 @@ Date        Run                         Stage        WNS     TNS  Hold WNS  Over
 2026-12-25  release 1.2 sign-off, PASS  route        +16.0   0    +6.5      116       0       n/r
 2026-12-25  bin hold trim trial         eco          +16.1   0    +6.5      n/a       0       n/r
 2026-12-25  bin branch move trial       eco          +16.0   0    +6.5      n/a       0       n/r
+2026-12-25  bin run 7a, trim all ends   route        +16.3   0    +4.8      116       0       n/r
+2026-12-25  bin run 7b, in place        route        +16.1   0    +1.5      116       0       n/r
+2026-12-25  bin run 7c, 10 ps margin    route        +16.3   0    +3.9      116       0       n/r
+2026-12-25  bin run 7d, register ends   route        +15.9   0    +6.5      116       0       n/r
+2026-12-25  bin sign-off 2, PASS        route        +15.9   0    +6.5      116       0       n/r
+2026-12-25  release 1.2 second, PASS    route        +15.9   0    +6.5      116       0       n/r
 ==========  ==========================  ===========  ======  ===  ========  ========  ======  =====
 
 Up to route7 the overflow is that of global routing's first pass. From the trials on, it is that
@@ -76,6 +82,9 @@ those of the stack trials 66, 55, 33 and 22.
 
 n/r: not recorded, because the next run of the stage overwrote its log. The records of the runs
 that decided something are in this folder.
+
+The bin run 7 rows are ``signoff run signoff/coe_1200.toml --only slack,electrical`` on each
+attempt of the hold trim (``runs/2026-12-25_bin1200.rst``).
 
 The ECO edit rows are ``signoff run signoff/coe_eco.toml --only frozen,slack,electrical`` on each
 edit of the routed 1.0 database (``runs/2026-12-24_eco1.rst``). Release 1.1 sign-off is

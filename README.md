@@ -37,25 +37,31 @@ and by the view check, which finds its LEF abstract equal to that of 1.1.
 Its settings are in `bin1200/` and `constraints/1200/` (the period is set once,
 in `constraints/1200/period.sdc`), and it builds into `build/1200/`. Two timing
 patches in the work-request builder are applied after ECO 1's
-(`runs/2026-12-25_bin1200.rst`, design review rows R4-01 to R4-04).
+(`runs/2026-12-25_bin1200.rst`, design review rows R4-01 to R4-04). Its
+detailed routing ends with a hold trim, which takes hold delay off the
+branches toward setup-critical register ends that do not need it (run 7 of
+the same record).
 
 Release 1.2 holds all three layouts and is **signed off**. `make signoff` in
-a clean clone of commit `963310a` with an empty HOME built the three layouts
+a clean clone of commit `3149884` with an empty HOME built the three layouts
 from the sources and ended with `SIGNOFF PASS coe: 28 passed`,
 `SIGNOFF PASS coe_eco: 29 passed` and `SIGNOFF PASS coe_1200: 29 passed`,
-and every own check passed on each, in 179 min (release 1.2 sign-off,
-`runs/2026-12-25_release12.rst`). `make views` with the view and
-timing-model checks passed on all three in the same clone.
+and every own check passed on each, in 150 min (release 1.2 second sign-off,
+`runs/2026-12-25_release12_second.rst`). `make views` with the view and
+timing-model checks passed on all three in the same clone. The first
+sign-off of release 1.2, at commit `963310a`, judged the bin before the hold
+trim (`runs/2026-12-25_release12.rst`), and this run replaces it.
 
 Two misses stand in `signoff/pending` under the project's own keys, for every
 layout, since ECO 1 leaves the grid and the global routing of layout 9 as
 they are and the bin keeps the grid:
 
 - `ir_block_share`: the static drop reads 1.29% on VDD and 1.26% on VSS at
-  the progress macro, and on the bin 1.44% on VDD (in standard cells at
-  x 118 um, y 33 um) and 1.30% on VSS (at the progress macro). That meets the
-  specification's 2% per rail but is over the plan's 1% share of the block,
-  so the chip's grid must keep its drop to 0.71%, or 0.56% with the bin.
+  the progress macro, and on the bin 1.41% on VDD (at a clock buffer at
+  x 118 um, y 33 um) and 1.30% on VSS (at the step tracker's configuration
+  macro). That meets the specification's 2% per rail but is over the plan's
+  1% share of the block, so the chip's grid must keep its drop to 0.71%, or
+  0.59% with the bin.
   Layout 8, with M5 straps over the macros, read 1.02%.
 - `grt_overflow`: global routing of layout 9 ends with 1 gcell edge one track
   over, at the progress macro's pin edge (22 after its first pass), and that
@@ -76,14 +82,14 @@ straps.
 |---|---|---|---|
 | 1.0 | `f7f8c4d` | whole sign-off 5: `make signoff` in a clean clone, `SIGNOFF PASS coe: 28 passed` (`runs/2026-12-24_signoff5.rst`) | `ir_block_share`, `grt_overflow` |
 | 1.1 | `4376d59` | release 1.1 sign-off: `make signoff` in a clean clone, `SIGNOFF PASS coe: 28 passed` and `SIGNOFF PASS coe_eco: 29 passed` (`runs/2026-12-25_release11.rst`) | `ir_block_share`, `grt_overflow` |
-| 1.2 | `963310a` | release 1.2 sign-off: `make signoff` in a clean clone, `SIGNOFF PASS` on `coe` (28 passed), `coe_eco` (29) and `coe_1200` (29) (`runs/2026-12-25_release12.rst`) | `ir_block_share`, `grt_overflow` |
+| 1.2 | `3149884` | release 1.2 second sign-off: `make signoff` in a clean clone, `SIGNOFF PASS` on `coe` (28 passed), `coe_eco` (29) and `coe_1200` (29) (`runs/2026-12-25_release12_second.rst`); it replaces the first sign-off at `963310a` (`runs/2026-12-25_release12.rst`) | `ir_block_share`, `grt_overflow` |
 
 At hand-off each release is tagged on its commit:
 
 ```
 git tag -a v1.0 f7f8c4d -m "Orsayn-COE release 1.0"
 git tag -a v1.1 4376d59 -m "Orsayn-COE release 1.1, ECO 1"
-git tag -a v1.2 963310a -m "Orsayn-COE release 1.2, 1.2 GHz bin"
+git tag -a v1.2 3149884 -m "Orsayn-COE release 1.2, 1.2 GHz bin"
 ```
 
 ## Targets and results
@@ -91,26 +97,25 @@ git tag -a v1.2 963310a -m "Orsayn-COE release 1.2, 1.2 GHz bin"
 The figures are those of release 1.1 (the ECO's layout) from release 1.1 sign-off, the run of
 `make signoff` in a clean clone of commit `4376d59` (`runs/2026-12-25_release11.rst`), unless a
 row says otherwise. Release 1.0's figures are in `runs/2026-12-24_signoff5.rst`; they differ only where
-the release 1.0 column says so. The bin's figures come from release 1.2 sign-off, the run of
-`make signoff` in a clean clone of commit `963310a` (`runs/2026-12-25_release12.rst`), which gave
-the same figures as bin sign-off 1 in the working tree at commit `8f1886a`
-(`runs/2026-12-25_bin1200.rst`); its coverage and mutant figures come from
-`signoff run signoff/coe_1200.toml --only coverage,mutants` at commit `6516374`.
+the release 1.0 column says so. The bin's figures come from release 1.2 second sign-off, the run
+of `make signoff` in a clean clone of commit `3149884` (`runs/2026-12-25_release12_second.rst`),
+which gave the same figures as bin sign-off 2 in the working tree at commit `84722da`
+(`runs/2026-12-25_bin1200.rst`).
 
 | Target | Specification | Release 1.1 | Release 1.0, where it differs | 1.2 GHz bin | Source |
 |---|---|---|---|---|---|
-| Core clock, setup at SS with the grade | 909 ps (bin: 833 ps), slack >= 0 | +25.3 ps | +26.6 ps | +16.0 ps | sign-off slack, func SS |
+| Core clock, setup at SS with the grade | 909 ps (bin: 833 ps), slack >= 0 | +25.3 ps | +26.6 ps | +15.9 ps | sign-off slack, func SS |
 | Hold at every corner, both modes | slack >= 0 | +3.3 ps (FF) | | +6.5 ps (FF) | sign-off slack |
 | Fabric clock | 2.0 ns | met in both modes | | met in both modes | sign-off slack |
 | Sustained reduce rate | >= 95% of one beat per cycle | 100% (1,000 beats per 1,000 cycles) | | 100% | bench run workload |
 | Last contribution to first payload beat | <= 9 cycles | 9 cycles | | 9 cycles | bench run workload |
 | Chunk-interleaved rate | stated, not bounded | 400 beats per 1,000 cycles | | 400 | bench run interleave |
-| Size | about 78,000 cells, 20 macros | 92,510 logic cells routed, 20 macros | 92,404 | 93,963, 20 macros | SLVT check |
+| Size | about 78,000 cells, 20 macros | 92,510 logic cells routed, 20 macros | 92,404 | 93,568, 20 macros | SLVT check |
 | Outline | 1.5:1, 62% starting utilization | 211.4 x 140.9 um, 1.500, 62.2% | | the same die and core | floorplan; sign-off frozen |
-| SLVT share | <= 35% of cells | 4.70% of 92,510 logic cells | 4.71% | 14.06% | `scripts/check_slvt_share.tcl` |
+| SLVT share | <= 35% of cells | 4.70% of 92,510 logic cells | 4.71% | 14.11% | `scripts/check_slvt_share.tcl` |
 | Data transition at SS | <= 110 ps | 0 pins over, worst 101.8 ps | | 0 pins over, worst 102.1 ps | sign-off electrical |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supplies on M1 rails, M8 and M9, no supply wire on M2 to M7 | | the same | sign-off routing; floorplan check |
-| Static IR drop | <= 2% per rail | 1.29% VDD, 1.26% VSS (plan's block share 1%: missed) | | 1.44% VDD, 1.30% VSS (share missed) | sign-off ir |
+| Static IR drop | <= 2% per rail | 1.29% VDD, 1.26% VSS (plan's block share 1%: missed) | | 1.41% VDD, 1.30% VSS (share missed) | sign-off ir |
 | DRC, LVS | clean | clean in the sampled windows; LVS passes | | the same | sign-off drc, lvs |
 | Router DRC, overflow | 0 | 0 after the ECO's routing; layout 9 ends global routing 1 edge over | | 0; global routing ends 116 edges over | routing; `runs/2026-12-24_macro_stacks.rst` |
 | Clock trunk below M6 | 0 um outside vias and pin access | 0.000 um | | 0.000 um | grade layer check |
@@ -118,7 +123,7 @@ the same figures as bin sign-off 1 in the working tree at commit `8f1886a`
 | Coverage | 90% of lines and branches | 98.9% lines, 98.1% branches | | 98.9% lines, 98.3% branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | | 28 of 30, 18 of 20 | sign-off mutants |
 | Clock slew at every tree pin | <= 60 ps at SS | 55.0 ps (TT 49.4, FF 47.3), both modes | | 51.3 ps (TT 42.1, FF 40.3) | `scripts/check_clock_slew.tcl` |
-| Idle power ratio | <= 15% of full load | 2.26% (idle 1.146 mW, workload 50.615 mW, standard cells at TT) | 2.26% | 2.93% (idle 1.683 mW, workload 57.446 mW) | `make idle-power`, routed netlist simulated |
+| Idle power ratio | <= 15% of full load | 2.26% (idle 1.146 mW, workload 50.615 mW, standard cells at TT) | 2.26% | 2.93% (idle 1.683 mW, workload 57.373 mW) | `make idle-power`, routed netlist simulated |
 | ECO size (the ECO's own goals) | at most 157 cells added, none removed or moved, at most 331 nets rerouted | 106 added, 0 removed, 0 moved, 0 resized, 228 nets rerouted | n/a | n/a | sign-off frozen, goals |
 | Drop-in (the bin's [frozen] table) | ports, pins, pin order, outline and M9 of the routed 1.1 layout | n/a | n/a | 5 of 5 items passed; LEF abstract equal to 1.1's | sign-off frozen; `make bin-check-views` |
 
@@ -126,7 +131,7 @@ the same figures as bin sign-off 1 in the working tree at commit `8f1886a`
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through the sign-off command, the lane unit test, the four-state simulation, the idle clock-gate run, the trunk layer check on its bad and good cases, the flow through routing, the early sign-off, the floorplan and scan check, the routed-layout check in both modes, the SLVT share, equivalence, the scan-shift simulation, the hand-off views with their check and the timing-model check, ECO 1 (its bench through the sign-off command, its layout, its decode nets and the equivalence of its routed netlist with the patched RTL), and the 1.2 GHz bin (its bench through the sign-off command, its flow through detailed routing, its early sign-off, the equivalence of its routed netlist with its RTL, and the builder comparison with its bad cases), each with its bad case where it has one; it ends with one `ci: N passed, N failed` line (36 steps, 1,435 s in the CI run of release 1.2, beside part of the release run) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through the sign-off command, the lane unit test, the four-state simulation, the idle clock-gate run, the trunk layer check on its bad and good cases, the flow through routing, the early sign-off, the floorplan and scan check, the routed-layout check in both modes, the SLVT share, equivalence, the scan-shift simulation, the hand-off views with their check and the timing-model check, ECO 1 (its bench through the sign-off command, its layout, its decode nets and the equivalence of its routed netlist with the patched RTL), and the 1.2 GHz bin (its bench through the sign-off command, its flow through detailed routing, its early sign-off, the equivalence of its routed netlist with its RTL, and the builder comparison with its bad cases), each with its bad case where it has one; it ends with one `ci: N passed, N failed` line (36 steps, 1,415 s in the CI run of release 1.2's second sign-off, beside part of the release run) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route` | the flow stages; each reruns only when its inputs' content changes |
 | `make signoff` | all three layouts from the sources: release 1.0's layout with the whole sign-off command (`signoff/coe.toml`) and the own checks, then ECO 1 on it with its own sign-off configuration (`signoff/coe_eco.toml`) and the same own checks (`make eco-signoff`), then the 1.2 GHz bin with `signoff/coe_1200.toml` and its own checks (`make bin-signoff`); it passes only when all three read `SIGNOFF PASS` and every own check passes |
 | `make bin` | the 1.2 GHz bin: ECO 1's patched RTL with the patches in `bin1200/` applied to a copy in `build/1200/src/`, laid out with the stages of release 1.0 and the bin's settings into `build/1200/`; its detailed routing ends with the hold trim (`bin1200/hold_trim.tcl`) |
@@ -146,8 +151,8 @@ the same figures as bin sign-off 1 in the working tree at commit `8f1886a`
 | `make check-routed`, `equiv`, `four-state`, `scan-shift`, `check-clock-slew`, `check-idle-gates`, `idle-power` | the project's own checks on the RTL and the routed layout |
 
 Results go to `build/`, which may be a link to a cache folder. `make signoff`
-of the three layouts took 179 min (release 1.2 sign-off), of which the
-sign-off command took 40 to 50 min a layout.
+of the three layouts took 150 min (release 1.2 second sign-off), of which
+the sign-off command took 40 to 50 min a layout.
 
 ## Open items and known weaknesses
 
@@ -159,24 +164,27 @@ sign-off command took 40 to 50 min a layout.
   SS (release 1.1 sign-off), but most of its delay is hold repair on the wrong
   side of the fork: the hold paths to `s1_pick_big` through those buffers keep
   216.8 ps at FF, against their 85.5 ps (`make hold-on-setup BUILD=build/eco`
-  on release 1.2 sign-off's parasitics). The bin, laid out again, meets that
-  path with +71.0 ps.
-- The bin's hold repair still puts delay where setup pays for it. Of the 709
-  register-to-register setup ends within 100 ps at SS, 288 run through hold
-  buffers, and for 211 of them the hold paths through those buffers keep
-  more slack than the buffers' delay at FF (`make bin-hold-on-setup` on bin
-  sign-off 1's parasitics). For 150 the buffers drive the end alone and are
-  spare; for the rest they sit ahead of a cell with other loads, as lane 8's
-  do in release 1.1. The tightest is `u_tracker/rd_count[4]` at +29.1 ps,
-  through 25.0 ps of such buffers at FF. The bin meets 833 ps with them. A
-  trial on a copy of the routed bin (`make bin-hold-trim`, not part of the
-  bin's layout) connected 177 such branches ahead of their buffers where
-  every hold path through the branch keeps the buffers' delay and 5 ps at
-  FF, took out 253 buffers, kept sign-off slack at +16.0 ps and +6.5 ps and
-  left 43 such ends; the bin's flow does not yet do this.
+  on the parasitics of release 1.2's first sign-off). The bin, laid out again, met that
+  path with +71.0 ps (bin sign-off 1). After its hold trim, the worst
+  setup path to lane 8's `s1_pick_big` keeps +114.3 ps, from `s4_sum[15]`
+  (func SS with the grade, on bin sign-off 2's parasitics).
+- The bin's hold trim (`bin1200/hold_trim.tcl`, the end of its detailed
+  routing) takes hold delay off branches that do not need it, for setup
+  ends within 100 ps that start at a register. After it, 50 of the 484 such
+  ends still run through hold buffers (288 of 709 before), and for 14 the
+  hold paths through them keep more slack than the buffers add (211
+  before). Thirteen of those 14 would keep less than the trim's 10 ps margin
+  without their buffer, and the last sits at +100.0 ps, on the window's
+  edge. Paths from the ports keep their buffers: 1,422 of the 1,522 port
+  ends within 100 ps run through hold buffers. Their hold budgets are the
+  neighbours' delays, and after a move there the flow read hold up to 5 ps
+  above sign-off. The trim moved 282 branches, copied 5 gates and took out
+  400 buffers. Its third round still moved two branches, and it stops
+  there (`make bin-hold-on-setup`, bin sign-off 2; run 7 of
+  `runs/2026-12-25_bin1200.rst`).
 - The bin's tightest setup ends are the enables of the intake slot clock
-  gates, which a valid input reaches within the cycle (+16.0 ps at
-  `u_rx_intake/u_gate_slot_0`, bin sign-off 1). A root gate takes its clock
+  gates, which a valid input reaches within the cycle (+15.9 ps at
+  `u_rx_intake/u_gate_slot_0`, bin sign-off 2). A root gate takes its clock
   at the end of the trunk, ahead of its registers, while the port budget
   counts from their mean arrival.
 - The bin's equivalence check proves its routed netlist against its own RTL.
@@ -228,23 +236,22 @@ sign-off command took 40 to 50 min a layout.
 
 ## Release
 
-Release 1.2 is commit `963310a`; release 1.1 is commit `4376d59` and
+Release 1.2 is commit `3149884`; release 1.1 is commit `4376d59` and
 release 1.0 commit `f7f8c4d`. No tag is in the repository as carried: the
 commands under Releases make them at hand-off. From a clean checkout of
-`963310a` with an empty HOME, `make signoff` ended with exit 0 after building
+`3149884` with an empty HOME, `make signoff` ended with exit 0 after building
 and judging all three layouts (`SIGNOFF PASS coe: 28 passed; not applicable:
 lock, frozen, antenna, rebuilt, levels, faults`, `SIGNOFF PASS coe_eco: 29
 passed` and `SIGNOFF PASS coe_1200: 29 passed; not applicable: lock,
 antenna, rebuilt, levels, faults`), all 14, 16 and 19 own-check steps
 passed, and `make views` with the view and timing-model checks passed for
 each layout, the bin's abstract equal to release 1.1's. `.ci/run` in another
-clean clone of the same commit gave `ci: 36 passed, 0 failed` in 1,435 s. The
-routed DEFs of layout 9 and the ECO equal those of releases 1.0 and 1.1. Two
+clean clone of the same commit gave `ci: 36 passed, 0 failed` in 1,415 s. The
+routed DEFs of layout 9 and the ECO equal those of releases 1.0 and 1.1, and
+the bin's that of bin sign-off 2 (sha256 `b3765d9d...`). Two
 misses stay open with every release, in `signoff/pending`: the block's share
 of static drop and the global-routing edges (see Status). Later commits on
-main hold records, documents, the hold report and trim trial, and the bin's
-design file, which now names the bin's own flow settings; none of them
-changes a layout.
+main hold records and documents; none of them changes a layout.
 
 ## Required tools
 
