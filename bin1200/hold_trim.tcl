@@ -1,14 +1,3 @@
-# Hold trim of the 1.2 GHz bin: the hold delay goes on the hold-critical branch alone.
-# Hold repair leaves runs of hold buffers on segments that a setup-critical load shares with
-# hold-critical ones: ahead of a gate or a buffer tree that feeds both, or ahead of a load that could
-# take its signal before them. Here, on the extracted routed layout, each setup end within the window
-# at the slow corner whose worst path starts at a register and passes hold buffers gets its branch (the
-# first pin after the run of hold buffers nearest the end) connected ahead of as much of that run as
-# every hold path through that pin can spare; where only some loads of the branch's gate can spare it,
-# the gate is copied for them instead. Each change is judged with it in place, at every corner, on the
-# timing left by the changes before it, and stays only if those hold paths keep the margin. Buffers
-# left driving nothing come out, and the touched nets are routed again. The flow's constraints leave
-# scan_en free, so the shift paths are among the hold paths judged.
 set ::trim_block [ord::get_db_block]
 set ::trim_window_ps $::env(HOLD_TRIM_WINDOW_PS)
 set ::trim_margin_ps $::env(HOLD_TRIM_MARGIN_PS)
@@ -19,7 +8,7 @@ proc trim_is_hold_buffer {name} {
   return [string match hold* [lindex [split $name /] end]]
 }
 
-# the fast corner's early delay of a buffer, the larger of its rise and fall, which chooses what to try
+# early delay of a buffer, worse edge
 proc trim_early_delay {name} {
   set delay 0.0
   foreach edge [get_timing_edges -of_objects [get_cells $name]] {
@@ -28,7 +17,8 @@ proc trim_early_delay {name} {
   return $delay
 }
 
-# the worst hold slack of the paths through a pin, over every corner of the session
+# worst hold slack through a pin, every corner
+# The flow's constraints leave scan_en free, so shift paths are judged here too.
 proc trim_hold_through {pin} {
   set path_end [lindex [find_timing_paths -path_delay min -through [get_pins $pin]] 0]
   if {$path_end eq ""} {
@@ -37,10 +27,7 @@ proc trim_hold_through {pin} {
   return [expr {[$path_end slack] * 1e12}]
 }
 
-# setup ends in the window whose worst path starts at a register and passes hold buffers: the end, its
-# slack and the run of hold buffers nearest the end, with the branch pin that run drives, listed from
-# the end's side. Paths from the ports keep their buffers: their hold budgets are the neighbours'
-# delays, and there the flow's hold read up to 5 ps above sign-off's after a move.
+# setup ends in the window through hold buffers
 proc trim_candidates {} {
   set rows {}
   set ends 0
@@ -48,6 +35,8 @@ proc trim_candidates {} {
   foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
       -endpoint_path_count 1 -slack_max $::trim_window_ps] {
     incr ends
+    # Paths from ports keep their buffers, because their hold budget rests on the neighbour's delay
+    # and the flow read their hold up to 5 ps above sign-off after a move.
     if {[[get_property $path_end startpoint] is_top_level_port]} {
       incr from_ports
       continue
@@ -92,11 +81,7 @@ proc trim_iterm {pin} {
   return [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
 }
 
-# Where some loads of the branch's gate need the run and others don't, the gate is copied: the copy
-# takes its input from ahead of the run and drives the loads whose hold paths can spare the run's
-# delay, the gate drives the rest, so the run's delay stays on the hold-critical branch alone. Only a
-# single-output gate of the standard cells is copied; it lies on a data path, which the timing
-# paths read here are.
+# gate copy for the loads that can spare the run
 set ::trim_splits 0
 set ::trim_new_cells {}
 proc trim_split {load chain after end slack} {
@@ -124,17 +109,17 @@ proc trim_split {load chain after end slack} {
     return 0
   }
   set out_net [$out_term getNet]
-  # the loads of the gate with the hold each can spare
+  # hold slack of each load
   set loads {}
   foreach iterm [$out_net getITerms] {
     if {$iterm eq $out_term || ![$iterm isInputSignal]} {
       continue
     }
-    # the database escapes the brackets of hierarchical names, and the timing names do not
+    # drop the database's escapes to match the timing names
     set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     lappend loads [list $iterm $name [trim_hold_through $name]]
   }
-  # the most of the run that the load on the setup path can spare, and the loads that can spare it
+  # longest part of the run the setup load can skip
   if {[lsearch -exact -index 1 $loads $after] < 0} {
     return 0
   }
@@ -186,8 +171,7 @@ proc trim_split {load chain after end slack} {
     $iterm disconnect
     $iterm connect $copy_net
   }
-  # judged with the copy in place: a load whose hold paths no longer keep the margin goes back to the
-  # gate, and if the load on the setup path is one, the copy comes out again
+  # recheck with the copy in place
   set moved_loads 0
   foreach iterm $best_fits {
     set load_name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -221,8 +205,7 @@ proc trim_split {load chain after end slack} {
   return 1
 }
 
-# A move can leave another path through hold buffers as the end's worst, so the reading and the
-# moves repeat, up to three rounds, until a round moves nothing.
+# Up to three rounds are run, because a move can leave another buffered path as the end's worst.
 global_route -start_incremental
 set ::trim_nets {}
 set moved 0
@@ -233,7 +216,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set round_start [expr {$moved + $::trim_splits}]
   foreach row [trim_candidates] {
     lassign $row slack end branch run after
-    # the run as it stands: its buffers still there, in a chain, and driving the branch
+    # run as it stands now
     set load [trim_iterm $branch]
     if {$load eq "NULL"} {
       continue
@@ -251,9 +234,8 @@ for {set round 1} {$round <= 3} {incr round} {
     if {[llength $chain] == 0} {
       continue
     }
-    # the load goes ahead of the whole run, or of less of it, and stays where every hold path through
-    # it keeps the margin at each corner, judged with the move in place; a touched net has no wire
-    # delay until it is routed again, which errs early, on the safe side for hold
+    # move the load ahead of as much of the run as hold allows
+    # A touched net has no wire delay until it is routed again, which errs early and is safe for hold.
     set hold [trim_hold_through $branch]
     set old [$load getNet]
     set skip -1
@@ -285,7 +267,7 @@ for {set round 1} {$round <= 3} {incr round} {
     puts [format "hold trim: moved %s ahead of %d of %d hold buffers, hold through it %.1f ps before and %.1f ps after, for %s (setup %.1f ps)" \
       $branch [expr {$skip + 1}] [llength $chain] $hold $after_hold $end $slack]
 
-    # buffers of the chain that now drive nothing, from the end's side
+    # unloaded buffers out
     foreach inst [lrange $chain 0 $skip] {
       set out [[$inst findITerm Y] getNet]
       if {[llength [$out getITerms]] > 1 || [llength [$out getBTerms]] > 0} {
@@ -304,7 +286,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
-# the copies are legalized with every other cell held in place
+# legalize the copies alone
 if {[llength $::trim_new_cells]} {
   set locked {}
   foreach inst [$::trim_block getInsts] {
@@ -321,7 +303,7 @@ if {[llength $::trim_new_cells]} {
   global_connect
 }
 
-# the router keeps wires that still end on the old pins, so the touched nets lose theirs first
+# Touched nets lose their wires first, because the router keeps wires that still end on the old pins.
 set routed 0
 foreach name [lsort -unique $::trim_nets] {
   set net [$::trim_block findNet $name]

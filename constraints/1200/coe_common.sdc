@@ -1,6 +1,3 @@
-# The 1.2 GHz bin's copy of the common constraints, which bounds the
-# crossings by its own core period.
-
 # clock uncertainty
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -10,8 +7,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # long-life grade
-# grade/grade.tcl writes the derates and transition limits from the installed
-# kit into the build folder, and must run before any tool reads this file.
+# grade/grade.tcl must run first, because it writes this file into the build folder.
 set grade [file join [file dirname [info script]] .. .. build grade coe_grade.sdc]
 if {![file exists $grade]} {
   error "$grade is missing: run grade/grade.tcl"
@@ -47,14 +43,13 @@ port_budget $core $budget(cpl) {cpl_*}
 port_budget $fabric $budget(ahb) {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hwdata[*] hready hresetn hrdata[*] hreadyout hresp}
 
 # test and static inputs
-# scan_en and test_mode are timed on core_clk, which clocks nearly all of
-# their loads. hbase is compared with haddr in the hclk domain alone.
+# scan_en and test_mode are timed on core_clk, which clocks nearly all their loads.
+# hbase is compared with haddr in the hclk domain alone.
 port_budget $core $budget(core_test) {scan_en test_mode}
 port_budget $fabric $budget(fabric_test) {hbase[*]}
 
 # scan chains
-# A chain never mixes clocks, and the last chain holds the hclk registers, so
-# its ports are timed on hclk and those of all other chains on core_clk.
+# The last chain holds the hclk registers alone, so its ports are timed on hclk.
 set chains [llength [get_ports {scan_in[*]}]]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set ports [list scan_in\[$chain\] scan_out\[$chain\]]
@@ -66,14 +61,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # crossings between hclk and core_clk
-# The clocks are asynchronous. Every path between them starts at a request or
-# response register of u_cdc, or at the synchronized core reset, and ends at a
-# synchronizer or at a register that a synchronized flag enables. The data is
-# held while the flag crosses, so each path is bounded to one core cycle.
+# Every crossing starts at a request or response register of u_cdc or at the
+# synchronized core reset, and ends at a synchronizer or a register that a
+# synchronized flag enables. The data is held while the flag crosses, so each
+# path is bounded to one core cycle.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
-# the same bound from the core side to the fabric side
+# core to fabric
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
-# no hold check between the asynchronous clocks, fabric to core
+# asynchronous, no hold check
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
-# no hold check between the asynchronous clocks, core to fabric
+# asynchronous, no hold check
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
