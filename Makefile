@@ -12,7 +12,8 @@ CONSTRAINTS := $(sort $(wildcard $(CONSTRAINT_DIR)/*.sdc)) $(SDC)
 # the layout flow's settings; a layout with its own file names it here, and that file and the scripts beside it
 # join each stage's key
 LAYOUT_CONFIG ?= flow/config.mk
-layout_config_files := $(if $(filter-out flow/config.mk,$(LAYOUT_CONFIG)),$(LAYOUT_CONFIG) $(wildcard $(dir $(LAYOUT_CONFIG))*.tcl))
+layout_config_files := $(if $(filter-out flow/config.mk,$(LAYOUT_CONFIG)),$(LAYOUT_CONFIG) $(wildcard $(dir $(LAYOUT_CONFIG))*.tcl)) \
+  $(LAYOUT_CONFIG_BASE)
 layout_config := $(if $(layout_config_files),DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG))
 # the name of the layout's pictures in runs/
 PICTURES ?= coe
@@ -820,3 +821,96 @@ check-bin:
 	@$(call check_step,bin-signoff-early,signoff run signoff/coe_1200.toml --early $(BIN)/placed.def --out build/signoff-early-1200)
 	@$(call check_step,bin-equivalence,$(MAKE) --no-print-directory $(BIN_SETTINGS) equiv)
 	@$(MAKE) --no-print-directory check-builder-compare
+
+# The base for metal-only changes
+# The 1.2 GHz bin laid out again with spare cells fixed ahead of the logic (spare/spares.tcl). It takes the bin's
+# RTL, constraints and settings, and builds into build/spare.
+SPARE := build/spare
+SPARE_SETTINGS = BENCH_PLUSARGS=+period_ns=$(BIN_PERIOD_NS) BUILD=$(SPARE) RTL="$(BIN_RTL)" SDC=constraints/1200/coe_flow.sdc \
+  CONSTRAINT_DIR=constraints/1200 LAYOUT_CONFIG=spare/config.mk LAYOUT_CONFIG_BASE="bin1200/config.mk $(wildcard bin1200/*.tcl)" \
+  PICTURES=coe_spare CHECKS=build/checks-spare EQUIV=build/equiv-spare OWNSIM=build/ownsim-spare IDLE_POWER=build/idle-power-spare \
+  ROUTED_BAD=build/routed-bad-spare BENCH_SOURCES=$(ECO_SRC) SIGNOFF_OUT=build/signoff/coe_spare \
+  CLOCK_SLEW_PARASITICS=build/signoff/coe_spare/parasitics SAME_ABSTRACT=build/eco/views/coe.lef \
+  TIMING_MODEL=build/timing-model-spare CLOCK_REPORT=build/clock-report-spare
+
+.PHONY: spare spare-grt spare-signoff spare-checks
+spare:
+	$(MAKE) --no-print-directory bin-src
+	$(MAKE) --no-print-directory $(SPARE_SETTINGS) route
+
+spare-grt:
+	$(MAKE) --no-print-directory bin-src
+	$(MAKE) --no-print-directory $(SPARE_SETTINGS) grt
+
+# sign-off of the base: the sign-off command with its configuration, and the bin's own checks with the spare check
+spare-signoff:
+	$(MAKE) --no-print-directory spare
+	signoff run signoff/coe_spare.toml 2>&1 | tee build/signoff_spare.log
+	rm -rf build/checks-spare
+	$(MAKE) --no-print-directory $(SPARE_SETTINGS) spare-checks
+	@cat build/checks-spare/summary
+	@! grep -q ' failed$$' build/checks-spare/summary
+	@tail -1 build/signoff_spare.log | grep -q "^SIGNOFF PASS"
+
+spare-checks:
+	@test "$(BUILD)" = "$(SPARE)" || { echo "the base's checks run with BUILD=$(SPARE)"; exit 1; }
+	$(MAKE) --no-print-directory $(SPARE_SETTINGS) check-routed check-slvt check-clock-slew check-idle-power check-equiv \
+	  check-scan-shift check-four-state check-idle-gates check-floorplan check-builder-compare check-spares
+
+# the spares against the plan: the count of each kind and of whole clusters, inputs on tie cells, open outputs, fixed
+# places on the rows, and the reach from each register to the nearest cluster; then the same check on a copy with one
+# spare input off its tie net and on one without a cluster, each of which it must fail
+.PHONY: check-spares spares-bad
+SPARES_BAD := build/spares-bad
+spare_setting = $(strip $(shell sed -e ':a' -e '/\\$$/N; s/\\\n//; ta' spare/config.mk | sed -n 's/^export $(1) *= *//p'))
+spare_check = env ODB=$(1) SPARE_PREFIX='$(call spare_setting,SPARE_PREFIX)' SPARE_CELLS='$(call spare_setting,SPARE_CELLS)' \
+  SPARE_CLUSTERS='$(call spare_setting,SPARE_CLUSTERS)' SPARE_REACH_MAX_UM='$(call spare_setting,SPARE_REACH_MAX_UM)' \
+  SPARE_REACH_P95_UM='$(call spare_setting,SPARE_REACH_P95_UM)' $(run_layout_script) scripts/check_spares.tcl
+
+check-spares:
+	@$(call check_step,spares,$(call spare_check,$(SPARE)/final.odb))
+	@$(call check_step,spares-bad-cases,$(MAKE) --no-print-directory spares-bad)
+
+spares-bad:
+	@rm -rf $(SPARES_BAD) && mkdir -p $(SPARES_BAD)
+	@env ODB=$(SPARE)/final.odb SPARE_PREFIX='$(call spare_setting,SPARE_PREFIX)' OUT_FLOATING=$(SPARES_BAD)/floating.odb \
+	  OUT_MISSING=$(SPARES_BAD)/missing.odb $(run_layout_script) tests/cases/spare_damage.tcl > $(SPARES_BAD)/damage.log 2>&1
+	@! $(call spare_check,$(SPARES_BAD)/floating.odb) > $(SPARES_BAD)/floating.log 2>&1
+	@grep "check_spares: FAIL .* spare inputs not held by a tie cell: input .* is floating" $(SPARES_BAD)/floating.log
+	@! $(call spare_check,$(SPARES_BAD)/missing.odb) > $(SPARES_BAD)/missing.log 2>&1
+	@grep "check_spares: FAIL .* clusters complete: $(call spare_setting,SPARE_PREFIX)_00 absent" $(SPARES_BAD)/missing.log
+	@echo "spare check: failed on both bad cases"
+
+# the congestion picture of a layout's last global route
+.PHONY: congestion-picture spare-congestion-picture
+congestion-picture:
+	@ODB=$(RESULTS)/5_1_grt.odb REPORT=$(REPORTS)/congestion_post_recover_power.rpt PICTURE=$(BUILD)/congestion_full.png \
+	  TITLE="$(PICTURES), global route" $(run_layout_script) scripts/congestion_picture.tcl > $(BUILD)/congestion_picture.log 2>&1; \
+	  status=$$?; grep "^tile \|^congestion" $(BUILD)/congestion_picture.log | head -12; exit $$status
+	convert $(BUILD)/congestion_full.png -resize 640x -colors 96 -strip PNG8:runs/$(PICTURES)_congestion.png
+
+spare-congestion-picture:
+	$(MAKE) --no-print-directory $(SPARE_SETTINGS) congestion-picture
+
+# the base in CI: its flow through detailed routing, the early sign-off on its placement, the proof of its routed
+# netlist against the bin's RTL, and the spare check with its bad cases
+.PHONY: check-spare-base
+check-spare-base:
+	@$(call check_step,spare-flow-to-route,$(MAKE) --no-print-directory spare)
+	@$(call check_step,spare-signoff-early,signoff run signoff/coe_spare.toml --early $(SPARE)/placed.def --out build/signoff-early-spare)
+	@$(call check_step,spare-equivalence,$(MAKE) --no-print-directory $(SPARE_SETTINGS) equiv)
+	@$(MAKE) --no-print-directory check-spares
+
+# views of the base, whose abstract must equal that of release 1.1, and the timing models at 833 ps
+.PHONY: spare-views spare-check-views spare-handoff
+spare-views:
+	$(MAKE) --no-print-directory BUILD=$(ECO) views
+	$(MAKE) --no-print-directory $(SPARE_SETTINGS) views
+
+spare-check-views: spare-views
+	$(MAKE) --no-print-directory $(SPARE_SETTINGS) check-views check-timing-model
+
+spare-handoff:
+	@$(call check_step,spare-views,$(MAKE) --no-print-directory spare-views)
+	@$(call check_step,spare-view-check,$(MAKE) --no-print-directory $(SPARE_SETTINGS) check-views)
+	@$(call check_step,spare-timing-model,$(MAKE) --no-print-directory $(SPARE_SETTINGS) check-timing-model)
