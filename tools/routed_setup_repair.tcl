@@ -1,0 +1,4 @@
+# setup repair on the extracted routed design, with the margin that the layout's settings give; hold is left
+# to the hold repair and trim before it
+repair_routed_timing -rounds 2 -skip_layers -skip_hold -skip_design -setup_margin $::env(ROUTED_SETUP_MARGIN_PS) \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
