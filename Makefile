@@ -192,15 +192,16 @@ route final: $(BUILD)/route.done
 clean:
 	rm -rf $(BUILD)
 
-# sign-off: release 1.0's layout from the sources, then ECO 1 on it, then the 1.2 GHz bin; each gets the sign-off
-# command and the project's own checks on its routed layout, and all three must pass
+# sign-off: release 1.0's layout from the sources, then ECO 1 on it, then the 1.2 GHz bin and the base for metal-only
+# changes; each gets the sign-off command and the project's own checks on its routed layout, and all four must pass
 .PHONY: signoff signoff-base check-clock-slew
 signoff:
 	@$(MAKE) --no-print-directory signoff-base; base=$$?; \
 	$(MAKE) --no-print-directory eco-signoff; eco=$$?; \
 	$(MAKE) --no-print-directory bin-signoff; bin=$$?; \
-	echo "make signoff: release 1.0 layout exit $$base, ECO 1 layout exit $$eco, 1.2 GHz bin exit $$bin"; \
-	test $$base -eq 0 -a $$eco -eq 0 -a $$bin -eq 0
+	$(MAKE) --no-print-directory spare-signoff; spare=$$?; \
+	echo "make signoff: release 1.0 layout exit $$base, ECO 1 layout exit $$eco, 1.2 GHz bin exit $$bin, base exit $$spare"; \
+	test $$base -eq 0 -a $$eco -eq 0 -a $$bin -eq 0 -a $$spare -eq 0
 
 # the clock slew check reads the parasitics that the sign-off run extracts
 signoff-base:
@@ -230,7 +231,8 @@ check_step = mkdir -p $(CHECKS); if $(2) > $(CHECKS)/$(1).log 2>&1; then echo "$
 ci:
 	rm -rf $(CHECKS)
 	$(MAKE) --no-print-directory check-sources check-lane check-four-state check-idle-gates check-grade check-flow \
-	  check-early check-floorplan check-routed check-slvt check-equiv check-scan-shift check-handoff check-eco check-bin
+	  check-early check-floorplan check-routed check-slvt check-equiv check-scan-shift check-handoff check-eco check-bin \
+	  check-spare-base
 	@cat $(CHECKS)/summary
 	@echo "ci: $$(grep -c ' passed$$' $(CHECKS)/summary) passed, $$(grep -c ' failed$$' $(CHECKS)/summary) failed"
 	@! grep -q ' failed$$' $(CHECKS)/summary
@@ -266,6 +268,7 @@ FAST_LIBS := $(subst _SS_,_FF_,$(filter-out $(foreach macro,$(MACROS),%/$(macro)
 ROUTED_SPEF := $(RESULTS)/6_final.spef
 ROUTED_DRC := $(REPORTS)/5_route_drc.rpt
 routed_check = env MODE=$(1) SDC=$(2) ODB=$(3) DRC_REPORT=$(4) SPEF=$(ROUTED_SPEF) PENDING=signoff/pending \
+  $(if $(SPARE_CELL_PREFIX),SPARE_PREFIX=$(SPARE_CELL_PREFIX)) \
   LIBS_SLOW="$(SYNTH_LIBS)" LIBS_FAST="$(FAST_LIBS)" $(run_layout_script) scripts/check_routed.tcl
 
 check-routed:
@@ -295,7 +298,8 @@ routed-bad:
 	@echo "routed check: failed on every bad case"
 
 check-slvt:
-	@$(call check_step,slvt-share,env LAYOUT=$(BUILD)/final.def openroad -no_init -no_splash -exit scripts/check_slvt_share.tcl)
+	@$(call check_step,slvt-share,env LAYOUT=$(BUILD)/final.def $(if $(SPARE_CELL_PREFIX),SPARE_PREFIX=$(SPARE_CELL_PREFIX)) \
+	  openroad -no_init -no_splash -exit scripts/check_slvt_share.tcl)
 	@$(call check_step,slvt-share-bad-case,$(MAKE) --no-print-directory slvt-bad)
 
 # the SLVT check on a copy of the layout with every LVT cell turned SLVT, which it must fail
@@ -811,15 +815,12 @@ bin-handoff:
 	@$(call check_step,bin-abstract-bad-case,$(MAKE) --no-print-directory bin-abstract-bad)
 	@$(call check_step,bin-timing-model,$(MAKE) --no-print-directory $(BIN_SETTINGS) check-timing-model)
 
-# the bin in CI: its bench on its RTL through the sign-off command, its flow through detailed routing, the early
-# sign-off on its placement, the proof of its routed netlist against its RTL and its builder against release 1.1's
+# the bin in CI: its bench on its RTL through the sign-off command and its builder against release 1.1's; the base
+# for metal-only changes, which has the bin's RTL, takes the place of the bin's layout (check-spare-base)
 .PHONY: check-bin
 check-bin:
 	@$(call check_step,bin-bench,$(MAKE) --no-print-directory bin-src eco-src && \
 	  signoff run signoff/coe_1200.toml -j 8 --only lock$(comma)design$(comma)bench --out build/signoff-ci-1200)
-	@$(call check_step,bin-flow-to-route,$(MAKE) --no-print-directory bin)
-	@$(call check_step,bin-signoff-early,signoff run signoff/coe_1200.toml --early $(BIN)/placed.def --out build/signoff-early-1200)
-	@$(call check_step,bin-equivalence,$(MAKE) --no-print-directory $(BIN_SETTINGS) equiv)
 	@$(MAKE) --no-print-directory check-builder-compare
 
 # The base for metal-only changes
@@ -827,11 +828,12 @@ check-bin:
 # RTL, constraints and settings, and builds into build/spare.
 SPARE := build/spare
 SPARE_SETTINGS = BENCH_PLUSARGS=+period_ns=$(BIN_PERIOD_NS) BUILD=$(SPARE) RTL="$(BIN_RTL)" SDC=constraints/1200/coe_flow.sdc \
-  CONSTRAINT_DIR=constraints/1200 LAYOUT_CONFIG=spare/config.mk LAYOUT_CONFIG_BASE="bin1200/config.mk $(wildcard bin1200/*.tcl)" \
+  CONSTRAINT_DIR=constraints/1200 LAYOUT_CONFIG=spare/config.mk \
+  LAYOUT_CONFIG_BASE="bin1200/config.mk $(wildcard bin1200/*.tcl) tools/routed_setup_repair.tcl" \
   PICTURES=coe_spare CHECKS=build/checks-spare EQUIV=build/equiv-spare OWNSIM=build/ownsim-spare IDLE_POWER=build/idle-power-spare \
   ROUTED_BAD=build/routed-bad-spare BENCH_SOURCES=$(ECO_SRC) SIGNOFF_OUT=build/signoff/coe_spare \
   CLOCK_SLEW_PARASITICS=build/signoff/coe_spare/parasitics SAME_ABSTRACT=build/eco/views/coe.lef \
-  TIMING_MODEL=build/timing-model-spare CLOCK_REPORT=build/clock-report-spare
+  TIMING_MODEL=build/timing-model-spare CLOCK_REPORT=build/clock-report-spare SPARE_CELL_PREFIX=spare
 
 .PHONY: spare spare-grt spare-signoff spare-checks
 spare:

@@ -187,6 +187,7 @@ foreach line [split $setup_log "\n"] {
     set what ""
   }
 }
+set spares_unclocked 0
 dict for {what names} $findings {
   set left {}
   foreach name $names {
@@ -201,12 +202,18 @@ dict for {what names} $findings {
         continue
       }
     }
+    # spare flip-flops have their clock pins on their cluster's tie-low net until a change uses them
+    if {$what eq "unclocked register/latch pins" && [info exists env(SPARE_PREFIX)] &&
+        [string match "$env(SPARE_PREFIX)_*" $name]} {
+      incr spares_unclocked
+      continue
+    }
     lappend left $name
   }
   if {[llength $names] == 0 || [llength $left] > 0} {
     fail "$mode: [llength $left] $what, first [lrange $left 0 4]"
   } else {
-    puts "check_routed: $mode: [llength $names] $what found, all unread inputs or bounded by set_max_delay"
+    puts "check_routed: $mode: [llength $names] $what found, all unread inputs, bounded by set_max_delay or unused spares"
   }
 }
 

@@ -38,6 +38,8 @@ if {[catch {
 set cells 0
 set slvt 0
 set skipped 0
+set spares 0
+set spare_pattern [expr {[info exists env(SPARE_PREFIX)] ? "$env(SPARE_PREFIX)_*" : ""}]
 foreach instance [[ord::get_db_block] getInsts] {
   set master [$instance getMaster]
   set name [$master getName]
@@ -46,6 +48,10 @@ foreach instance [[ord::get_db_block] getInsts] {
   }
   if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
     incr skipped
+    continue
+  }
+  if {$spare_pattern ne "" && [string match $spare_pattern [$instance getName]]} {
+    incr spares
     continue
   }
   incr cells
@@ -58,8 +64,8 @@ if {$cells == 0} {
 }
 
 set share [expr {100.0 * $slvt / $cells}]
-puts [format "slvt share: %d of %d logic cells are SLVT, %.2f%% (limit %.0f%%; %d tap, fill and decap cells not counted)" \
-  $slvt $cells $share $limit_percent $skipped]
+puts [format "slvt share: %d of %d logic cells are SLVT, %.2f%% (limit %.0f%%; %d tap, fill and decap cells and %d spare cells not counted)" \
+  $slvt $cells $share $limit_percent $skipped $spares]
 if {$share > $limit_percent} {
   puts [format "check_slvt_share: FAIL %.2f%% over %.0f%%" $share $limit_percent]
   exit 1

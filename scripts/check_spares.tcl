@@ -384,7 +384,7 @@ foreach inst $registers {
   }
   regsub -all {\\} [lindex [split [$inst getName] /] 0] {} unit
   regsub {\..*$} $unit {} unit
-  dict lappend unit_reach [regsub {\[[0-9]+\]} $unit {[*]}] $within
+  dict lappend unit_reach $unit $within
   if {$nearest > $largest} {
     set largest $nearest
     set farthest [$inst getName]
@@ -432,7 +432,7 @@ puts [format "  reach of %d registers (%d clock gates aside) to %d cluster centr
 # clusters within the reach limit of a unit's registers, the median over them: the spares that a change at one
 # place of the unit can draw on
 puts [format "  %-14s %9s %26s" unit registers "clusters within $reach_max um"]
-foreach unit [lsort [dict keys $unit_reach]] {
+foreach unit [lsort -dictionary [dict keys $unit_reach]] {
   set counts_within [lsort -integer [dict get $unit_reach $unit]]
   set middle [lindex $counts_within [expr {[llength $counts_within] / 2}]]
   puts [format "  %-14s %9d %14d (least %d)" $unit [llength $counts_within] $middle [lindex $counts_within 0]]

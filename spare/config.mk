@@ -9,7 +9,13 @@ export SPARE_PITCH = 24
 export SPARE_PITCH_DENSE = 16
 export SPARE_EDGE_KEEPOUT = 5
 export SPARE_PIN_EDGE_KEEPOUT = 1
-export SPARE_CLUSTERS = 63
+export SPARE_CLUSTERS = 77
 
 export SPARE_REACH_MAX_UM = 25
 export SPARE_REACH_P95_UM = 18
+
+# after the bin's routed repair and hold trim, the constraints read again and a setup repair on the extracted
+# wires: sign-off read the receive intake's slot gate enable 14 ps later than the flow (base layout 1, -4.0 ps)
+export POST_DETAIL_ROUTE_TCL = $(project_dir)/spare/post_route.tcl
+export ROUTED_SETUP_REPAIR_TCL = $(project_dir)/tools/routed_setup_repair.tcl
+export ROUTED_SETUP_MARGIN_PS = 10

@@ -1,3 +1,3 @@
 source [file join $::env(FLOW_LIB) post_grid.tcl]
-source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] channels.tcl]
+source [file join [file dirname [info script]] spares.tcl]

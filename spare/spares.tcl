@@ -213,9 +213,25 @@ proc place_spares {} {
     }
     return $points
   }
+  # the lane band between the two rows of partial-sum macros takes the dense pitch too: a grid over the whole
+  # height put two of its rows on the macros and left a lane's registers two clusters within reach
+  set south_top [$core yMin]
+  set north_bottom [$core yMax]
+  foreach inst $macros {
+    if {[string match u_psum/* [$inst getName]]} {
+      set box [$inst getBBox]
+      if {[$box yMin] - [$core yMin] < [$core yMax] - [$box yMax]} {
+        set south_top [expr {max($south_top, [$box yMax])}]
+      } else {
+        set north_bottom [expr {min($north_bottom, [$box yMin])}]
+      }
+    }
+  }
   set points [concat \
     [grid [$core xMin] $west_band [$core yMin] [$core yMax] $dense_pitch] \
-    [grid $west_band $east_band [$core yMin] [$core yMax] $pitch] \
+    [grid $west_band $east_band [$core yMin] $south_top $pitch] \
+    [grid $west_band $east_band $south_top $north_bottom $dense_pitch] \
+    [grid $west_band $east_band $north_bottom [$core yMax] $pitch] \
     [grid $east_band [$core xMax] [$core yMin] [$core yMax] $dense_pitch]]
 
   # grid points over a macro or its halo get no cluster
@@ -223,6 +239,12 @@ proc place_spares {} {
     foreach inst $::macros {
       set box [$inst getBBox]
       if {$x > [$box xMin] - 2 * $::dbu && $x < [$box xMax] + 2 * $::dbu && $y > [$box yMin] - 2 * $::dbu && $y < [$box yMax] + 2 * $::dbu} {
+        return 1
+      }
+    }
+    foreach blockage [[ord::get_db_block] getBlockages] {
+      set box [$blockage getBBox]
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
         return 1
       }
     }
@@ -247,7 +269,7 @@ proc place_spares {} {
       }
     }
     set x [expr {$side eq "left" ? [$box xMin] - $gap / 2 : [$box xMax] + $gap / 2}]
-    set count [expr {max(1, round(double([$box yMax] - [$box yMin]) / $pitch))}]
+    set count [expr {max(1, round(double([$box yMax] - [$box yMin]) / $dense_pitch))}]
     set step [expr {double([$box yMax] - [$box yMin]) / $count}]
     for {set j 0} {$j < $count} {incr j} {
       set y [expr {round([$box yMin] + ($j + 0.5) * $step)}]
@@ -262,12 +284,21 @@ proc place_spares {} {
       }
     }
   }
+  # a grid point near a channel point would make a second cluster in the same place
   set kept_points {}
   foreach point $points {
-    if {![over_macro {*}$point]} {
+    lassign $point x y
+    set near 0
+    foreach channel $channel_points {
+      if {hypot($x - [lindex $channel 0], $y - [lindex $channel 1]) < 8 * $dbu} {
+        set near 1
+      }
+    }
+    if {!$near && ![over_macro $x $y]} {
       lappend kept_points $point
     }
   }
+  set channel_points [lmap point $channel_points {expr {[over_macro {*}$point] ? [continue] : $point}}]
   set points [concat $channel_points $kept_points]
 
   # clusters: cells placed FIRM on their rows, every input on the cluster's tie-low net, outputs open
