@@ -412,6 +412,133 @@ Signals use M1 to M7. The macros block M1 to M4 over their area, so M5 to M7
 cross them. Power uses M1 rails, M8 and M9, joined to the macros by via stacks (see
 Power grid).
 
+Spare cells
+-----------
+
+The base for metal-only changes is the 1.2 GHz bin laid out again with spare cells in its
+floorplan. A later fix of the function can then be wired from spares in the metal and via layers,
+without new base layers. The spares serve changes that are not known yet, so their count, mix and
+places follow the rules below and not a particular change.
+
+A cluster holds one fixed mix of 16 cells, all LVT, in two rows with one free site between cells
+for pin access when the cluster is wired.
+
+==============  =====  =========================================================
+Cell            Count  Use in a change
+==============  =====  =========================================================
+``NAND2x1``     2      gating, decode, and AND with the inverter
+``NOR2x1``      2      gating, decode, and OR with the inverter
+``AOI21x1``     1      and-or terms
+``OAI21x1``     1      or-and terms
+``AOI22x1``     1      a 2:1 multiplexer with the inverter, since the kit has no
+                       multiplexer cell
+``XOR2x1``      1      compare, parity and counter bits
+``INVx1``       1      polarity
+``INVx3``       1      polarity at a larger load
+``BUFx2``       1      a short added wire
+``BUFx4``       1      a longer added wire or a fanout
+``DFFHQNx1``    2      state (a few flip-flops per change)
+``TIEHIx1``     1      a constant 1
+``TIELOx1``     1      holds every input of the cluster low
+==============  =====  =========================================================
+
+Every input of a spare, the flip-flops' data and clock pins included, is on its cluster's
+tie-low net, and every output is open, so a spare neither switches nor loads a net. A change
+takes a spare's input off the tie net and wires its output. The cells are named
+``spare_NN_<cell>_<k>`` with the cluster's number NN, and the tie net ``spare_NN_tie``, so that
+``get_cells spare_*`` finds them all.
+
+The spare flip-flops join no scan chain and are plain flip-flops. A flip-flop in a chain has its
+output loaded by the next scan input, so it is no longer free, and its clock pin would have to be on
+the shift clock, which costs clock power in the idle state. A scan flip-flop left out of the chains
+would let a change stitch it in by metal, but the flow's scan stitch takes every scan flip-flop of
+the netlist, and the scan-shift check counts them, so both would have to tell spares apart. A
+flip-flop that a change puts to use is therefore not scanned, and the change's record lists it
+against the scan coverage. An unused spare flip-flop has its clock pin on the tie net, so timing
+reports it as unclocked, and the project's routed check accepts exactly those pins.
+
+Placement
+^^^^^^^^^
+
+The clusters are placed on a grid and fixed with the power grid, before the logic is placed, so
+the placer works around them. The grid has a pitch of 16 um in three regions and 24 um elsewhere:
+
+- the west band, west of the step-state macros, which holds the intakes;
+- the east band, east of the template macro, which holds the builder's queues;
+- the lane band between the two rows of partial-sum macros, which holds the lanes.
+
+The two bands at the edges hold the densest registers per area outside the channels (460 to 540
+registers in a 20 um tile, against 300 to 400 in the middle, in bin sign-off 2's layout). The lane
+band takes the dense pitch because a grid over the whole height put two of its rows on the macros
+and left most lanes only two clusters within reach (design review, spare plan rows). The 24 um
+grid over the two macro rows meets mostly macros. Each pin channel of a macro gets a column of
+clusters down its middle at the 16 um pitch, two to a channel, because the channels hold the
+macros' bus registers and queue entries (up to 100 in a 10 um tile) and the grid meets them only
+by chance. A grid point within 8 um of a channel point is dropped, so that no place gets two
+clusters.
+
+A grid point over a macro, its 2 um halo or a placement blockage gets no cluster. A cluster
+takes the nearest two rows near its grid point where it overlaps no tap, keeps 5 um from the die
+edges that carry pins and 1 um beyond a macro's halo on its pin edge. Two channel points west of
+the south-west partial-sum macro, where the channel facing the topology macro is 5.4 um wide,
+find no room.
+
+This gives 77 clusters and 1,232 spare cells, 1.32% of the bin's 93,568 logic cells.
+The plan takes more than 1% so that every lane has about four clusters within reach.
+
+Reach
+^^^^^
+
+A change uses the clusters near the registers that it touches. The reach of a register is the
+distance from its centre to the nearest cluster's centre. The plan holds the reach to 25 um at
+most and 18 um at the 95th percentile. The 24 um grid leaves a point at most 17 um from a grid
+point, and a cluster may sit up to 5 um from its grid point. On the base the reach is 6.2 um at
+the median, 10.1 um at the 95th percentile and 17.2 um at most (spare check on base layout 3).
+
+=====================  =========  ====================================
+Unit                   Registers  Clusters within 25 um, median (least)
+=====================  =========  ====================================
+Each reduce lane       254        4 to 8 (2 to 6)
+``u_builder``          6,431      5 (1)
+``u_tracker``          5,500      6 (1)
+``u_rx_intake``        1,117      4 (2)
+``u_lc_intake``        1,117      4 (2)
+``u_cdc``              171        7 (5)
+``u_regs``             85         6 (5)
+=====================  =========  ====================================
+
+A change at one place of a unit can therefore draw on four clusters or more, which is 32 two-input
+and complex gates, 16 inverters and buffers and 8 flip-flops. That is a change of a few tens of
+gates with a few flip-flops, such as an added enable, a counter bit or a changed compare. Lanes 7,
+8 and 15 have the fewest (a median of four), and the least-served registers of the builder and the
+tracker, in the queue entries at the east edge and the tracker's lane state, have one cluster
+within 25 um.
+
+The spares are as slow as any cell, and a wire of 20 um to a cluster adds about as much as a gate
+at the slow corner with the grade. At 833 ps the lanes' data paths keep 20 to 80 ps, so a change
+lands on control, valid and enable paths, and a compare result is registered in a spare flip-flop
+before it gates anything.
+
+ECO 1 is larger than the spares serve in one place. It added 106 gates, 87 of them AND2, at the
+error counters of the step tracker and in the register window. Each AND2 takes a NAND2 and an
+inverter from the spares, so the change needs 87 NAND2 where four clusters hold 8, and it remains a
+change of every mask.
+
+Routing room
+^^^^^^^^^^^^
+
+A metal-only change is routed on the tracks that the layout leaves, so the base's global routing
+is meant to end without overflow. On the bin it ended with 116 gcell edges one track over, 100 of
+them over the north-east partial-sum macro and 9 over the south-east one, all on M6, the only
+horizontal layer over a macro, where each supply stack's pad already closes a track in every
+gcell. The logic in the pin channel west of each of those two macros talked to the east band
+across them. The base keeps those two channels free of logic at global placement (a soft
+blockage, which repairs may still place buffers in), which took the first base from 74 edges to
+44. With the spare plan as above the base ends with 99 edges one track over (base layout 3), 74 of
+them over the north-east macro and 18 over the south-east one. This misses the plan, and the
+attempts are in the base's run record. Detailed routing leaves no violation, and the nearest
+overflowed edge is 8 um from a cluster's centre, so the overflow is not where a change is wired.
+
 Sizes and margins
 -----------------
 

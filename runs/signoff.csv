@@ -65,3 +65,25 @@ coe_eco,setup_slack_ns,0.025261
 coe_eco,synth_cells,65821
 coe_eco,timed_endpoints,81275
 coe_eco,wire_length_um,652187
+coe_spare,bench_beats_per_kcycle,1000
+coe_spare,bench_idle_end_ns,3318
+coe_spare,bench_idle_start_ns,819
+coe_spare,bench_interleave_beats_per_kcycle,400
+coe_spare,bench_lanes,16
+coe_spare,bench_last_to_send_cycles,9
+coe_spare,bench_workload_end_ns,5722
+coe_spare,bench_workload_start_ns,2390
+coe_spare,cell_area_um2,13865.2
+coe_spare,core_area_um2,29039.7
+coe_spare,die_area_um2,29796.1
+coe_spare,excepted_endpoints,341
+coe_spare,exceptions,11
+coe_spare,hold_slack_ns,0.003298
+coe_spare,max_delays_ns,10.833
+coe_spare,period_ns,0.833
+coe_spare,power_mw,205.301
+coe_spare,reduce_rate_pct,100
+coe_spare,setup_slack_ns,0.012109
+coe_spare,synth_cells,65779
+coe_spare,timed_endpoints,81275
+coe_spare,wire_length_um,648873

@@ -73,6 +73,13 @@ Date        Run                         Stage        WNS     TNS  Hold WNS  Over
 2026-12-25  bin run 7d, register ends   route        +15.9   0    +6.5      116       0       n/r
 2026-12-25  bin sign-off 2, PASS        route        +15.9   0    +6.5      116       0       n/r
 2026-12-25  release 1.2 second, PASS    route        +15.9   0    +6.5      116       0       n/r
+2026-12-25  base a1, macro reserve      grt          -25.3   n/r  n/r       1,911     n/a     n/r
+2026-12-25  base a2, east channels      grt          -15.4   n/r  n/r       44        n/a     n/r
+2026-12-25  base a3, all channels       grt          n/r     n/r  n/r       110       n/a     n/r
+2026-12-25  base a4, two per row        grt          -34.9   n/r  n/r       58        n/a     n/r
+2026-12-25  base layout 1, sign-off     route        -4.0    -4   +5.2      74        0       n/r
+2026-12-25  base layout 2, sign-off     route        -4.4    -4   +5.2      44        0       n/r
+2026-12-25  base layout 3, sign-off     route        +12.1   0    +3.3      99        0       75.8%
 ==========  ==========================  ===========  ======  ===  ========  ========  ======  =====
 
 Up to route7 the overflow is that of global routing's first pass. From the trials on, it is that
@@ -97,3 +104,8 @@ is that of global routing, except run 2, which was judged after the tree. Bin si
 whole sign-off command and the own checks on run 5's layout in the working tree, and release 1.2
 sign-off the run of ``make signoff`` of all three layouts in a clean clone
 (``runs/2026-12-25_release12.rst``), whose row gives the bin.
+
+The base rows are the base for metal-only changes at 833 ps (``runs/2026-12-25_spare_base.rst``).
+Its attempt rows a1 to a4 ran to global routing on layout 1's spares, and their slack is the flow's
+worst at global routing. The sign-off rows of the base are ``signoff run signoff/coe_spare.toml
+--only slack,electrical`` on the routed layout.
