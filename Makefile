@@ -260,7 +260,8 @@ check-early:
 
 check-floorplan:
 	@$(call check_step,floorplan-check,env DEF=$(BUILD)/placed.def NETLIST=$(BUILD)/synth/coe.v LEFS="$(LAYOUT_LEFS)" \
-	  LIBS="$(SYNTH_LIBS)" CONFIG=flow/config.mk PENDING=signoff/pending openroad -no_splash -exit scripts/check_floorplan.tcl)
+	  LIBS="$(SYNTH_LIBS)" CONFIG=flow/config.mk PENDING=signoff/pending $(if $(SPARE_CELL_PREFIX),SPARE_PREFIX=$(SPARE_CELL_PREFIX)) \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl)
 
 # the routed layout in each mode: macros, supplies, routing, constraints and slack that the pending list does not hold
 FAST_LIBS := $(subst _SS_,_FF_,$(filter-out $(foreach macro,$(MACROS),%/$(macro).lib),$(SYNTH_LIBS))) \

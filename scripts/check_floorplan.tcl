@@ -581,12 +581,16 @@ check scan_cells {
   set gates {}
   set plain {}
   set unknown {}
+  set spares 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     switch [kind $master] {
       flop {
         if {[regexp {^SDF[HL]} [$master getName]]} {
           lappend scan_flops $inst
+        } elseif {[info exists ::env(SPARE_PREFIX)] && [string match "$::env(SPARE_PREFIX)_*" [$inst getName]]} {
+          # spare flip-flops stay out of the chains until a change uses them
+          incr spares
         } else {
           lappend plain "[$inst getName] ([$master getName])"
         }
@@ -607,7 +611,7 @@ check scan_cells {
   }
   set unknown [lsort -unique $unknown]
   verdict [expr {[llength $plain] == 0 && [llength $unknown] == 0}] "[llength $scan_flops] scan flops, [llength $gates] clock gates,\
-    [llength $plain] other flops or latches[faults $plain][expr {[llength $unknown] ? ", no Liberty for [sample $unknown]" : ""}]"
+    $spares spare flops, [llength $plain] other flops or latches[faults $plain][expr {[llength $unknown] ? ", no Liberty for [sample $unknown]" : ""}]"
 }
 
 check scan_chains {

@@ -182,6 +182,15 @@ sta::set_path_divider @DIVIDER@
 read_spef @SPEF@
 sta::set_path_divider /
 report_parasitic_annotation
+
+# outputs left open, such as the spare cells', drive no wire, so they are no nets without parasitics
+set open_outputs 0
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet *] -filter "direction==output"] {
+  if {[get_nets -quiet -of_objects $pin] in {"" NULL}} {
+    incr open_outputs
+  }
+}
+puts "open outputs: $open_outputs"
 read_sdc @SDC@
 set_propagated_clock [all_clocks]
 
@@ -286,15 +295,17 @@ def power(test, inputs):
         groups[name] = float(total)
     unextracted = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
     partly = re.search(r"^Found (\d+) partially unannotated drivers", text, re.M)
+    open_outputs = re.search(r"^open outputs: (\d+)", text, re.M)
     annotated = re.search(r"^annotated: (\d+) of (\d+) driven nets", text, re.M)
     if status != 0 or "Total" not in groups or "Macro" not in groups or not annotated or \
-            not unextracted or not partly:
+            not unextracted or not partly or not open_outputs:
         raise Failure(f"no power report for {test}, see {log}")
     measured, driven = int(annotated.group(1)), int(annotated.group(2))
     return {
         "cells_w": groups["Total"] - groups["Macro"] - groups.get("Pad", 0.0),
         "annotated_percent": 100.0 * measured / max(driven, 1),
-        "unextracted_percent": 100.0 * (int(unextracted.group(1)) + int(partly.group(1))) / max(driven, 1),
+        "unextracted_percent": 100.0 * (int(unextracted.group(1)) + int(partly.group(1)) - int(open_outputs.group(1)))
+        / max(driven, 1),
         "nets": driven,
     }
 
