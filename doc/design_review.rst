@@ -18,7 +18,11 @@ on the macros, forward paths and clock gates), which found no functional
 fault. Rows R4-01 to R4-04 come from a review of the two timing patches of
 the 1.2 GHz bin against the work-request builder of release 1.1, by worked
 cases, a proof with registers matched and a random comparison of both
-builders side by side; it found no fault. Severity is high for a wrong result, a loss or a
+builders side by side; it found no fault. Rows R5-01 to R5-09 come from a
+review of the spare-cell plan of the base for metal-only changes, by worked
+cases on the first routed base: a change at a lane, at the work-request
+builder and at the register window, and the routing room and tie nets at
+three clusters. Severity is high for a wrong result, a loss or a
 hang in normal traffic, medium for a wrong budget or a fault in a corner case,
 low for a limitation, and none where the item holds.
 
@@ -64,6 +68,11 @@ bin sign-off 1         The 1.2 GHz bin: layout runs                    the whole
                                                                        bin's configuration (``SIGNOFF PASS``,
                                                                        29 passed) and the bin's own checks on
                                                                        its routed layout, in the working tree
+base sign-off 1        The base for metal-only changes: layout runs    the whole sign-off command with
+                                                                       ``signoff/coe_spare.toml --record``
+                                                                       (``SIGNOFF PASS``, 29 passed) and the
+                                                                       base's own checks on base layout 3, in
+                                                                       the working tree
 CI at ``02913f4``      none (README, section Status)                   ``make ci`` in a fresh clone of commit
                                                                        ``02913f4``, the same layout: 18 of 18
                                                                        steps passed, the floorplan check among
@@ -632,3 +641,92 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
      - Reworded. Synthesis of the bin gave the same netlist.
      - review only, no test
      - fixed
+   * - R5-01
+     - Spare plan. The 126 spare flip-flops of the first base have their
+       clock pins on the tie net, and the routed check in the functional
+       mode failed on them: 126 unclocked register pins, first
+       ``spare_00_dffhqnx1_0/CLK``. The plan did not say that an unused
+       spare flip-flop is unclocked.
+     - high
+     - The routed check accepts unclocked pins of cells with the spare
+       prefix, with the reason beside the line, and the plan states it
+       (section Spare cells).
+     - own check routed-func and routed-shift on the base
+     - fixed, passed in the own checks of base sign-off 1 (base layout 3)
+   * - R5-02
+     - Spare plan. A change at lane 5 (an enable and a 4-bit counter with a
+       compare) found two clusters within 25 um of 159 of the lane's 254
+       registers: 2 XOR2, 4 NOR2, 4 inverters and 4 flip-flops, where the
+       change needs about 4 XOR2, 10 NOR2, 8 inverters and 5 flip-flops.
+       The 24 um grid over the whole height put two of its rows on the
+       macro rows, and lanes 2, 3, 5 and 11 had a median of two clusters.
+     - medium
+     - The lane band between the macro rows takes the 16 um pitch, and the
+       spare check prints its table lane by lane.
+     - own check spares (table of clusters within reach)
+     - fixed, base layout 3: every lane 4 to 8 clusters within 25 um (median), 2 to 6 at least
+   * - R5-03
+     - Spare plan. The pin channels at x 84 and 114 um had one cluster each
+       for 1,376 registers (queue entries and tracker lane state), and the
+       second cluster was 48 to 68 um away through the channel mouth.
+     - medium
+     - Each channel column takes the 16 um pitch, two clusters to a
+       channel.
+     - own check spares
+     - fixed, base layout 3: two or three clusters in each pin channel but the two east-end ones, which hold no logic
+   * - R5-04
+     - Spare plan. Four clusters (64 cells) lay inside the soft blockages
+       of the east-end channels, which were made after the spares, and
+       were nearest to no register. Seven clusters had a twin 2.4 to 9 um
+       away, where a channel column met a grid point.
+     - medium
+     - The blockages are made first, a point inside one gets no cluster,
+       and a grid point within 8 um of a channel point is dropped.
+     - own check spares; floorplan log of the base
+     - fixed, base layout 3: 77 clusters, none in a blockage
+   * - R5-05
+     - Spare plan. The spare flip-flops are plain DFFHQNx1, so a change
+       that uses one adds a flip-flop outside the scan chains.
+     - medium
+     - None in the base. A scan spare would need the scan stitch and the
+       scan-shift check to tell spares apart. The plan states the loss,
+       and a change's record must list each used flip-flop.
+     - review only, no test
+     - open as a limitation
+   * - R5-06
+     - Spare plan. At 833 ps the data paths of lane 5 keep 23 to 80 ps at
+       SS, and a spare NAND2 and inverter with 20 um of wire add about 60
+       to 90 ps with the grade, so a change cannot sit on a lane's data
+       path.
+     - low
+     - The plan states that a change lands on control, valid or enable
+       paths and registers a compare result in a spare flip-flop before it
+       gates anything.
+     - sign-off slack of the changed layout (with the change)
+     - stated in the plan
+   * - R5-07
+     - Spare plan. The plan cited the base's run record and attempts before
+       they were written, and the pending list gave no figure of the base.
+     - low
+     - Run record of the base written, and the pending list gives the
+       base's figures.
+     - review only, no test
+     - fixed
+   * - R5-08
+     - Spare plan. CI builds the base in place of the bin's layout, so the
+       bin's own route hook is no longer run in CI.
+     - low
+     - None: CI stays near 30 minutes. ``make signoff`` rebuilds the bin
+       and holds its routed DEF, and the base runs the bin's hook before
+       its own steps. The README says so.
+     - ``make signoff`` (bin-signoff)
+     - open as a limitation
+   * - R5-09
+     - Spare plan. It did not say how a spare flip-flop gets its clock. Near
+       cluster 37 the nearest ``hclk`` sink is on the crossing's gated
+       capture clock, not the register window's.
+     - low
+     - The integration notes state that a used flip-flop takes a leaf net
+       below the root gate of the logic it joins, never a trunk net.
+     - review only, no test
+     - stated in the integration notes

@@ -550,6 +550,60 @@ The bin's views come from its routed database with ``make bin-views`` into ``bui
 with the file names of section Hand-off views, and ``make bin-check-views`` runs the view check,
 with the abstract held equal to release 1.1's, and the timing-model check at 833 ps.
 
+The base for metal-only changes
+-------------------------------
+
+The base is the 1.2 GHz bin laid out again with spare cells, so that a later fix of the function
+can be made in the metal and via layers alone. It is a drop-in for the 1.1 block as the bin is:
+die, core, pins and M9 supply straps are those of layout 9 (sign-off frozen on the base), and its
+LEF abstract must equal release 1.1's (view check lef-same). Its function, period, constraints and
+port budgets are the bin's, so section The 1.2 GHz bin holds for it except where the table below
+differs.
+
+The base holds 77 clusters of 16 spare cells, 1,232 cells, named ``spare_NN_<cell>_<k>`` with
+the cluster's number NN. Each cluster has two NAND2, two NOR2, an AOI21, an OAI21, an AOI22, an
+XOR2, an INVx1 and an INVx3, a BUFx2 and a BUFx4, two DFFHQNx1 flip-flops, a TIEHI spare and the
+TIELO that holds all other inputs of the cluster on net ``spare_NN_tie``. The clusters lie on a
+grid of 16 um in the west and east bands and in the lane band between the macro rows, 24 um
+elsewhere, with at least two clusters down each macro pin channel but the two east-end ones
+(section Spare cells of the plan). Every spare is fixed, on the rows and on
+the supply rails like any cell, and joins no scan chain.
+
+A metal-only change uses the spares as follows. The functional patch is written as gates from the
+cluster mix, and each gate is mapped onto a spare of the nearest cluster with one of its kind
+free. Each used input comes off the tie net and goes to its new net, and each used output is
+wired to its loads. A used flip-flop takes its clock from a leaf net below the root gate of
+the logic that it joins, never from a trunk net, whose wires stay on M6 and M7, and its added load
+goes into the change's clock and hold figures. The change is made on the
+routed base with incremental global routing and detailed routing of the touched nets, and is
+signed off with a [frozen] table that keeps the base layers (placement and base_layers), as ECO 1
+was with its own. A used flip-flop is not scanned. The script that maps a change onto the spares
+comes with the first such change.
+
+=============================================  ======================  ======================
+Figure                                         Bin, 833 ps             Base, 833 ps
+=============================================  ======================  ======================
+Spare cells                                    none                    1,232 in 77 clusters
+Logic cells, spares aside                      93,568                  94,388
+SLVT share of logic cells                      14.11%                  13.36%
+Setup at SS with the grade, hold at FF         +15.9 ps, +6.5 ps       +12.1 ps, +3.3 ps
+Power, workload at TT                          205.8 mW                205.3 mW
+Spare cells, workload and idle at TT           n/a                     0.0013 mW (leakage)
+Standard cells, workload / idle at TT          57.373 / 1.683 mW       56.603 / 1.680 mW
+Idle to workload ratio                         2.93%                   2.97%
+Static drop, VDD / VSS                         1.41% / 1.30%           1.33% / 1.30%
+Global routing, edges one track over           116                     99
+Largest timing-model difference                7.2 ps                  6.9 ps
+=============================================  ======================  ======================
+
+The figures of the base come from base sign-off 1 (``signoff run signoff/coe_spare.toml``) and its
+own checks, and the bin's from bin sign-off 2 and release 1.2 second sign-off. The spares draw
+leakage only, the same in both runs, and are counted in the standard-cell power of the idle
+figures. The chip's grid must hold its own drop to 0.67% with the base. The base's views come
+from its routed database with ``make spare-views`` into ``build/spare/views/``, and
+``make spare-check-views`` runs the view check, with the abstract held equal to release 1.1's, and
+the timing-model check at 833 ps.
+
 Departures and open items
 -------------------------
 

@@ -470,14 +470,15 @@ the placer works around them. The grid has a pitch of 16 um in three regions and
 The two bands at the edges hold the densest registers per area outside the channels (460 to 540
 registers in a 20 um tile, against 300 to 400 in the middle, in bin sign-off 2's layout). The lane
 band takes the dense pitch because a grid over the whole height put two of its rows on the macros
-and left most lanes only two clusters within reach (design review, spare plan rows). The 24 um
+and left most lanes only two clusters within reach (design review, row R5-02). The 24 um
 grid over the two macro rows meets mostly macros. Each pin channel of a macro gets a column of
-clusters down its middle at the 16 um pitch, two to a channel, because the channels hold the
+clusters down its middle at the 16 um pitch, at least two to a channel, because the channels hold the
 macros' bus registers and queue entries (up to 100 in a 10 um tile) and the grid meets them only
 by chance. A grid point within 8 um of a channel point is dropped, so that no place gets two
 clusters.
 
-A grid point over a macro, its 2 um halo or a placement blockage gets no cluster. A cluster
+A grid point over a macro, its 2 um halo or a placement blockage gets no cluster, so the
+two east-end channels, which are kept free of logic (section Routing room below), hold none. A cluster
 takes the nearest two rows near its grid point where it overlaps no tap, keeps 5 um from the die
 edges that carry pins and 1 um beyond a macro's halo on its pin edge. Two channel points west of
 the south-west partial-sum macro, where the channel facing the topology macro is 5.4 um wide,

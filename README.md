@@ -7,7 +7,8 @@ request. It takes two 512-bit AXI4-Stream intakes, reduces one beat per cycle
 in sixteen FP32 and INT32 lanes behind sixteen partial-sum register files, and
 is configured through a 32-bit AHB-Lite register window. It is built in ASAP7
 at a 1.1 GHz core clock with the long-life grade applied, and in a 1.2 GHz
-speed bin of the same function, die and pins.
+speed bin of the same function, die and pins, which is also laid out with
+spare cells as a base for metal-only changes.
 
 ![routed layout](runs/coe_routed.png)
 
@@ -52,6 +53,17 @@ timing-model checks passed on all three in the same clone. The first
 sign-off of release 1.2, at commit `963310a`, judged the bin before the hold
 trim (`runs/2026-12-25_release12.rst`), and this run replaces it.
 
+The base for metal-only changes is the bin laid out again with 1,232 spare
+cells in 77 clusters, placed and fixed ahead of the logic on a grid that
+follows the registers (`spare/`, plan section Spare cells). It takes the
+bin's RTL, constraints and limits, and keeps its die, pins and M9 straps and
+its LEF abstract equal to release 1.1's. Base sign-off 1, the whole sign-off
+command with `signoff/coe_spare.toml --record` on base layout 3 in the
+working tree at commit `15a985b`, ended with `SIGNOFF PASS coe_spare: 29
+passed`, and the base's own checks, the spare check among them, passed
+(`runs/2026-12-25_spare_base.rst`). Its global routing still ends with edges
+over (see below).
+
 Two misses stand in `signoff/pending` under the project's own keys, for every
 layout, since ECO 1 leaves the grid and the global routing of layout 9 as
 they are and the bin keeps the grid:
@@ -61,12 +73,16 @@ they are and the bin keeps the grid:
   x 118 um, y 33 um) and 1.30% on VSS (at the step tracker's configuration
   macro). That meets the specification's 2% per rail but is over the plan's
   1% share of the block, so the chip's grid must keep its drop to 0.71%, or
-  0.59% with the bin.
+  0.59% with the bin. The base reads 1.33% on VDD and 1.30% on VSS, both at
+  the configuration macro.
   Layout 8, with M5 straps over the macros, read 1.02%.
 - `grt_overflow`: global routing of layout 9 ends with 1 gcell edge one track
-  over, at the progress macro's pin edge (22 after its first pass), and that
-  of the bin with 116 edges one track over. Detailed routing leaves no
-  violation on either.
+  over, at the progress macro's pin edge (22 after its first pass), that
+  of the bin with 116 edges one track over, and that of the base with 99,
+  over the two east-end partial-sum macros on M6. Four attempts on the base
+  reached 44 at best, and the item stays open with that figure
+  (`runs/2026-12-25_spare_base.rst`). Detailed routing leaves no violation
+  on any layout.
 
 **RTL freeze.** The RTL of release 1.0 is frozen at commit `748d8ae`, on the
 floorplan of a 211.410 x 140.940 um die and a 209.250 x 138.780 um core,
@@ -100,43 +116,52 @@ row says otherwise. Release 1.0's figures are in `runs/2026-12-24_signoff5.rst`;
 the release 1.0 column says so. The bin's figures come from release 1.2 second sign-off, the run
 of `make signoff` in a clean clone of commit `3149884` (`runs/2026-12-25_release12_second.rst`),
 which gave the same figures as bin sign-off 2 in the working tree at commit `84722da`
-(`runs/2026-12-25_bin1200.rst`).
+(`runs/2026-12-25_bin1200.rst`). The base's figures come from base sign-off 1 and its own checks,
+on base layout 3 in the working tree at commit `15a985b` (`runs/2026-12-25_spare_base.rst`); its
+bench, coverage and mutants are those of the bin's RTL, which it shares. The spares are counted
+apart from the logic cells, and their power (0.0013 mW of leakage at TT) is inside the idle
+figure.
 
-| Target | Specification | Release 1.1 | Release 1.0, where it differs | 1.2 GHz bin | Source |
-|---|---|---|---|---|---|
-| Core clock, setup at SS with the grade | 909 ps (bin: 833 ps), slack >= 0 | +25.3 ps | +26.6 ps | +15.9 ps | sign-off slack, func SS |
-| Hold at every corner, both modes | slack >= 0 | +3.3 ps (FF) | | +6.5 ps (FF) | sign-off slack |
-| Fabric clock | 2.0 ns | met in both modes | | met in both modes | sign-off slack |
-| Sustained reduce rate | >= 95% of one beat per cycle | 100% (1,000 beats per 1,000 cycles) | | 100% | bench run workload |
-| Last contribution to first payload beat | <= 9 cycles | 9 cycles | | 9 cycles | bench run workload |
-| Chunk-interleaved rate | stated, not bounded | 400 beats per 1,000 cycles | | 400 | bench run interleave |
-| Size | about 78,000 cells, 20 macros | 92,510 logic cells routed, 20 macros | 92,404 | 93,568, 20 macros | SLVT check |
-| Outline | 1.5:1, 62% starting utilization | 211.4 x 140.9 um, 1.500, 62.2% | | the same die and core | floorplan; sign-off frozen |
-| SLVT share | <= 35% of cells | 4.70% of 92,510 logic cells | 4.71% | 14.11% | `scripts/check_slvt_share.tcl` |
-| Data transition at SS | <= 110 ps | 0 pins over, worst 101.8 ps | | 0 pins over, worst 102.1 ps | sign-off electrical |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supplies on M1 rails, M8 and M9, no supply wire on M2 to M7 | | the same | sign-off routing; floorplan check |
-| Static IR drop | <= 2% per rail | 1.29% VDD, 1.26% VSS (plan's block share 1%: missed) | | 1.41% VDD, 1.30% VSS (share missed) | sign-off ir |
-| DRC, LVS | clean | clean in the sampled windows; LVS passes | | the same | sign-off drc, lvs |
-| Router DRC, overflow | 0 | 0 after the ECO's routing; layout 9 ends global routing 1 edge over | | 0; global routing ends 116 edges over | routing; `runs/2026-12-24_macro_stacks.rst` |
-| Clock trunk below M6 | 0 um outside vias and pin access | 0.000 um | | 0.000 um | grade layer check |
-| Equivalence | routed netlist equal to the RTL | proved against the patched RTL | against the 1.0 RTL | proved against the bin's RTL | sign-off equiv, rtl; `make equiv` |
-| Coverage | 90% of lines and branches | 98.9% lines, 98.1% branches | | 98.9% lines, 98.3% branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | | 28 of 30, 18 of 20 | sign-off mutants |
-| Clock slew at every tree pin | <= 60 ps at SS | 55.0 ps (TT 49.4, FF 47.3), both modes | | 51.3 ps (TT 42.1, FF 40.3) | `scripts/check_clock_slew.tcl` |
-| Idle power ratio | <= 15% of full load | 2.26% (idle 1.146 mW, workload 50.615 mW, standard cells at TT) | 2.26% | 2.93% (idle 1.683 mW, workload 57.373 mW) | `make idle-power`, routed netlist simulated |
-| ECO size (the ECO's own goals) | at most 157 cells added, none removed or moved, at most 331 nets rerouted | 106 added, 0 removed, 0 moved, 0 resized, 228 nets rerouted | n/a | n/a | sign-off frozen, goals |
-| Drop-in (the bin's [frozen] table) | ports, pins, pin order, outline and M9 of the routed 1.1 layout | n/a | n/a | 5 of 5 items passed; LEF abstract equal to 1.1's | sign-off frozen; `make bin-check-views` |
+| Target | Specification | Release 1.1 | Release 1.0, where it differs | 1.2 GHz bin | Base for metal-only changes | Source |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS with the grade | 909 ps (bin: 833 ps), slack >= 0 | +25.3 ps | +26.6 ps | +15.9 ps | +12.1 ps | sign-off slack, func SS |
+| Hold at every corner, both modes | slack >= 0 | +3.3 ps (FF) |  | +6.5 ps (FF) | +3.3 ps (FF) | sign-off slack |
+| Fabric clock | 2.0 ns | met in both modes |  | met in both modes | met in both modes | sign-off slack |
+| Sustained reduce rate | >= 95% of one beat per cycle | 100% (1,000 beats per 1,000 cycles) |  | 100% | 100% | bench run workload |
+| Last contribution to first payload beat | <= 9 cycles | 9 cycles |  | 9 cycles | 9 cycles | bench run workload |
+| Chunk-interleaved rate | stated, not bounded | 400 beats per 1,000 cycles |  | 400 | 400 | bench run interleave |
+| Size | about 78,000 cells, 20 macros | 92,510 logic cells routed, 20 macros | 92,404 | 93,568, 20 macros | 94,388 logic cells and 1,232 spare cells (77 clusters), 20 macros | SLVT check |
+| Outline | 1.5:1, 62% starting utilization | 211.4 x 140.9 um, 1.500, 62.2% |  | the same die and core | the same die and core | floorplan; sign-off frozen |
+| SLVT share | <= 35% of cells | 4.70% of 92,510 logic cells | 4.71% | 14.11% | 13.36% (spares apart) | `scripts/check_slvt_share.tcl` |
+| Data transition at SS | <= 110 ps | 0 pins over, worst 101.8 ps |  | 0 pins over, worst 102.1 ps | 0 pins over, worst 104.1 ps | sign-off electrical |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supplies on M1 rails, M8 and M9, no supply wire on M2 to M7 |  | the same | the same | sign-off routing; floorplan check |
+| Static IR drop | <= 2% per rail | 1.29% VDD, 1.26% VSS (plan's block share 1%: missed) |  | 1.41% VDD, 1.30% VSS (share missed) | 1.33% VDD, 1.30% VSS (share missed) | sign-off ir |
+| DRC, LVS | clean | clean in the sampled windows; LVS passes |  | the same | the same | sign-off drc, lvs |
+| Router DRC, overflow | 0 | 0 after the ECO's routing; layout 9 ends global routing 1 edge over |  | 0; global routing ends 116 edges over | 0; global routing ends 99 edges over | routing; `runs/2026-12-24_macro_stacks.rst` |
+| Clock trunk below M6 | 0 um outside vias and pin access | 0.000 um |  | 0.000 um | 0.000 um | grade layer check |
+| Equivalence | routed netlist equal to the RTL | proved against the patched RTL | against the 1.0 RTL | proved against the bin's RTL | proved against the bin's RTL | sign-off equiv, rtl; `make equiv` |
+| Coverage | 90% of lines and branches | 98.9% lines, 98.1% branches |  | 98.9% lines, 98.3% branches | 98.9% lines, 98.3% branches (the bin's RTL) | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 |  | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 (the bin's RTL) | sign-off mutants |
+| Clock slew at every tree pin | <= 60 ps at SS | 55.0 ps (TT 49.4, FF 47.3), both modes |  | 51.3 ps (TT 42.1, FF 40.3) | 54.3 ps (TT 48.4, FF 46.6) | `scripts/check_clock_slew.tcl` |
+| Idle power ratio | <= 15% of full load | 2.26% (idle 1.146 mW, workload 50.615 mW, standard cells at TT) | 2.26% | 2.93% (idle 1.683 mW, workload 57.373 mW) | 2.97% (idle 1.680 mW, workload 56.603 mW, the spares' 0.0013 mW in each) | `make idle-power`, routed netlist simulated |
+| ECO size (the ECO's own goals) | at most 157 cells added, none removed or moved, at most 331 nets rerouted | 106 added, 0 removed, 0 moved, 0 resized, 228 nets rerouted | n/a | n/a | n/a | sign-off frozen, goals |
+| Drop-in (the bin's [frozen] table) | ports, pins, pin order, outline and M9 of the routed 1.1 layout | n/a | n/a | 5 of 5 items passed; LEF abstract equal to 1.1's | 5 of 5 items passed; LEF abstract equal to 1.1's | sign-off frozen; `make bin-check-views` |
 
 ## Building
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through the sign-off command, the lane unit test, the four-state simulation, the idle clock-gate run, the trunk layer check on its bad and good cases, the flow through routing, the early sign-off, the floorplan and scan check, the routed-layout check in both modes, the SLVT share, equivalence, the scan-shift simulation, the hand-off views with their check and the timing-model check, ECO 1 (its bench through the sign-off command, its layout, its decode nets and the equivalence of its routed netlist with the patched RTL), and the 1.2 GHz bin (its bench through the sign-off command, its flow through detailed routing, its early sign-off, the equivalence of its routed netlist with its RTL, and the builder comparison with its bad cases), each with its bad case where it has one; it ends with one `ci: N passed, N failed` line (36 steps, 1,415 s in the CI run of release 1.2's second sign-off, beside part of the release run) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through the sign-off command, the lane unit test, the four-state simulation, the idle clock-gate run, the trunk layer check on its bad and good cases, the flow through routing, the early sign-off, the floorplan and scan check, the routed-layout check in both modes, the SLVT share, equivalence, the scan-shift simulation, the hand-off views with their check and the timing-model check, ECO 1 (its bench through the sign-off command, its layout, its decode nets and the equivalence of its routed netlist with the patched RTL), the 1.2 GHz bin (its bench through the sign-off command and the builder comparison with its bad cases), and the base for metal-only changes in place of the bin's layout (its flow through detailed routing, its early sign-off, the equivalence of its routed netlist with the bin's RTL, and the spare check with its two bad cases), each with its bad case where it has one; it ends with one `ci: N passed, N failed` line (36 steps, 1,415 s in the CI run of release 1.2's second sign-off, beside part of the release run) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route` | the flow stages; each reruns only when its inputs' content changes |
-| `make signoff` | all three layouts from the sources: release 1.0's layout with the whole sign-off command (`signoff/coe.toml`) and the own checks, then ECO 1 on it with its own sign-off configuration (`signoff/coe_eco.toml`) and the same own checks (`make eco-signoff`), then the 1.2 GHz bin with `signoff/coe_1200.toml` and its own checks (`make bin-signoff`); it passes only when all three read `SIGNOFF PASS` and every own check passes |
+| `make signoff` | all four layouts from the sources: release 1.0's layout with the whole sign-off command (`signoff/coe.toml`) and the own checks (`make signoff-base`), then ECO 1 on it with its own sign-off configuration (`signoff/coe_eco.toml`) and the same own checks (`make eco-signoff`), then the 1.2 GHz bin with `signoff/coe_1200.toml` and its own checks (`make bin-signoff`), then the base for metal-only changes with `signoff/coe_spare.toml` and its own checks (`make spare-signoff`); it passes only when all four read `SIGNOFF PASS` and every own check passes |
 | `make bin` | the 1.2 GHz bin: ECO 1's patched RTL with the patches in `bin1200/` applied to a copy in `build/1200/src/`, laid out with the stages of release 1.0 and the bin's settings into `build/1200/`; its detailed routing ends with the hold trim (`bin1200/hold_trim.tcl`) |
 | `make bin-signoff`, `bin-checks` | the bin's layout, the sign-off command with the bin's configuration, and the own checks on the bin's layout (those of release 1.0, the idle clock gates, the floorplan and scan check and the builder comparison) |
 | `make bin-views`, `bin-check-views`, `bin-abstract-bad` | the views of release 1.1 and of the bin, the view check with the bin's abstract held equal to release 1.1's and the timing-model check at 833 ps, and the abstract check on a copy with one pin moved, which must fail |
+| `make spare` | the base for metal-only changes: the bin's RTL laid out with the bin's settings and `spare/config.mk` into `build/spare/`, with the spare clusters fixed ahead of the logic (`spare/spares.tcl`), the east-end pin channels kept free of logic at global placement (`spare/channels.tcl`), and a setup repair after the bin's routed repair and hold trim (`spare/post_route.tcl`) |
+| `make spare-signoff`, `spare-checks` | the base's layout, the sign-off command with `signoff/coe_spare.toml`, and the bin's own checks on the base with the spare check |
+| `make check-spares`, `spares-bad` | the spares against the plan (count of each kind and of whole clusters, inputs on tie cells, open outputs, fixed places, reach from every register to the nearest cluster, clusters within reach of each unit), and the same check on a copy with a floating spare input and on one without a cluster, which must fail |
+| `make spare-views`, `spare-check-views` | the views of the base, the view check with the abstract held equal to release 1.1's and the timing-model check at 833 ps |
+| `make congestion-picture`, `spare-congestion-picture` | the overflowed gcell edges of a layout's last global route over its macros and cell density, into `runs/` |
 | `make builder-compare`, `builder-compare-bad` | the bin's work-request builder against release 1.1's on random traffic, and the same run on two broken copies, which must fail |
 | `make bin-clock-report` | insertion delay and skew of the bin's clocks on its sign-off parasitics |
 | `make hold-on-setup`, `bin-hold-on-setup` | the hold buffers on the setup paths within 100 ps at SS, whether each end that starts at a register needs them for its hold at FF, and where its branch could leave from ahead of them |
@@ -187,6 +212,17 @@ the sign-off command took 40 to 50 min a layout.
   `u_rx_intake/u_gate_slot_0`, bin sign-off 2). A root gate takes its clock
   at the end of the trunk, ahead of its registers, while the port budget
   counts from their mean arrival.
+- The base's spare flip-flops are plain flip-flops outside the scan chains,
+  so a change that uses one adds an unscanned register, which its record
+  must list (design review, R5-05). An unused spare flip-flop is unclocked,
+  and the routed check accepts exactly those pins.
+- CI builds the base in place of the bin's layout, to stay near 30 minutes;
+  the bin's layout is built and judged by `make signoff` (design review,
+  R5-08).
+- The base's tightest setup end is the receive slot gate's enable, as on the
+  bin. Its flow reads the constraints again on the routed tree before a
+  setup repair, since the flow had read that path 16 ps early (+12.1 ps at
+  sign-off; `runs/2026-12-25_spare_base.rst`). Its hold keeps +3.3 ps at FF.
 - The bin's equivalence check proves its routed netlist against its own RTL.
   Its RTL is tied to release 1.1 by the locked bench and by the random
   builder comparison, which is not a proof, because the bin's entry gates
@@ -274,10 +310,11 @@ main hold records and documents; none of them changes a layout.
 | `tests/` | the lane unit testbench, the four-state, scan-shift and builder-comparison testbenches, and small test inputs |
 | `constraints/` | SDC by mode (`func`, `shift`), and those of the 1.2 GHz bin in `constraints/1200/` |
 | `bin1200/` | the 1.2 GHz bin's layout settings, hooks and timing patches |
+| `spare/` | the base's layout settings, spare placement and hooks |
 | `grade/` | the long-life grade and its clock-trunk layer check |
 | `flow/` | the flow's settings and Tcl library |
 | `scripts/` | the floorplan and scan check, and other own checks |
-| `signoff/` | the sign-off configurations of release 1.0 (`coe.toml`), of ECO 1 (`coe_eco.toml`) and of the 1.2 GHz bin (`coe_1200.toml`), the specification's limits and the open items |
+| `signoff/` | the sign-off configurations of release 1.0 (`coe.toml`), of ECO 1 (`coe_eco.toml`), of the 1.2 GHz bin (`coe_1200.toml`) and of the base (`coe_spare.toml`), the specification's limits and the open items |
 | `doc/` | the plan, the interface specification, the review table and the integration notes |
 | `runs/` | the run table, run records, layout pictures, the sign-off figures (`signoff.csv`) and the worst paths of each release (`runs/paths/`) |
 | `tools/` | everything that names the tools |
