@@ -895,6 +895,11 @@ congestion-picture:
 spare-congestion-picture:
 	$(MAKE) --no-print-directory $(SPARE_SETTINGS) congestion-picture
 
+# the base's hold buffers on its setup paths within 100 ps, on the parasitics of its sign-off run
+.PHONY: spare-hold-on-setup
+spare-hold-on-setup:
+	$(MAKE) --no-print-directory $(SPARE_SETTINGS) hold-on-setup
+
 # the base in CI: its flow through detailed routing, the early sign-off on its placement, the proof of its routed
 # netlist against the bin's RTL, and the spare check with its bad cases
 .PHONY: check-spare-base

@@ -164,7 +164,7 @@ figure.
 | `make congestion-picture`, `spare-congestion-picture` | the overflowed gcell edges of a layout's last global route over its macros and cell density, into `runs/` |
 | `make builder-compare`, `builder-compare-bad` | the bin's work-request builder against release 1.1's on random traffic, and the same run on two broken copies, which must fail |
 | `make bin-clock-report` | insertion delay and skew of the bin's clocks on its sign-off parasitics |
-| `make hold-on-setup`, `bin-hold-on-setup` | the hold buffers on the setup paths within 100 ps at SS, whether each end that starts at a register needs them for its hold at FF, and where its branch could leave from ahead of them |
+| `make hold-on-setup`, `bin-hold-on-setup`, `spare-hold-on-setup` | the hold buffers on the setup paths within 100 ps at SS, whether each end that starts at a register needs them for its hold at FF, and where its branch could leave from ahead of them |
 | `make eco` | ECO 1: the patches in `eco/` applied to a copy in `build/eco/src/`, the patched RTL synthesized for the proofs, and the change made on the routed 1.0 database by `flow/lib/eco.tcl` into `build/eco/` |
 | `make eco-signoff`, `eco-checks` | the ECO's layout, the sign-off command with the ECO's configuration, and the own checks on the ECO's layout with the patched RTL and bench |
 | `make eco-decode-nets` | the 1.0 decode nets that the ECO's gates read, found again by simulating the routed 1.0 netlist |
@@ -206,7 +206,12 @@ the sign-off command took 40 to 50 min a layout.
   above sign-off. The trim moved 282 branches, copied 5 gates and took out
   400 buffers. Its third round still moved two branches, and it stops
   there (`make bin-hold-on-setup`, bin sign-off 2; run 7 of
-  `runs/2026-12-25_bin1200.rst`).
+  `runs/2026-12-25_bin1200.rst`). On the base the same trim moved 218
+  branches and took out 250 buffers, and more ends stay behind: of the
+  2,778 setup ends within 100 ps, 896 start at a register and 368 of those
+  run through hold buffers, 46 of them without needing them at FF, and
+  1,786 of the 1,882 port ends run through hold buffers
+  (`make spare-hold-on-setup`, base sign-off 1).
 - The bin's tightest setup ends are the enables of the intake slot clock
   gates, which a valid input reaches within the cycle (+15.9 ps at
   `u_rx_intake/u_gate_slot_0`, bin sign-off 2). A root gate takes its clock
