@@ -104,3 +104,36 @@ Router violations             0             0             0
 
 Not run on layouts 1 and 2: the whole sign-off command and the own checks other than the spare
 check.
+
+Base sign-off 1
+---------------
+
+``signoff run signoff/coe_spare.toml --record`` on layout 3 in the working tree at commit
+``15a985b`` ended with ``SIGNOFF PASS coe_spare: 29 passed; not applicable: antenna, rebuilt,
+levels, faults, record`` and wrote 22 figures into ``runs/signoff.csv``:
+
+::
+
+  setup/func/SS: 0.012109 ns, rx_tvalid to u_rx_intake/u_gate_slot_0.u_cell/ENA
+  ir drop/VDD 1.3337 % (at most 2), 9.34 mV at u_tracker/u_config.u_macro
+  frozen ports, pins, pin_order, outline, layer/M9: 0 changes
+  rtl registers 18494 of 18494 registers' next states proved equal to the RTL
+
+The sign-off command's equivalence and rtl checks proved the routed netlist, spares included,
+against the synthesized netlist and the bin's RTL with no entry for the spares: their outputs
+drive nothing, so no output or register depends on them. The spares draw 1.34 uW of leakage in
+the workload at TT (sum of ``spare_*`` in the sign-off's power by instance).
+
+The base's own checks (``make spare-checks``) then passed on 19 of 21 steps. Two failed and were
+mended in the checks, not in the layout:
+
+- idle-power: ``over 1% of nets lack parasitics in workload and idle``, 1.41%. Of the 1,384
+  drivers without parasitics, 1,155 were the spares' open outputs. The check now leaves out open
+  outputs (1,184 with the adders' unused carries), which have no wire, and reads 0.20% and
+  ``idle_power_ratio: PASS 2.97% (idle 1.680 mW, workload 56.603 mW)``.
+- floorplan-check: ``scan_cells: FAIL 18487 scan flops, 64 clock gates, 154 other flops``, the
+  spare flip-flops. The check now counts them apart and passes 14 of 14.
+
+Both steps and the idle-power bad case passed when run again on the same layout. The spare check
+passed with its two bad cases, and the routed check in both modes with its bad cases, accepting
+the 154 unclocked pins of the spare flip-flops.
