@@ -234,7 +234,7 @@ proc place_spares {} {
     [grid $west_band $east_band $north_bottom [$core yMax] $pitch] \
     [grid $east_band [$core xMax] [$core yMin] [$core yMax] $dense_pitch]]
 
-  # grid points over a macro or its halo get no cluster
+  # grid points over a macro, its halo or a placement blockage get no cluster
   proc over_macro {x y} {
     foreach inst $::macros {
       set box [$inst getBBox]
