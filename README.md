@@ -64,6 +64,15 @@ passed`, and the base's own checks, the spare check among them, passed
 (`runs/2026-12-25_spare_base.rst`). Its global routing still ends with edges
 over (see below).
 
+Release 1.3 holds all four layouts and is **signed off**. `make signoff` in a
+clean clone of commit `4ee5368` with an empty HOME built the four layouts
+from the sources and ended with `SIGNOFF PASS` on `coe` (28 passed),
+`coe_eco` (29), `coe_1200` (29) and `coe_spare` (29), and every own check
+passed on each, in 205 min (release 1.3 sign-off,
+`runs/2026-12-25_release13.rst`). `make views` with the view and
+timing-model checks passed on all four in the same clone, the bin's and the
+base's abstracts equal to release 1.1's.
+
 Two misses stand in `signoff/pending` under the project's own keys, for every
 layout, since ECO 1 leaves the grid and the global routing of layout 9 as
 they are and the bin keeps the grid:
@@ -98,6 +107,7 @@ straps.
 |---|---|---|---|
 | 1.0 | `f7f8c4d` | whole sign-off 5: `make signoff` in a clean clone, `SIGNOFF PASS coe: 28 passed` (`runs/2026-12-24_signoff5.rst`) | `ir_block_share`, `grt_overflow` |
 | 1.1 | `4376d59` | release 1.1 sign-off: `make signoff` in a clean clone, `SIGNOFF PASS coe: 28 passed` and `SIGNOFF PASS coe_eco: 29 passed` (`runs/2026-12-25_release11.rst`) | `ir_block_share`, `grt_overflow` |
+| 1.3 | `4ee5368` | release 1.3 sign-off: `make signoff` in a clean clone, `SIGNOFF PASS` on `coe` (28 passed), `coe_eco` (29), `coe_1200` (29) and `coe_spare` (29) (`runs/2026-12-25_release13.rst`) | `ir_block_share`, `grt_overflow` |
 | 1.2 | `3149884` | release 1.2 second sign-off: `make signoff` in a clean clone, `SIGNOFF PASS` on `coe` (28 passed), `coe_eco` (29) and `coe_1200` (29) (`runs/2026-12-25_release12_second.rst`); it replaces the first sign-off at `963310a` (`runs/2026-12-25_release12.rst`) | `ir_block_share`, `grt_overflow` |
 
 At hand-off each release is tagged on its commit:
@@ -106,6 +116,7 @@ At hand-off each release is tagged on its commit:
 git tag -a v1.0 f7f8c4d -m "Orsayn-COE release 1.0"
 git tag -a v1.1 4376d59 -m "Orsayn-COE release 1.1, ECO 1"
 git tag -a v1.2 3149884 -m "Orsayn-COE release 1.2, 1.2 GHz bin"
+git tag -a v1.3 4ee5368 -m "Orsayn-COE release 1.3, base for metal-only changes"
 ```
 
 ## Targets and results
@@ -117,8 +128,10 @@ the release 1.0 column says so. The bin's figures come from release 1.2 second s
 of `make signoff` in a clean clone of commit `3149884` (`runs/2026-12-25_release12_second.rst`),
 which gave the same figures as bin sign-off 2 in the working tree at commit `84722da`
 (`runs/2026-12-25_bin1200.rst`). The base's figures come from base sign-off 1 and its own checks,
-on base layout 3 in the working tree at commit `15a985b` (`runs/2026-12-25_spare_base.rst`); its
-bench, coverage and mutants are those of the bin's RTL, which it shares. The spares are counted
+on base layout 3 in the working tree at commit `15a985b` (`runs/2026-12-25_spare_base.rst`), and
+release 1.3 sign-off, the run of `make signoff` in a clean clone of commit `4ee5368`
+(`runs/2026-12-25_release13.rst`), gave them again; its bench, coverage and mutants are those of
+the bin's RTL, which it shares. The spares are counted
 apart from the logic cells, and their power (0.0013 mW of leakage at TT) is inside the idle
 figure.
 
@@ -176,8 +189,8 @@ figure.
 | `make check-routed`, `equiv`, `four-state`, `scan-shift`, `check-clock-slew`, `check-idle-gates`, `idle-power` | the project's own checks on the RTL and the routed layout |
 
 Results go to `build/`, which may be a link to a cache folder. `make signoff`
-of the three layouts took 150 min (release 1.2 second sign-off), of which
-the sign-off command took 40 to 50 min a layout.
+of the four layouts took 205 min (release 1.3 sign-off), of which the
+sign-off command took 37 to 48 min a layout.
 
 ## Open items and known weaknesses
 
@@ -277,19 +290,21 @@ the sign-off command took 40 to 50 min a layout.
 
 ## Release
 
-Release 1.2 is commit `3149884`; release 1.1 is commit `4376d59` and
-release 1.0 commit `f7f8c4d`. No tag is in the repository as carried: the
-commands under Releases make them at hand-off. From a clean checkout of
-`3149884` with an empty HOME, `make signoff` ended with exit 0 after building
-and judging all three layouts (`SIGNOFF PASS coe: 28 passed; not applicable:
-lock, frozen, antenna, rebuilt, levels, faults`, `SIGNOFF PASS coe_eco: 29
-passed` and `SIGNOFF PASS coe_1200: 29 passed; not applicable: lock,
-antenna, rebuilt, levels, faults`), all 14, 16 and 19 own-check steps
-passed, and `make views` with the view and timing-model checks passed for
-each layout, the bin's abstract equal to release 1.1's. `.ci/run` in another
-clean clone of the same commit gave `ci: 36 passed, 0 failed` in 1,415 s. The
-routed DEFs of layout 9 and the ECO equal those of releases 1.0 and 1.1, and
-the bin's that of bin sign-off 2 (sha256 `b3765d9d...`). Two
+Release 1.3 is commit `4ee5368`; release 1.2 is commit `3149884`, release 1.1
+commit `4376d59` and release 1.0 commit `f7f8c4d`. No tag is in the
+repository as carried: the commands under Releases make them at hand-off.
+From a clean checkout of `4ee5368` with an empty HOME, `make signoff` ended
+with exit 0 after building and judging all four layouts (`SIGNOFF PASS coe:
+28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`,
+`SIGNOFF PASS coe_eco: 29 passed`, `SIGNOFF PASS coe_1200: 29 passed` and
+`SIGNOFF PASS coe_spare: 29 passed; not applicable: lock, antenna, rebuilt,
+levels, faults`), all 14, 16, 19 and 21 own-check steps passed, and `make
+views` with the view and timing-model checks passed for each layout, the
+bin's and the base's abstracts equal to release 1.1's. `.ci/run` in clean
+clones of `0e6463a` and `20ba5d0` gave `ci: 38 passed, 0 failed` in 1,410 s
+and 1,215 s. The routed DEFs of layout 9, the ECO and the bin equal those of
+releases 1.0, 1.1 and 1.2 (sha256 `4bedec6f...`, `ea4301c7...`,
+`b3765d9d...`), and the base's that of base sign-off 1 (`940ae4d6...`). Two
 misses stay open with every release, in `signoff/pending`: the block's share
 of static drop and the global-routing edges (see Status). Later commits on
 main hold records and documents; none of them changes a layout.
