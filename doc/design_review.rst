@@ -68,6 +68,12 @@ bin sign-off 1         The 1.2 GHz bin: layout runs                    the whole
                                                                        bin's configuration (``SIGNOFF PASS``,
                                                                        29 passed) and the bin's own checks on
                                                                        its routed layout, in the working tree
+release 1.3 sign-off   Release 1.3: sign-off from a clean checkout     ``make signoff`` in a clean clone of
+                                                                       commit ``4ee5368``: all four layouts,
+                                                                       the whole sign-off command on each
+                                                                       (``SIGNOFF PASS``, 28, 29, 29 and 29
+                                                                       passed) and the own checks on each,
+                                                                       the spare check on the base among them
 base sign-off 1        The base for metal-only changes: layout runs    the whole sign-off command with
                                                                        ``signoff/coe_spare.toml --record``
                                                                        (``SIGNOFF PASS``, 29 passed) and the
@@ -652,7 +658,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        prefix, with the reason beside the line, and the plan states it
        (section Spare cells).
      - own check routed-func and routed-shift on the base
-     - fixed, passed in the own checks of base sign-off 1 (base layout 3)
+     - fixed, passed in the own checks of base sign-off 1 and release 1.3 sign-off
    * - R5-02
      - Spare plan. A change at lane 5 (an enable and a 4-bit counter with a
        compare) found two clusters within 25 um of 159 of the lane's 254

@@ -597,7 +597,7 @@ Largest timing-model difference                7.2 ps                  6.9 ps
 =============================================  ======================  ======================
 
 The figures of the base come from base sign-off 1 (``signoff run signoff/coe_spare.toml``) and its
-own checks, and the bin's from bin sign-off 2 and release 1.2 second sign-off. The spares draw
+own checks, which release 1.3 sign-off gave again, and the bin's from bin sign-off 2 and release 1.2 second sign-off. The spares draw
 leakage only, the same in both runs, and are counted in the standard-cell power of the idle
 figures. The chip's grid must hold its own drop to 0.67% with the base. The base's views come
 from its routed database with ``make spare-views`` into ``build/spare/views/``, and
