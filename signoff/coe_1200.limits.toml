@@ -96,10 +96,10 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
-# sustained reduce rate as a share of one beat per 16/LANES cycles
+# sustained reduce rate as a share of one beat per 16/LANES cycles, the lowest of the runs that measure it
 [[goal]]
 figure = "reduce_rate_pct"
-value = "bench_beats_per_kcycle * 1.6 / bench_lanes"
+value = "bench_min_beats_per_kcycle * 1.6 / bench_lanes"
 min = 95.0
 
 # last contribution at the receive port to the first payload beat of its send

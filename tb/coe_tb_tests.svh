@@ -645,6 +645,44 @@
 
   // 5: barriers and roots
 
+  // sustained rate of one-chunk windows taken in turn, so that every beat ends a step and no chunk
+  // is named again for 48 beats: 24 collectives with one child on rx and 24 with the local rank on
+  // lc, every third a barrier
+  task automatic one_chunk_rate();
+    setup_t leaf [48];
+    int lanes;
+    int rounds;
+    longint rate;
+    longint idle_cycles;
+    longint first;
+    rounds = 60;
+    read_lanes(lanes);
+    for (int k = 0; k < 48; k++) begin
+      leaf[k] = stimulus::new_setup(k, OP_SUM, 1'(k % 2), k < 24 ? 1 : 0, k >= 24, 2 * k, 1);
+      leaf[k].barrier = (k % 3 == 0);
+      configure(leaf[k]);
+    end
+    first = total_accepted();
+    for (int r = 0; r < rounds; r++) begin
+      for (int k = 0; k < 24; k++) begin
+        push(INTAKE_RX, stimulus::beat_for(leaf[k], INTAKE_RX, 0, 1, 0, r));
+        push(INTAKE_LC, stimulus::beat_for(leaf[24 + k], INTAKE_LC, 0, 0, 0, r));
+      end
+    end
+    while (total_accepted() < first + 200) @(posedge core_clk);
+    measure_rate(1000, rate, idle_cycles);
+    if (idle_cycles != 0) fail($sformatf("the bench left an intake empty for %0d cycles of the window", idle_cycles));
+    drain(4000, "one-chunk windows");
+    for (int k = 0; k < 48; k++) begin
+      leaf[k].step = (leaf[k].step + rounds) % 256;
+      check_progress(leaf[k].collective);
+    end
+    check_error_counters();
+
+    $display("FIGURE beats_per_kcycle %0d", rate);
+    if (rate * 16 < 950 * lanes) fail($sformatf("beats that each end a step reduced at %0d per 1000 cycles", rate));
+  endtask
+
   task automatic test_barrier();
     setup_t barrier;
     setup_t lone;
@@ -696,6 +734,8 @@
     check_progress(inner.collective);
     for (int w = 0; w < 4; w++) reg_check(16'h4000 + 16'(16 * root.template_index + 4 * w));
     check_error_counters();
+
+    one_chunk_rate();
   endtask
 
   // 6: abort and re-enable
