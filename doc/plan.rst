@@ -197,10 +197,9 @@ issues in a cycle.
 Credit rule
 ^^^^^^^^^^^
 
-A beat issues only when, for the send queue and for the completion queue
-alike, the queue's registered occupancy plus the beats in IS to S4 is below
-nine. A full queue stops issue, and the intakes' ready falls once their
-buffers fill.
+A beat issues only when the send queue's registered occupancy plus the beats
+in IS to S4 is below nine, and the completion queue's is below ten. A full
+queue stops issue, and the intakes' ready falls once their buffers fill.
 
 Register-window slots
 ^^^^^^^^^^^^^^^^^^^^^
@@ -228,8 +227,8 @@ Clocking
 
 ``core_clk`` enters at the middle of the north edge, above the north macro
 row. A buffered trunk on M7 and M6 alone carries it to the clock pins of the
-59 root clock gates of ``core_clk`` (``ICGx2_ASAP7_75t_L`` inside
-``coe_clock_gate``; ``hclk`` has 5 more, 64 in all), each
+60 root clock gates of ``core_clk`` (``ICGx2_ASAP7_75t_L`` inside
+``coe_clock_gate``; ``hclk`` has 5 more, 65 in all), each
 placed at the centre of the logic it serves. Each register and macro clock pin
 is behind exactly one root gate and synthesis infers no further gates, so the
 trunk is the whole network from the port to the gates. Below each gate the
@@ -248,7 +247,7 @@ Tracker, intake and crossing control, synchronizers    1      always
 Partial-sum macros, four to a gate                     4      a read from IS or a write from S4
 Step-state, topology and template macros               3      a lookup or a register slot
 Builder                                                1      an entry present or written
-Send-queue and completion-queue entries                18     a write to that entry
+Send-queue and completion-queue entries                19     a write to that entry
 =====================================================  =====  ======================================
 
 A gate's enable is formed in the cycle before the edge that it passes. The
@@ -598,10 +597,14 @@ Queue depth
 
 A queue entry freed at an edge is seen at IS in the next cycle, and a beat
 issued against it passes the seven registers IS to S4 and is written at WB.
-Nine credits, one for each of the seven stages, the write-back and the beat
-issuing, keep a queue moving at one entry per cycle while its port is ready,
-and let it absorb the beats in flight while the port is not. Each queue
-therefore has nine entries.
+A queue must absorb every beat in flight while its port is not ready, so the
+credit counts the seven stages and the beat issuing on top of the entries
+held. At one beat per cycle with the ports ready, a send entry is written at
+WB and transfers at e9, so the send queue holds one entry and nine entries
+keep it moving. A completion that follows a send is presented only after the
+send has transferred, at e10, so it holds its entry for two cycles, and
+beats that each end a step keep two completions queued. The completion
+queue therefore has ten entries, and the send queue nine.
 
 Latency
 ^^^^^^^

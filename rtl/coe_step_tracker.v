@@ -344,10 +344,10 @@ module coe_step_tracker (
   wire rx_ready = rx_head_valid & (rx_tag_bad | ~(rx_busy | rx_row_busy | rx_behind | rx_held));
   wire lc_ready = lc_head_valid & (lc_tag_bad | ~(lc_busy | lc_row_busy | lc_behind | lc_held));
 
-  // credit check
+  // credit check, nine send entries and ten completion entries
   wire [4:0] send_demand = {1'b0, sq_count} + {2'b00, in_flight};
   wire [4:0] completion_demand = {1'b0, cq_count} + {2'b00, in_flight};
-  wire       credit_ok = (send_demand <= 5'd8) & (completion_demand <= 5'd8);
+  wire       credit_ok = (send_demand <= 5'd8) & (completion_demand <= 5'd9);
 
   // arbitration
   wire lc_earlier = lc_head_slot ? rx_order_before[1] : rx_order_before[0];

@@ -46,6 +46,7 @@ module coe_wr_builder (
 );
 
   localparam STORE = 8;
+  localparam CPL_STORE = 9;
 
   // send entry: payload, rank, payload flag and the descriptor less its zero bits
   localparam SEND_WIDTH = 512 + 16 + 1 + 121;
@@ -162,15 +163,17 @@ module coe_wr_builder (
   wire [SEND_WIDTH-1:0] new_send = {wb_payload, wb_rank, ~wb_barrier, new_descriptor};
   wire [CPL_WIDTH-1:0] new_cpl = {wb_cpl_data[56:8], wb_cpl_data[1:0]};
 
-  // each queue is a head entry, which drives the ports, and eight stored entries
+  // each queue is a head entry, which drives the ports, and its stored entries
+  // the completion queue stores one more, because a completion that follows a send is presented only after
+  // the send has transferred, so it holds its entry for two cycles at the full rate
   reg [STORE-1:0] send_write_sel;
   reg [STORE-1:0] send_read_sel;
   reg [3:0]       send_stored;
   reg [3:0]       send_count;
   reg             desc_pending;
   reg             payload_pending;
-  reg [STORE-1:0] cpl_write_sel;
-  reg [STORE-1:0] cpl_read_sel;
+  reg [CPL_STORE-1:0] cpl_write_sel;
+  reg [CPL_STORE-1:0] cpl_read_sel;
   reg [3:0]       cpl_stored;
   reg [3:0]       cpl_count;
   reg             cpl_held;
@@ -190,7 +193,7 @@ module coe_wr_builder (
 
   // stored send entries
   wire [STORE*SEND_WIDTH-1:0] send_masked;
-  wire [STORE*CPL_WIDTH-1:0]  cpl_masked;
+  wire [CPL_STORE*CPL_WIDTH-1:0] cpl_masked;
 
   genvar i;
   generate
@@ -280,19 +283,19 @@ module coe_wr_builder (
   wire cpl_head_load = cpl_pop | cpl_bypass;
 
   // sends still ahead of each stored completion
-  reg [3:0] sends_ahead [0:STORE-1];
+  reg [3:0] sends_ahead [0:CPL_STORE-1];
   reg [3:0] oldest_ahead;
   integer k;
 
   always @(*) begin
     oldest_ahead = 4'd0;
-    for (k = 0; k < STORE; k = k + 1) begin
+    for (k = 0; k < CPL_STORE; k = k + 1) begin
       oldest_ahead = oldest_ahead | (sends_ahead[k] & {4{cpl_read_sel[k]}});
     end
   end
 
   always @(posedge ctl_clk) begin
-    for (k = 0; k < STORE; k = k + 1) begin
+    for (k = 0; k < CPL_STORE; k = k + 1) begin
       if (rst) begin
         sends_ahead[k] <= 4'd0;
       end else if (cpl_push & cpl_write_sel[k]) begin
@@ -310,7 +313,7 @@ module coe_wr_builder (
 
   // stored completion entries
   generate
-    for (i = 0; i < STORE; i = i + 1) begin : cpl_entry
+    for (i = 0; i < CPL_STORE; i = i + 1) begin : cpl_entry
       wire entry_clk;
       reg  [CPL_WIDTH-1:0] entry;
 
@@ -333,7 +336,7 @@ module coe_wr_builder (
 
   always @(*) begin
     cpl_oldest = {CPL_WIDTH{1'b0}};
-    for (j = 0; j < STORE; j = j + 1) begin
+    for (j = 0; j < CPL_STORE; j = j + 1) begin
       cpl_oldest = cpl_oldest | cpl_masked[j*CPL_WIDTH +: CPL_WIDTH];
     end
   end
@@ -355,8 +358,8 @@ module coe_wr_builder (
 
   always @(posedge ctl_clk) begin
     if (rst) begin
-      cpl_write_sel <= {{(STORE-1){1'b0}}, 1'b1};
-      cpl_read_sel <= {{(STORE-1){1'b0}}, 1'b1};
+      cpl_write_sel <= {{(CPL_STORE-1){1'b0}}, 1'b1};
+      cpl_read_sel <= {{(CPL_STORE-1){1'b0}}, 1'b1};
       cpl_stored <= 4'd0;
       cpl_count <= 4'd0;
       cpl_held <= 1'b0;
@@ -364,10 +367,10 @@ module coe_wr_builder (
       cpl_head_ahead <= 4'd0;
     end else begin
       if (cpl_push) begin
-        cpl_write_sel <= {cpl_write_sel[STORE-2:0], cpl_write_sel[STORE-1]};
+        cpl_write_sel <= {cpl_write_sel[CPL_STORE-2:0], cpl_write_sel[CPL_STORE-1]};
       end
       if (cpl_pop) begin
-        cpl_read_sel <= {cpl_read_sel[STORE-2:0], cpl_read_sel[STORE-1]};
+        cpl_read_sel <= {cpl_read_sel[CPL_STORE-2:0], cpl_read_sel[CPL_STORE-1]};
       end
       cpl_stored <= cpl_stored + {3'd0, cpl_push} - {3'd0, cpl_pop};
       cpl_count <= cpl_count + {3'd0, wb_cpl} - {3'd0, cpl_retire};
