@@ -273,9 +273,16 @@ routed_check = env MODE=$(1) SDC=$(2) ODB=$(3) DRC_REPORT=$(4) SPEF=$(ROUTED_SPE
   LIBS_SLOW="$(SYNTH_LIBS)" LIBS_FAST="$(FAST_LIBS)" $(run_layout_script) scripts/check_routed.tcl
 
 check-routed:
-	@$(call check_step,routed-func,$(call routed_check,func,$(CONSTRAINT_DIR)/coe_func.sdc,$(BUILD)/final.odb,$(ROUTED_DRC)))
-	@$(call check_step,routed-shift,$(call routed_check,shift,$(CONSTRAINT_DIR)/coe_shift.sdc,$(BUILD)/final.odb,$(ROUTED_DRC)))
+	@$(call check_step,routed-func,$(MAKE) --no-print-directory routed-func)
+	@$(call check_step,routed-shift,$(MAKE) --no-print-directory routed-shift)
 	@$(call check_step,routed-bad-cases,$(MAKE) --no-print-directory routed-bad)
+
+.PHONY: routed-func routed-shift
+routed-func:
+	@$(call routed_check,func,$(CONSTRAINT_DIR)/coe_func.sdc,$(BUILD)/final.odb,$(ROUTED_DRC))
+
+routed-shift:
+	@$(call routed_check,shift,$(CONSTRAINT_DIR)/coe_shift.sdc,$(BUILD)/final.odb,$(ROUTED_DRC))
 
 # the same check on a damaged copy of the layout, a constraint that matches nothing, a clock
 # too fast for the layout and a router violation; each must fail
@@ -686,13 +693,15 @@ eco-decode-nets-bad:
 	@! $(call decode_nets,$(ECO)/decode-bad/final.v) > $(ECO)/decode-bad/check.log 2>&1
 	@grep "FAIL errcnt_offset" $(ECO)/decode-bad/check.log
 
-# ECO 1 in CI: its bench on the patched RTL through the sign-off command, its layout on the routed 1.0 database, and
-# the proof of its routed netlist against the patched RTL
+# ECO 1 in CI: its bench on the patched RTL through the sign-off command, its layout on the routed 1.0 database, the
+# routed check of that layout in both modes, and the proof of its routed netlist against the patched RTL
 .PHONY: check-eco
 check-eco:
 	@$(call check_step,eco-bench,$(MAKE) --no-print-directory eco-src && \
 	  signoff run signoff/coe_eco.toml -j 8 --only lock$(comma)design$(comma)bench --out build/signoff-ci-eco)
 	@$(call check_step,eco-layout,$(MAKE) --no-print-directory eco)
+	@$(call check_step,eco-routed-func,$(MAKE) --no-print-directory $(ECO_SETTINGS) routed-func)
+	@$(call check_step,eco-routed-shift,$(MAKE) --no-print-directory $(ECO_SETTINGS) routed-shift)
 	@$(call check_step,eco-decode-nets,$(MAKE) --no-print-directory eco-decode-nets)
 	@$(call check_step,eco-decode-nets-bad-case,$(MAKE) --no-print-directory eco-decode-nets-bad)
 	@$(call check_step,eco-equivalence,$(MAKE) --no-print-directory $(ECO_SETTINGS) equiv)
@@ -900,11 +909,14 @@ spare-congestion-picture:
 spare-hold-on-setup:
 	$(MAKE) --no-print-directory $(SPARE_SETTINGS) hold-on-setup
 
-# the base in CI: its flow through detailed routing, the early sign-off on its placement, the proof of its routed
-# netlist against the bin's RTL, and the spare check with its bad cases
+# the base in CI: its flow through detailed routing, the routed check in both modes with the bin's constraints, the
+# early sign-off on its placement, the proof of its routed netlist against the bin's RTL, and the spare check with
+# its bad cases
 .PHONY: check-spare-base
 check-spare-base:
 	@$(call check_step,spare-flow-to-route,$(MAKE) --no-print-directory spare)
+	@$(call check_step,spare-routed-func,$(MAKE) --no-print-directory $(SPARE_SETTINGS) routed-func)
+	@$(call check_step,spare-routed-shift,$(MAKE) --no-print-directory $(SPARE_SETTINGS) routed-shift)
 	@$(call check_step,spare-signoff-early,signoff run signoff/coe_spare.toml --early $(SPARE)/placed.def --out build/signoff-early-spare)
 	@$(call check_step,spare-equivalence,$(MAKE) --no-print-directory $(SPARE_SETTINGS) equiv)
 	@$(MAKE) --no-print-directory check-spares
