@@ -557,6 +557,11 @@ clock-report:
 	ANALYZE='$(run_layout_script)' NETLIST=$(BUILD)/final.v WORK=$(CLOCK_REPORT) CONSTRAINT_DIR=$(CONSTRAINT_DIR) \
 	  $(if $(CLOCK_SLEW_PARASITICS),PARASITICS=$(CLOCK_SLEW_PARASITICS)) tclsh scripts/clock_report.tcl
 
+# routed wire of each clock layer on the trunk and below the root gates
+.PHONY: clock-layers
+clock-layers:
+	@python3 scripts/clock_layers.py $(BUILD)/final.def
+
 # hold buffers on the setup paths within 100 ps at SS, by where each path starts, and whether the ends that
 # start at a register need them for their own hold at FF, on the sign-off parasitics
 .PHONY: hold-on-setup
@@ -678,7 +683,7 @@ eco-checks:
 	  check-scan-shift check-four-state check-idle-gates
 
 # the decode nets that the change script reads, found again by simulating the routed 1.0 netlist; it must fail on a
-# copy whose ERRCNT offset gate is an OR
+# copy whose ERRCNT offset inverter is a buffer
 .PHONY: eco-decode-nets eco-decode-nets-bad
 decode_nets = python3 scripts/eco_decode_nets.py $(1) $(filter-out %fake%,$(SYNTH_LIBS))
 
@@ -687,7 +692,7 @@ eco-decode-nets:
 
 eco-decode-nets-bad:
 	@mkdir -p $(ECO)/decode-bad
-	@sed 's/^ AND3x1_ASAP7_75t_SL \\u_regs\/_0504_ / OR3x1_ASAP7_75t_SL \\u_regs\/_0504_ /' $(ECO_START)/final.v \
+	@sed 's/^ INVx1_ASAP7_75t_SL \\u_regs\/_0474_ / BUFx2_ASAP7_75t_SL \\u_regs\/_0474_ /' $(ECO_START)/final.v \
 	  > $(ECO)/decode-bad/final.v
 	@! cmp -s $(ECO_START)/final.v $(ECO)/decode-bad/final.v
 	@! $(call decode_nets,$(ECO)/decode-bad/final.v) > $(ECO)/decode-bad/check.log 2>&1

@@ -80,6 +80,10 @@ Ports
      - K, K
      - scan chains, K given in the plan
 
+``hclk`` may run at 100 to 500 MHz and may stop while no AHB-Lite transfer is
+in progress. ``core_clk`` may stop once the engine has been idle for 32
+cycles, and a core-side access then waits for it.
+
 Every handshake follows AXI4-Stream rules: a transfer happens at a rising
 edge of ``core_clk`` with valid and ready both high. Once the engine asserts
 ``wr_valid``, ``tx_tvalid`` or ``cpl_valid``, it holds the valid and the data
@@ -139,7 +143,9 @@ advances by one (modulo 256), the step's host completion is queued, and the
 chunks-completed count returns to zero.
 
 A barrier collective uses a one-chunk window. Its beats carry data that is
-ignored, and its send entry has no payload beat.
+ignored, and its send entry has no payload beat. A larger window is not
+refused, and each of its chunks then completes without a payload beat, the
+step advancing after all of them.
 
 Each source contributes to a chunk once per step. The engine does not detect a
 second contribution from one source; it counts as another arrival.
@@ -152,8 +158,9 @@ step is rejected (below), so a rank that runs ahead loses its contribution.
 Checks and rejection
 ^^^^^^^^^^^^^^^^^^^^
 
-Every beat is accepted at its port. It is then checked in this order, and the
-first check that fails gives its class.
+Every beat is accepted at its port. It is then checked in this order, against
+the steps and counts that every beat issued before it has left, and the first
+check that fails gives its class.
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +187,9 @@ first check that fails gives its class.
        source rank differs from ``RANK``
 
 A rejected beat changes no partial sum, count or step. Its class counter
-(``ERRCNT``) increments, and an error completion is queued. A rejected beat
-is never held, so it cannot block its intake.
+(``ERRCNT``) increments, and an error completion is queued. A beat with
+reserved tag bits set or a collective above 63 waits at issue only for room
+in the queues. Other rejected beats wait like any beat.
 
 Arithmetic
 ^^^^^^^^^^
@@ -224,8 +232,9 @@ is not associative, the order is part of the result: a chunk holding 2^24
 that receives -2^24 and then 1.0 gives 1.0.
 
 Beats of different chunks may issue in another order than they were accepted,
-because a beat whose chunk is still in the adder waits while the other intake
-goes on. Each intake issues its own beats in order.
+because a beat waits while its chunk is still in the adder or while a write of
+1 to its collective's ``ENABLE`` is served, and the other intake goes on. Each
+intake issues its own beats in order.
 
 Throughput and latency
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -235,9 +244,10 @@ together, when no beat names a chunk that is still in the adder, as in
 traffic that arrives a packet of consecutive chunks at a time. Beats that name
 one chunk back to back are reduced at one every four cycles.
 
-From the transfer of a chunk's last contribution at ``rx_`` to the transfer
-of its payload beat at ``tx_`` is nine cycles or fewer when the beat waits for
-no other beat and ``tx_tready``, ``wr_ready`` and ``cpl_ready`` are high.
+From the transfer of a chunk's last contribution at ``rx_`` or ``lc_`` to
+the transfer of its payload beat at ``tx_`` is nine cycles or fewer when the
+beat waits for no other beat and ``tx_tready``, ``wr_ready`` and
+``cpl_ready`` are high.
 
 Send descriptor
 ---------------
@@ -330,7 +340,7 @@ that step's last send.
 Backpressure
 ^^^^^^^^^^^^
 
-The send queue and the completion queue hold nine entries each. A beat issues
+The send queue holds nine entries and the completion queue ten. A beat issues
 only when each queue has room for it and for every beat already between issue
 and write-back. A full queue therefore stops issue, and then the intakes,
 whose ready falls once their two-entry buffers are full. Nothing is lost.
@@ -342,8 +352,8 @@ The engine is busy at a clock edge when a valid is high at ``rx_``, ``lc_``,
 ``wr_``, ``tx_`` or ``cpl_``, when an AHB-Lite transfer is in its address or
 data phase, or when either reset is asserted. Otherwise it is idle.
 
-Every register and macro takes its clock through one of 64 root clock gates,
-59 on ``core_clk`` and 5 on ``hclk``. Eight of them are always open: they
+Every register and macro takes its clock through one of 65 root clock gates,
+60 on ``core_clk`` and 5 on ``hclk``. Eight of them are always open: they
 clock the core reset synchronizer and the control registers of the intakes,
 the tracker, the builder, the register window and the crossing, six on
 ``core_clk`` and two on ``hclk``. Every other gate passes no edge after the
@@ -394,7 +404,8 @@ word read as zero and ignore writes.
 
 Fabric registers answer with no wait state. A core-side access inserts wait
 states while the request crosses to ``core_clk``, is served between two beats
-of the pipeline, and its answer crosses back.
+of the pipeline, also while full queues stop issue, and its answer crosses
+back.
 
 Engine registers
 ^^^^^^^^^^^^^^^^
@@ -423,8 +434,8 @@ Engine registers
      - ``STATUS``
      - RO
      - bit 0 the core side is in reset; bit 1 a core-side request is in
-       flight, which stays set for a few ``hclk`` cycles after the answer
-       while the handshake closes
+       flight, which stays set for at most two ``hclk`` cycles after the
+       answer while the handshake closes, with both clocks running
    * - 0x40 to 0x50
      - ``ERRCNT1`` to ``ERRCNT5``
      - RO, write clears; core side
@@ -568,13 +579,17 @@ Resets
 arrival count and error counter, and empties both intake buffers, the
 pipeline and both queues. Beats accepted before it and entries not yet
 transferred are lost. Window bases and sizes, configuration, topology,
-templates, steps and partial sums are not cleared. ``rx_tready``,
+templates, steps, the counts of ``PROGRESS`` and partial sums are not
+cleared. ``rx_tready``,
 ``lc_tready``, ``wr_valid``, ``tx_tvalid`` and ``cpl_valid`` are low while
 the synchronized reset is asserted. During a core reset the register window
 answers fabric registers as usual and ERROR at every core-side offset, and a
 core-side access in flight when the reset is seen answers ERROR. Such a
 write may already have been performed, which is the one case in which an
-ERROR does not leave the state unchanged.
+ERROR does not leave the state unchanged. A core-side access whose address
+phase falls in the first two ``hclk`` cycles after ``core_rst_n`` falls counts
+as in flight when the reset is seen. Later ones answer ERROR and change
+nothing.
 
 ``hresetn`` resets the register window directly, with no synchronizer. It
 clears ``SCRATCH`` and abandons any AHB-Lite transfer in progress. A

@@ -228,26 +228,34 @@ Clocking
 ``core_clk`` enters at the middle of the north edge, above the north macro
 row. A buffered trunk on M7 and M6 alone carries it to the clock pins of the
 60 root clock gates of ``core_clk`` (``ICGx2_ASAP7_75t_L`` inside
-``coe_clock_gate``; ``hclk`` has 5 more, 65 in all), each
+``coe_clock_gate``). ``hclk`` has 5 more, for the address phase, the
+crossing's request and response and two always open, 65 in all. Each gate is
 placed at the centre of the logic it serves. Each register and macro clock pin
 is behind exactly one root gate and synthesis infers no further gates, so the
 trunk is the whole network from the port to the gates. Below each gate the
-tree is built on M2 to M5 and balanced against the other gates' trees. The
+tree is routed on M4 to M7, with M2 and M3 only where it reaches the
+registers' and macros' clock pins, and is balanced against the other gates'
+trees. On the routed layouts of release 1.4 a third of the tree's wire lies on
+M2 and M3, 27 to 29% on M4 and M5, and 37 to 41% on M6 and M7 (make
+clock-layers). The
 macros' clock pins are balanced with the flip-flops under the same gate,
 because the read path into OP assumes that their clock arrives with the
 flops'.
 
 =====================================================  =====  ======================================
-Root gates of ``core_clk`` (planned)                   Count  Open for
+Root gates of ``core_clk``                             Count  Open for
 =====================================================  =====  ======================================
 Reduce lanes                                           16     a beat entering the lane or in a stage
-Intake buffers                                         2      a transfer at the port or a pop at IS
-Tracker IS, RD and OP, arrival counters                3      a beat issuing or in the stage ahead
-Tracker, intake and crossing control, synchronizers    1      always
+Intake slots, two to an intake                         4      a transfer into that slot
+Tracker IS and the stages RD to S3                     2      a beat issuing or in the stage ahead
+Tracker tables, service, step state and topology       4      a lookup, write or register slot
+Arrival counters                                       1      a count written or cleared
 Partial-sum macros, four to a gate                     4      a read from IS or a write from S4
-Step-state, topology and template macros               3      a lookup or a register slot
-Builder                                                1      an entry present or written
-Send-queue and completion-queue entries                19     a write to that entry
+Template macro and its register answer                 2      a lookup or a register slot
+Send queue, head and eight stored entries              9      a write to that entry
+Completion queue, head and nine stored entries         10     a write to that entry
+Crossing request and response                          2      a request taken or answered
+Reset synchronizer and the units' control registers    6      always
 =====================================================  =====  ======================================
 
 A gate's enable is formed in the cycle before the edge that it passes. The
@@ -601,10 +609,16 @@ A queue must absorb every beat in flight while its port is not ready, so the
 credit counts the seven stages and the beat issuing on top of the entries
 held. At one beat per cycle with the ports ready, a send entry is written at
 WB and transfers at e9, so the send queue holds one entry and nine entries
-keep it moving. A completion that follows a send is presented only after the
-send has transferred, at e10, so it holds its entry for two cycles, and
-beats that each end a step keep two completions queued. The completion
-queue therefore has ten entries, and the send queue nine.
+keep it moving. A completion that follows a send is presented in the cycle
+after the send transfers, so it transfers at e10 and holds its entry for two
+cycles, and beats that each end a step keep two completions queued. The
+completion queue therefore has ten entries, and the send queue nine. No
+register may be added between the send's transfer and ``cpl_valid``, since a
+third queued completion would stop issue one cycle in eleven.
+
+Each completion keeps the number of sends queued ahead of it, at most nine in
+four bits. The count falls by one at each send transfer and stops at zero,
+and the completion is presented once it reads zero.
 
 Latency
 ^^^^^^^

@@ -4,5 +4,5 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# clock nets are routed on M5 and above, not at the platform's mean
+# clock nets are routed on M4 to M7, and their wire is taken as M5 rather than at the platform's mean
 set_wire_rc -clock -layer M5
