@@ -192,6 +192,9 @@ route final: $(BUILD)/route.done
 clean:
 	rm -rf $(BUILD)
 
+# SIGNOFF_FLAGS=--record writes each layout's figures into runs/signoff.csv
+SIGNOFF_FLAGS :=
+
 # sign-off: release 1.0's layout from the sources, then ECO 1 on it, then the 1.2 GHz bin and the base for metal-only
 # changes; each gets the sign-off command and the project's own checks on its routed layout, and all four must pass
 .PHONY: signoff signoff-base check-clock-slew
@@ -206,7 +209,7 @@ signoff:
 # the clock slew check reads the parasitics that the sign-off run extracts
 signoff-base:
 	$(MAKE) --no-print-directory route
-	signoff run signoff/coe.toml 2>&1 | tee build/signoff.log
+	signoff run signoff/coe.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log
 	rm -rf $(CHECKS)
 	$(MAKE) --no-print-directory check-routed check-slvt check-clock-slew check-idle-power check-equiv check-scan-shift check-four-state
 	@cat $(CHECKS)/summary
@@ -670,7 +673,7 @@ ECO_SETTINGS = BUILD=$(ECO) RTL="$(ECO_RTL)" CHECKS=$(ECO_CHECKS) EQUIV=build/eq
 .PHONY: eco-signoff eco-checks
 eco-signoff:
 	$(MAKE) --no-print-directory eco
-	signoff run signoff/coe_eco.toml 2>&1 | tee build/signoff_eco.log
+	signoff run signoff/coe_eco.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_eco.log
 	rm -rf $(ECO_CHECKS)
 	$(MAKE) --no-print-directory $(ECO_SETTINGS) eco-checks
 	@cat $(ECO_CHECKS)/summary
@@ -744,7 +747,7 @@ bin:
 # its RTL and the bench of release 1.1
 bin-signoff:
 	$(MAKE) --no-print-directory bin
-	signoff run signoff/coe_1200.toml 2>&1 | tee build/signoff_1200.log
+	signoff run signoff/coe_1200.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_1200.log
 	rm -rf build/checks-1200
 	$(MAKE) --no-print-directory $(BIN_SETTINGS) bin-checks
 	@cat build/checks-1200/summary
@@ -862,7 +865,7 @@ spare-grt:
 # sign-off of the base: the sign-off command with its configuration, and the bin's own checks with the spare check
 spare-signoff:
 	$(MAKE) --no-print-directory spare
-	signoff run signoff/coe_spare.toml 2>&1 | tee build/signoff_spare.log
+	signoff run signoff/coe_spare.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_spare.log
 	rm -rf build/checks-spare
 	$(MAKE) --no-print-directory $(SPARE_SETTINGS) spare-checks
 	@cat build/checks-spare/summary

@@ -11,17 +11,18 @@ ALL = (1 << VECTORS) - 1
 # signals that the ECO's change script reads, with the net it names and that net's polarity; a signal
 # matches a net that equals it, or its inverse, in every vector
 USED = {
-    "format_ok": ("\\u_regs/_0197_", 0),
-    "transfer_in_slot": ("\\u_regs/_0170_", 1),
-    "errcnt_offset": ("\\u_regs/_0206_", 1),
-    "fabric_read": ("\\u_regs/_0221_", 1),
-    "region_errors": ("\\u_tracker/_16803_", 1),
-    "decode_state": ("\\u_tracker/_05907_", 1),
-    "word0": ("\\u_tracker/_05899_", 0),
-    "word1": ("\\u_tracker/_05895_", 0),
+    "base_high_match": ("\\u_regs/_0210_", 1),
+    "format_low_fault": ("\\u_regs/_0218_", 1),
+    "transfer_in_slot": ("\\u_regs/_0172_", 1),
+    "errcnt_offset": ("\\u_regs/_0181_", 1),
+    "fabric_read": ("\\u_regs/_0224_", 1),
+    "region_errors": ("\\u_tracker/_16814_", 1),
+    "decode_state": ("\\u_tracker/_05903_", 1),
+    "word0": ("\\u_tracker/_05897_", 1),
+    "word1": ("\\u_tracker/_05893_", 1),
     "word2": ("\\u_tracker/_06085_", 1),
-    "word3": ("\\u_tracker/_06121_", 1),
-    "word4": ("\\u_tracker/_06156_", 1),
+    "word3": ("\\u_tracker/_06121_", 0),
+    "word4": ("\\u_tracker/_06153_", 1),
 }
 
 
@@ -192,6 +193,9 @@ def main():
                      and v["haddr"] & 3 == 0 and v["hburst"] == 0)
     signals = {
         "format_ok": format_ok,
+        "base_high_match": pack(vectors, lambda v: v["haddr"] >> 20 == v["hbase"] >> 4),
+        "format_low_fault": pack(vectors, lambda v: (v["haddr"] >> 16) & 15 != v["hbase"] & 15 or v["hsize"] != 2
+                                 or v["haddr"] & 3 != 0 or v["hburst"] != 0),
         "transfer_in_slot": decode_slot & transfer,
         "errcnt_offset": pack(vectors, lambda v: (v["haddr"] >> 8) & 0xFF == 0 and (v["haddr"] >> 6) & 3 == 1
                               and (v["haddr"] >> 2) & 0xF <= 4),

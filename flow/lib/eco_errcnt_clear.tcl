@@ -148,14 +148,15 @@ site_of u_regs/error_out
 # names on every rebuild of 1.0; make eco-decode-nets finds each one's function again by simulating that
 # netlist with random values and fails if a name moves, and the equivalence proof of the routed ECO
 # netlist against the patched RTL checks every use.
-# u_regs/_0197_ is the inverse of format_ok, _0170_ a transfer in a decode slot, _0206_ an ERRCNT
-# offset, and _0221_ a fabric register read that decode accepts
-set format_ok [gate window_format_ok INVx1 [list A [existing u_regs/_0197_]]]
+# u_regs/_0210_ is the match of haddr[31:20] with hbase[15:4], _0218_ a bad size, burst or low
+# address bit or a mismatch of haddr[19:16], _0172_ a transfer in a decode slot, _0181_ an ERRCNT
+# offset, and _0224_ a fabric register read that decode accepts
+set format_ok [gate window_format_ok AND2x2 [list A [existing u_regs/_0210_] B [existing u_regs/_0218_ 0]]]
 
 # ERRCNT write: it now opens a core request instead of an ERROR. The old next state of error_out
 # is 1 for such a write exactly when hresetn is high, and it lies beside the gates.
 set old_error_next [[[register u_regs/error_out] findITerm D] getNet]
-set write_ok [gate window_write_ok AND5x2 [list A [existing u_regs/_0170_] B [existing u_regs/_0206_] \
+set write_ok [gate window_write_ok AND5x2 [list A [existing u_regs/_0172_] B [existing u_regs/_0181_] \
   C [port_net hwrite] D [inverse_of u_regs/u_core_reset_sync.stage2] E $format_ok]]
 set no_counter_write [gate window_no_counter_write NAND2x1 [list A $write_ok B $old_error_next]]
 set counter_write [gate window_counter_write INVx1 [list A $no_counter_write]]
@@ -164,16 +165,16 @@ splice window_request OR2x2 u_regs/request_open $counter_write
 
 # ID read: the value's two low bits change from 01 to 10
 set first_word [gate window_first_word NOR2x1 [list A [port_net haddr\[3\]] B [port_net haddr\[2\]]]]
-set no_id_read [gate window_no_id_read NAND2x1 [list A [existing u_regs/_0221_] B $first_word]]
+set no_id_read [gate window_no_id_read NAND2x1 [list A [existing u_regs/_0224_] B $first_word]]
 set id_read [gate window_id_read INVx1 [list A $no_id_read]]
 splice window_id_0 AND2x2 u_regs/read_data\[0\] $no_id_read
 splice window_id_1 OR2x2 u_regs/read_data\[1\] $id_read
 
-# core side: u_tracker/_16803_ is region_errors of the served address, _05907_ the decode state;
+# core side: u_tracker/_16814_ is region_errors of the served address, _05903_ the decode state;
 # region_errors comes from a small inverter, so each group of new loads gets a buffer of its own
 site_of u_tracker/service_state\[0\]
-set service_region [gate service_region_buffer BUFx4 [list A [existing u_tracker/_16803_]]]
-set no_counter_decode [gate service_no_counter_decode NAND3x2 [list A [existing u_tracker/_05907_] \
+set service_region [gate service_region_buffer BUFx4 [list A [existing u_tracker/_16814_]]]
+set no_counter_decode [gate service_no_counter_decode NAND3x2 [list A [existing u_tracker/_05903_] \
   B $service_region C [value_of u_tracker/service_write service_write]]]
 splice service_error AND2x2 u_tracker/service_error $no_counter_decode
 foreach bit {0 1 3} {
@@ -186,8 +187,8 @@ set no_counter_bubble [gate service_no_counter_bubble NAND2x1 [list A [value_of 
 splice service_progress_write AND2x2 u_tracker/op_progress_write $no_counter_bubble
 
 # the clear at OP: counter n is cleared by word n of the region; service address bits 4 to 2 are
-# decoded to words 0 and 1 inverted on nets _05899_ and _05895_, and to words 2 to 4 on _06085_,
-# _06121_ and _06156_
+# decoded to words 0, 1, 2 and 4 on nets _05897_, _05893_, _06085_ and _06153_, and to word 3
+# inverted on _06121_, which has no inverted copy
 set op_bubble [gate service_op_bubble INVx4 [list A [inverse_of u_tracker/op_service_progress]]]
 site_of u_tracker/errors\[2\].count\[0\]
 
@@ -198,9 +199,11 @@ set op_inverter [lindex $::eco_cells end]
 $op_inverter setLocation [expr {(2 * [lindex $op_flop 0] + [lindex $::site 0]) / 3}] \
   [expr {(2 * [lindex $op_flop 1] + [lindex $::site 1]) / 3}]
 $op_inverter setPlacementStatus PLACED
-set counter_region [gate service_counter_region_buffer BUFx4 [list A [existing u_tracker/_16803_]]]
-foreach counter {0 1 2 3 4} word {_05899_ _05895_ _06085_ _06121_ _06156_} polarity {0 0 1 1 1} {
-  set keep [gate service_keep_$counter NAND3x2 [list A $op_bubble B $counter_region C [existing u_tracker/$word $polarity]]]
+set counter_region [gate service_counter_region_buffer BUFx4 [list A [existing u_tracker/_16814_]]]
+set words [list [existing u_tracker/_05897_] [existing u_tracker/_05893_] [existing u_tracker/_06085_] \
+  [gate service_word_3 INVx2 [list A [existing u_tracker/_06121_]]] [existing u_tracker/_06153_]]
+foreach counter {0 1 2 3 4} word $words {
+  set keep [gate service_keep_$counter NAND3x2 [list A $op_bubble B $counter_region C $word]]
   for {set bit 0} {$bit < 16} {incr bit} {
     splice count_${counter}_$bit AND2x2 u_tracker/errors\[$counter\].count\[$bit\] $keep
   }
