@@ -176,14 +176,24 @@ site_of u_tracker/service_state\[0\]
 set service_region [gate service_region_buffer BUFx4 [list A [existing u_tracker/_16814_]]]
 set no_counter_decode [gate service_no_counter_decode NAND3x2 [list A [existing u_tracker/_05903_] \
   B $service_region C [value_of u_tracker/service_write service_write]]]
-splice service_error AND2x2 u_tracker/service_error $no_counter_decode
-foreach bit {0 1 3} {
-  splice service_state_$bit AND2x2 u_tracker/service_state\[$bit\] $no_counter_decode
+
+# the next states come late from small gates, so each AND starts beside its gate and drives the wire
+# to the register itself
+foreach register {service_error service_state[0] service_state[1] service_state[3]} {
+  splice [string map {[ _ ] {}} $register] AND2x2 u_tracker/$register $no_counter_decode
+  set and_gate [lindex $::eco_cells end]
+  foreach iterm [[[$and_gate findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $and_gate setLocation {*}[centre [$iterm getInst]]
+      $and_gate setPlacementStatus PLACED
+    }
+  }
 }
 
-# the bubble's progress write is dropped for a counter write
-set no_counter_bubble [gate service_no_counter_bubble NAND2x1 [list A [value_of u_tracker/rd_service_progress service_read_bubble] \
-  B $service_region]]
+# the bubble's progress write is dropped for a counter write; the copies of the bubble flag are
+# loaded to their slew limit, so the gate takes an inverter of its own
+set no_counter_bubble [gate service_no_counter_bubble NAND2x1 [list A [gate service_read_bubble INVx2 \
+  [list A [inverse_of u_tracker/rd_service_progress]]] B $service_region]]
 splice service_progress_write AND2x2 u_tracker/op_progress_write $no_counter_bubble
 
 # the clear at OP: counter n is cleared by word n of the region; service address bits 4 to 2 are
