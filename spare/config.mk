@@ -11,6 +11,10 @@ export SPARE_EDGE_KEEPOUT = 5
 export SPARE_PIN_EDGE_KEEPOUT = 1
 export SPARE_CLUSTERS = 77
 
+# the bin's clock tree and repair, with the port nets held
+export POST_CTS_TCL = $(project_dir)/spare/clock.tcl
+export SPARE_BIN_CLOCK_TCL = $(project_dir)/bin1200/clock.tcl
+
 export SPARE_REACH_MAX_UM = 25
 export SPARE_REACH_P95_UM = 18
 
