@@ -235,7 +235,7 @@ ci:
 	rm -rf $(CHECKS)
 	$(MAKE) --no-print-directory check-sources check-lane check-four-state check-idle-gates check-grade check-flow \
 	  check-early check-floorplan check-routed check-slvt check-equiv check-scan-shift check-handoff check-eco check-bin \
-	  check-spare-base
+	  check-spare-base check-depth-bench
 	@cat $(CHECKS)/summary
 	@echo "ci: $$(grep -c ' passed$$' $(CHECKS)/summary) passed, $$(grep -c ' failed$$' $(CHECKS)/summary) failed"
 	@! grep -q ' failed$$' $(CHECKS)/summary
@@ -567,7 +567,7 @@ clock-report:
 DEPTH := build/depth
 DEPTH_DESIGN := design.json
 DEPTH_TB := tb
-.PHONY: depth-bench bin-depth-bench
+.PHONY: depth-bench check-depth-bench bin-depth-bench
 depth-bench:
 	@rm -rf $(DEPTH) && mkdir -p $(DEPTH)/tb
 	@cp -r $(DEPTH_TB)/. $(DEPTH)/tb/
@@ -578,6 +578,9 @@ depth-bench:
 	@sed 's#"$(DEPTH_TB)/coe_tb.sv"#"$(DEPTH)/tb/coe_tb.sv"#; s#"$(DEPTH_TB)"#"$(DEPTH)/tb"#' $(DEPTH_DESIGN) > $(DEPTH)/design.json
 	@test "$$(grep -c '"$(DEPTH)/tb' $(DEPTH)/design.json)" = 2 || { echo "depth-bench: the bench is not where it was"; exit 1; }
 	signoff run signoff/coe_depth.toml -D depth=$(DEPTH) -j 8 --only bench$(comma)coverage$(comma)mutants --out $(DEPTH)/signoff
+
+check-depth-bench:
+	@$(call check_step,depth-bench,$(MAKE) --no-print-directory depth-bench)
 
 bin-depth-bench: bin-src
 	$(MAKE) --no-print-directory depth-bench DEPTH=build/depth-1200 DEPTH_DESIGN=bin1200/design.json DEPTH_TB=$(ECO_SRC)/tb
