@@ -47,8 +47,8 @@ export MACRO_POWER_MW        = fakeregfile_128x64 4.0 fakeregfile_64x64 4.0 fake
 export MACRO_STACK_CURRENT   = 0.065
 export MACRO_STACK_CLEARANCE = 2.5
 
-export FLOORPLAN_UTILIZATION = 62
-export FLOORPLAN_ASPECT      = 1.5
+# the die frozen with the RTL of release 1.0, 1.5:1 at 62% starting utilization
+export FLOORPLAN_DIE         = 211.410 140.940
 export REMOVE_ABC_BUFFERS  = 1
 
 # routing layers; M8 and M9 carry the power grid only

@@ -14,22 +14,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# die of 1.5:1 whose core, inside a margin m, holds cells and macros at the utilization:
-# (1.5 h - 2m) (h - 2m) = area / utilization, solved for the die height h
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set aspect $::env(FLOORPLAN_ASPECT)
+# The die was sized with the RTL of release 1.0: 1.5:1, its core inside a margin of four rows holding the
+# cells and macros at 62%, on an even number of rows. It stays so, because a later netlist rounds to other rows.
 set row_height 0.270
-set site_width 0.054
 set margin [expr {4 * $row_height}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-
-# an even number of rows keeps 1.5 h on the site grid
-set rows [expr {2 * round($height / $row_height / 2.0)}]
-set height [expr {$rows * $row_height}]
-set width [expr {$aspect * $height}]
+lassign $::env(FLOORPLAN_DIE) width height
 
 set core_width [expr {$width - 2 * $margin}]
 set core_height [expr {$height - 2 * $margin}]
