@@ -720,7 +720,7 @@ eco-checks:
 	  check-scan-shift check-four-state check-idle-gates
 
 # the decode nets that the change script reads, found again by simulating the routed 1.0 netlist; it must fail on a
-# copy whose ERRCNT offset inverter is a buffer
+# copy whose ERRCNT offset gate is an AND
 .PHONY: eco-decode-nets eco-decode-nets-bad
 decode_nets = python3 scripts/eco_decode_nets.py $(1) $(filter-out %fake%,$(SYNTH_LIBS))
 
@@ -729,7 +729,7 @@ eco-decode-nets:
 
 eco-decode-nets-bad:
 	@mkdir -p $(ECO)/decode-bad
-	@sed 's/^ INVx1_ASAP7_75t_SL \\u_regs\/_0474_ / BUFx2_ASAP7_75t_SL \\u_regs\/_0474_ /' $(ECO_START)/final.v \
+	@sed 's/^ OR2x2_ASAP7_75t_SL \\u_regs\/remap25434 / AND2x2_ASAP7_75t_SL \\u_regs\/remap25434 /' $(ECO_START)/final.v \
 	  > $(ECO)/decode-bad/final.v
 	@! cmp -s $(ECO_START)/final.v $(ECO)/decode-bad/final.v
 	@! $(call decode_nets,$(ECO)/decode-bad/final.v) > $(ECO)/decode-bad/check.log 2>&1

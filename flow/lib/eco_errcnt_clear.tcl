@@ -149,14 +149,16 @@ site_of u_regs/error_out
 # netlist with random values and fails if a name moves, and the equivalence proof of the routed ECO
 # netlist against the patched RTL checks every use.
 # u_regs/_0210_ is the match of haddr[31:20] with hbase[15:4], _0218_ a bad size, burst or low
-# address bit or a mismatch of haddr[19:16], _0172_ a transfer in a decode slot, _0181_ an ERRCNT
-# offset, and _0224_ a fabric register read that decode accepts
+# address bit or a mismatch of haddr[19:16], _0172_ a transfer in a decode slot, _0180_ the inverse of
+# an ERRCNT offset, which has no copy of the offset itself, and _0224_ a fabric register read that
+# decode accepts
 set format_ok [gate window_format_ok AND2x2 [list A [existing u_regs/_0210_] B [existing u_regs/_0218_ 0]]]
 
 # ERRCNT write: it now opens a core request instead of an ERROR. The old next state of error_out
 # is 1 for such a write exactly when hresetn is high, and it lies beside the gates.
 set old_error_next [[[register u_regs/error_out] findITerm D] getNet]
-set write_ok [gate window_write_ok AND5x2 [list A [existing u_regs/_0172_] B [existing u_regs/_0181_] \
+set errcnt_offset [gate window_errcnt_offset INVx1 [list A [existing u_regs/_0180_]]]
+set write_ok [gate window_write_ok AND5x2 [list A [existing u_regs/_0172_] B $errcnt_offset \
   C [port_net hwrite] D [inverse_of u_regs/u_core_reset_sync.stage2] E $format_ok]]
 set no_counter_write [gate window_no_counter_write NAND2x1 [list A $write_ok B $old_error_next]]
 set counter_write [gate window_counter_write INVx1 [list A $no_counter_write]]
@@ -197,7 +199,7 @@ set no_counter_bubble [gate service_no_counter_bubble NAND2x1 [list A [gate serv
 splice service_progress_write AND2x2 u_tracker/op_progress_write $no_counter_bubble
 
 # the clear at OP: counter n is cleared by word n of the region; service address bits 4 to 2 are
-# decoded to words 0, 1, 2 and 4 on nets _05897_, _05893_, _06085_ and _06153_, and to word 3
+# decoded to words 0, 1, 2 and 4 on nets _05897_, _05893_, _06083_ and _06153_, and to word 3
 # inverted on _06121_, which has no inverted copy
 set op_bubble [gate service_op_bubble INVx4 [list A [inverse_of u_tracker/op_service_progress]]]
 site_of u_tracker/errors\[2\].count\[0\]
@@ -210,7 +212,7 @@ $op_inverter setLocation [expr {(2 * [lindex $op_flop 0] + [lindex $::site 0]) /
   [expr {(2 * [lindex $op_flop 1] + [lindex $::site 1]) / 3}]
 $op_inverter setPlacementStatus PLACED
 set counter_region [gate service_counter_region_buffer BUFx4 [list A [existing u_tracker/_16814_]]]
-set words [list [existing u_tracker/_05897_] [existing u_tracker/_05893_] [existing u_tracker/_06085_] \
+set words [list [existing u_tracker/_05897_] [existing u_tracker/_05893_] [existing u_tracker/_06083_] \
   [gate service_word_3 INVx2 [list A [existing u_tracker/_06121_]]] [existing u_tracker/_06153_]]
 foreach counter {0 1 2 3 4} word $words {
   set keep [gate service_keep_$counter NAND3x2 [list A $op_bubble B $counter_region C $word]]
