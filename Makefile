@@ -504,7 +504,7 @@ timing-model-bad:
 	@awk '/^ *(pin|bus|timing) *\(/ { hold = 0 } /^ *(pin|bus) *\(/ { receive = /\("rx_/ } \
 	  /timing_type *: *hold_rising *;/ { hold = receive } \
 	  hold && /^ *(values\()?"/ { split($$0, part, "\""); count = split(part[2], value, ","); text = ""; \
-	    for (i = 1; i <= count; i++) text = text (i > 1 ? "," : "") (value[i] + 10); $$0 = part[1] "\"" text "\"" part[3] } \
+	    for (i = 1; i <= count; i++) text = text (i > 1 ? "," : "") (value[i] + 20); $$0 = part[1] "\"" text "\"" part[3] } \
 	  { print }' $(VIEWS)/coe_FF.lib > $(TIMING_MODEL_BAD)/hold/coe_FF.lib
 	@! cmp -s $(VIEWS)/coe_FF.lib $(TIMING_MODEL_BAD)/hold/coe_FF.lib
 	@! $(call timing_model_check,$(TIMING_MODEL_BAD)/hold,$(TIMING_MODEL_BAD)/hold-work) > $(TIMING_MODEL_BAD)/hold.log 2>&1
@@ -584,6 +584,17 @@ check-depth-bench:
 
 bin-depth-bench: bin-src
 	$(MAKE) --no-print-directory depth-bench DEPTH=build/depth-1200 DEPTH_DESIGN=bin1200/design.json DEPTH_TB=$(ECO_SRC)/tb
+
+# the driving cell's delay into an input port's net at SS and FF, on the views' RC and lumped at the wire's
+# capacitance (LUMPED_FF), the largest term of the timing-model check's input limit
+PORT_NET ?= rx_tuser[21]
+LUMPED_FF ?= 12.2
+.PHONY: port-net-delay
+port-net-delay:
+	@for corner in SS FF; do for net in rc lumped; do libs="$(SYNTH_LIBS)"; test $$corner = FF && libs="$(FAST_LIBS)"; \
+	  printf '%s %s: ' $$corner $$net; LIBS="$$libs" NETLIST=$(BUILD)/final.v SDC=$(CONSTRAINT_DIR)/coe_func.sdc PORT='$(PORT_NET)' \
+	  NET=$$net SPEF=$(VIEWS)/coe_$$corner.spef LUMPED_FF=$(LUMPED_FF) sta -no_splash -exit scripts/port_net_delay.tcl 2>&1 \
+	  | grep ' (in)$$' | awk '{printf "%s ps (%s fF) ", $$3, $$1} END {print ""}' ; done; done
 
 # routed wire of each clock layer on the trunk and below the root gates
 .PHONY: clock-layers

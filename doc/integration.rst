@@ -116,7 +116,7 @@ without derates, because the model carries them. For every port the check compar
 and hold required times of an input and the latest and earliest arrival of an output. It fails
 on a difference beyond the limits below, on a port that only one side times, and on any view
 that it cannot read. ``make timing-model-bad`` runs it on a fast model whose ``rx_`` hold
-constraints are 10 ps later and on the slow model in place of the fast one, and it must fail
+constraints are 20 ps later and on the slow model in place of the fast one, and it must fail
 on both.
 
 The limit is the sum of what differs between the two sides. Only the late output arcs carry a
@@ -130,9 +130,10 @@ Cause of a difference                                       Input  Input  Output
 Interpolation in the model's tables at the port's slew and  0.5    0.5    0.5      0.5
 the 10 fF load (second differences of the tables near
 those points are at most 0.35 ps)
-Driver of a port net, which sees the lumped net in the      3.7    3.2
-model and its RC flat (``rx_tuser[19]``, 11.5 fF: 15.9
-against 12.2 ps at SS, 8.3 against 5.1 ps at FF)
+Driver of a port net, which sees the lumped net in the      6.0    5.8
+model and its RC flat (``rx_tuser[21]``, 12.6 fF over 77
+um on the 1.0 layout of release 1.4: 24.1 against 18.1 ps
+at SS, 14.5 against 8.7 ps at FF, ``make port-net-delay``)
 Driver of the clock pin, the same effect (``core_clk``,     0.3    0.3    0.3      0.3
 3.3 fF)
 Output pin net, lumped in the model and RC flat, at 10 fF                 1.0      1.0
@@ -144,7 +145,7 @@ on the clock and data path to an output pin)
 Setup, hold and early output arcs, whose derates are        0      0      0        0
 exact, and common path pessimism, which port paths from
 the clock pin do not have
-**Limit**                                                   4.5    4.0    8.3      8.3
+**Limit**                                                   6.8    6.6    8.3      8.3
 ==========================================================  =====  =====  =======  =======
 
 The worst difference of each group is given below for inputs and outputs. A positive

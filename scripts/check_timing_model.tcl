@@ -30,7 +30,7 @@ set groups {
 
 # differences allowed between the model and flat timing, in ps, by corner and
 # port direction, as derived in the integration notes
-set tolerance {SS {input 4.5 output 8.3} FF {input 4.0 output 8.3}}
+set tolerance {SS {input 6.8 output 8.3} FF {input 6.6 output 8.3}}
 
 proc group_of {port} {
   foreach {group patterns} $::groups {
