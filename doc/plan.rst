@@ -235,8 +235,8 @@ is behind exactly one root gate and synthesis infers no further gates, so the
 trunk is the whole network from the port to the gates. Below each gate the
 tree is routed on M4 to M7, with M2 and M3 only where it reaches the
 registers' and macros' clock pins, and is balanced against the other gates'
-trees. On the routed layouts of release 1.4 a third of the tree's wire lies on
-M2 and M3, 27 to 29% on M4 and M5, and 37 to 41% on M6 and M7 (make
+trees. On the routed layouts of release 1.4, 34 to 35% of the tree's wire lies
+on M2 and M3, 26 to 29% on M4 and M5, and 37 to 39% on M6 and M7 (make
 clock-layers). The
 macros' clock pins are balanced with the flip-flops under the same gate,
 because the read path into OP assumes that their clock arrives with the
