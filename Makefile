@@ -562,12 +562,12 @@ clock-report:
 
 # The locked backpressure run allows 13 held completions, from nine entries. The completion queue holds ten, so
 # the run fails, and coverage and the mutant run stop with it. This copy of the bench allows 14 in that run alone,
-# and the sign-off command measures bench, coverage and mutants with it, on the 1.0 RTL or, with bin-depth-bench,
-# on the bin's.
+# and the sign-off command measures bench, coverage and mutants with it, on the 1.0 RTL, or with eco-depth-bench
+# and bin-depth-bench on ECO 1's and the bin's.
 DEPTH := build/depth
 DEPTH_DESIGN := design.json
 DEPTH_TB := tb
-.PHONY: depth-bench check-depth-bench bin-depth-bench
+.PHONY: depth-bench check-depth-bench bin-depth-bench eco-depth-bench
 depth-bench:
 	@rm -rf $(DEPTH) && mkdir -p $(DEPTH)/tb
 	@cp -r $(DEPTH_TB)/. $(DEPTH)/tb/
@@ -584,6 +584,9 @@ check-depth-bench:
 
 bin-depth-bench: bin-src
 	$(MAKE) --no-print-directory depth-bench DEPTH=build/depth-1200 DEPTH_DESIGN=bin1200/design.json DEPTH_TB=$(ECO_SRC)/tb
+
+eco-depth-bench: eco-src
+	$(MAKE) --no-print-directory depth-bench DEPTH=build/depth-eco DEPTH_DESIGN=eco/design.json DEPTH_TB=$(ECO_SRC)/tb
 
 # the driving cell's delay into an input port's net at SS and FF, on the views' RC and lumped at the wire's
 # capacitance (LUMPED_FF), the largest term of the timing-model check's input limit
