@@ -22,9 +22,14 @@ builders side by side; it found no fault. Rows R5-01 to R5-09 come from a
 review of the spare-cell plan of the base for metal-only changes, by worked
 cases on the first routed base: a change at a lane, at the work-request
 builder and at the register window, and the routing room and tie nets at
-three clusters. Severity is high for a wrong result, a loss or a
-hang in normal traffic, medium for a wrong budget or a fault in a corner case,
-low for a limitation, and none where the item holds.
+three clusters. Row R6-01 is the credit fault that made the completion queue
+ten entries deep, and rows R6-02 to R6-06 come from a review of that change
+against the requirements and the plan, by worked cases: one-chunk windows at
+the full rate, each output held, barriers, long windows, core reset, the
+latency bound, the east band and the clock plan. Severity is high for a
+wrong result, a loss or a hang in normal traffic, medium for a wrong budget
+or a fault in a corner case, low for a limitation, and none where the item
+holds.
 
 A bench run is a run of the top-level testbench under that name. The sign-off
 command runs every bench run on the RTL and again, from three random start
@@ -79,6 +84,17 @@ base sign-off 1        The base for metal-only changes: layout runs    the whole
                                                                        (``SIGNOFF PASS``, 29 passed) and the
                                                                        base's own checks on base layout 3, in
                                                                        the working tree
+release 1.4 sign-off   Release 1.4: the completion queue's tenth       ``make signoff`` in a clean clone of
+                       entry                                           commit ``0ee54d5``: all four layouts
+                                                                       laid out again, the whole sign-off
+                                                                       command on each and the own checks on
+                                                                       each
+depth stand-in         Release 1.4: the completion queue's tenth       ``make depth-bench`` and
+                       entry                                           ``make bin-depth-bench``: bench,
+                                                                       coverage and mutants through the
+                                                                       sign-off command with the backpressure
+                                                                       run's completion bound at 14, on the
+                                                                       1.0 RTL and the bin's
 CI at ``02913f4``      none (README, section Status)                   ``make ci`` in a fresh clone of commit
                                                                        ``02913f4``, the same layout: 18 of 18
                                                                        steps passed, the floorplan check among
@@ -736,3 +752,65 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
        below the root gate of the logic it joins, never a trunk net.
      - review only, no test
      - stated in the integration notes
+   * - R6-01
+     - Credit rule. Collectives 0 to 47 have one-chunk windows and are taken
+       in turn on both intakes, so every beat ends a step. Each beat writes a
+       send and a completion at WB. The send transfers at e9 and the
+       completion at e10, so two completions stay queued, and the rule
+       (occupancy plus seven in flight below nine) stopped issue one cycle
+       in ten: 900 beats per 1,000 cycles.
+     - medium
+     - The completion queue has ten entries and its credit counts below ten.
+       The send queue keeps nine (plan, sections Credit rule and Queue
+       depth). The backpressure run's bound of 9 to 13 held completions
+       follows nine entries and stands in the pending list.
+     - bench run barrier (one-chunk windows, at least 950 per 1,000 cycles)
+     - fixed, 1,000 per 1,000 cycles in release 1.4 sign-off
+   * - R6-02
+     - Ten entries keep the full rate only if a completion is presented in
+       the cycle after its send transfers. Presented one cycle later, it
+       holds its entry three cycles, and issue stops one cycle in eleven.
+     - medium
+     - The plan states when the completion is presented and that no
+       register may be added there. The RTL presents it so.
+     - bench run barrier, which fails below 950 per 1,000 cycles
+     - stated in the plan, passed in release 1.4 sign-off
+   * - R6-03
+     - The plan's root-gate table added up to 48 gates of ``core_clk``
+       while its text gave 59 (60 with the new entry), and the text gave
+       ``hclk`` five gates without naming them.
+     - medium
+     - The table gives the 60 gates of the routed layouts group by group,
+       and the text names the five of ``hclk``.
+     - make clock-layers, which counts 65 root gates on each routed layout
+     - fixed
+   * - R6-04
+     - The plan did not say whether a queue's head entry has a root gate of
+       its own, so the count of queue gates did not follow.
+     - low
+     - The table gives each queue as a head and its stored entries, each
+       behind its own gate.
+     - review only, no test
+     - fixed
+   * - R6-05
+     - The plan did not say how a completion knows that the sends queued
+       before it have left. With a wrapping sequence number, a completion
+       held at the head while a long window's sends pass it would compare
+       wrongly after half the number range.
+     - low
+     - The plan states the rule that the RTL follows: a count of the sends
+       ahead, at most nine, that falls at each send transfer and stops at
+       zero. No count wraps.
+     - review only; no bench run holds a completion while more than nine
+       sends pass it
+     - stated in the plan, no test
+   * - R6-06
+     - The tenth entry needs about 60 flip-flops and a root gate, which the
+       spares of the base cannot give, and the layout figures of the plan
+       and the integration notes came from nine-entry netlists.
+     - medium
+     - All four layouts are laid out again from the sources, ECO 1 is made
+       again on the new 1.0 layout, and the spare check and global routing
+       are repeated on the new base.
+     - release 1.4 sign-off
+     - fixed

@@ -536,16 +536,15 @@ Routing room
 ^^^^^^^^^^^^
 
 A metal-only change is routed on the tracks that the layout leaves, so the base's global routing
-is meant to end without overflow. On the bin it ended with 116 gcell edges one track over, 100 of
-them over the north-east partial-sum macro and 9 over the south-east one, all on M6, the only
-horizontal layer over a macro, where each supply stack's pad already closes a track in every
-gcell. The logic in the pin channel west of each of those two macros talked to the east band
+is meant to end without overflow. The bin of release 1.3 ended with 116 gcell edges one track
+over, 100 of them over the north-east partial-sum macro and 9 over the south-east one, all on M6,
+the only horizontal layer over a macro, where each supply stack's pad already closes a track in
+every gcell. The logic in the pin channel west of each of those two macros talked to the east band
 across them. The base keeps those two channels free of logic at global placement (a soft
-blockage, which repairs may still place buffers in), which took the first base from 74 edges to
-44. With the spare plan as above the base ends with 99 edges one track over (base layout 3), 74 of
-them over the north-east macro and 18 over the south-east one. This misses the plan, and the
-attempts are in the base's run record. Detailed routing leaves no violation, and the nearest
-overflowed edge is 8 um from a cluster's centre, so the overflow is not where a change is wired.
+blockage, which repairs may still place buffers in). On release 1.4's layouts the bin ends with
+10 edges one track over and the base with 18, 14 of them in the tile at x 150 to 160 um along the
+south edge (``make congestion-picture``). This still misses the plan, and the attempts are in the
+base's run record. Detailed routing leaves no violation.
 
 Sizes and margins
 -----------------
