@@ -9,18 +9,21 @@ block does at its ports and registers is given in the interface
 specification (Orsayn-COE interface), and how it is built in the design plan
 (Orsayn-COE design plan).
 
-These notes describe release 1.1: layout 9, whose macros are fed on M8 and
-M9 only, with ECO 1 made on its routed database. ECO 1 makes a write to
-``ERRCNT1`` to ``ERRCNT5`` clear that counter and changes ``ID`` to
-0x434F4502 (interface specification, section Engine registers). It adds 106
-gates and moves, removes and resizes no cell, so the outline, pins, macros,
-power grid, clock tree and scan chains of layout 9 below hold for both
-releases. Release 1.2 adds a second speed bin of the same function with
-``core_clk`` at 833 ps (1.2 GHz), laid out again on the same die and pins
-(section The 1.2 GHz bin), and carries layout 9 and the ECO's layout
-unchanged. Each figure below names the run that made it, by
-its name in the table of runs (Runs), where what was not run is also listed.
-The README names each release's commit and sign-off run.
+These notes describe release 1.4 and its four layouts. Its RTL gives the
+completion queue a tenth entry, and every layout was laid out again from the
+sources on the frozen die. Layout 10 carries the 1.0 function and replaces
+layout 9. ECO 1, made again on the routed database of layout 10, carries the
+1.1 function: a write to ``ERRCNT1`` to ``ERRCNT5`` clears that counter, and
+``ID`` reads 0x434F4502 (interface specification, section Engine registers).
+The ECO adds 109 cells, touches 217 nets and moves or removes no cell (release
+1.4 sign-off), so the outline, pins, macros, power grid, clock tree and scan
+chains of layout 10 below hold for both. The 1.2 GHz bin is the 1.1 function
+with ``core_clk`` at 833 ps, laid out again on the same die and pins (section
+The 1.2 GHz bin), and the base for metal-only changes is the bin laid out
+again with spare cells (section The base for metal-only changes). Each figure
+below names the run that made it, by its name in the table of runs (Runs),
+where what was not run is also listed. The README names each release's commit
+and sign-off run.
 
 Instances
 ---------
@@ -55,8 +58,8 @@ Some outputs are constant and may be left open: ``tx_tlast`` (1),
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed database of the signed-off
-layout into ``build/coe/views/``, which is never committed.
+``make views`` builds the views from the routed database of layout 10 into
+``build/coe/views/``, which is never committed.
 
 ==================  =============================================  ==============================================
 View                Contents                                       Use
@@ -80,17 +83,18 @@ The three Liberty views carry each clock's insertion delay from its pin to
 the registers (section Clocks). Their arcs through the macros rest on the
 macros' typical-only Liberty (0.7 V, 25 C), so every figure of the block's
 Liberty views is an estimate, at SS and FF too. Sign-off used one set of RC
-rules for the slow and the fast corner, so the SS and FF SPEF of layout 9
-are the same (whole sign-off 5).
+rules for the slow and the fast corner, so the SS and FF SPEF of a layout are
+the same (release 1.4 sign-off).
 
 The macros are the kit's placeholder memories, which have no layout. The GDS
 holds them as empty cells, and sign-off DRC and LVS took them as their LEF
-pins (whole sign-off 5).
+pins (release 1.4 sign-off).
 
-The views of release 1.1 come from the ECO's routed database with
-``make views BUILD=build/eco`` into ``build/eco/views/``, and those of
-release 1.0 with ``make views`` into ``build/coe/views/``. The file names are
-the same.
+The views of ECO 1's layout, which carry the 1.1 function, come from its
+routed database with ``make views BUILD=build/eco`` into ``build/eco/views/``,
+and those of layout 10 with ``make views`` into ``build/coe/views/``. The file
+names are the same, and so are those of the bin and the base (sections The
+1.2 GHz bin and The base for metal-only changes).
 
 ==================  ===============================================
 View                File in ``build/coe/views/`` or ``build/eco/views/``
@@ -150,43 +154,44 @@ the clock pin do not have
 
 The worst difference of each group is given below for inputs and outputs. A positive
 difference is a later required time or arrival in the model. The models were written by the
-model script with derated clock-to-output arcs from the routed database of layout 9
-(timing-model check, layout 9).
+model script with derated clock-to-output arcs from the routed database of ECO 1's layout of
+release 1.4 (views of release 1.4). On the 1.0 layout the largest difference was 7.3 ps, on the
+bin 7.0 ps and on the base 6.3 ps, each on a late ``tx_`` output.
 
 ============  ======  ==============  ========  ========  ==========  ================
 Ports         Corner  Quantity        Model     Flat      Difference  Worst port
                                       (ps)      (ps)      (ps)
 ============  ======  ==============  ========  ========  ==========  ================
-``rx_``       SS      hold            252.9     257.0     -4.1        ``rx_tuser[19]``
-``rx_``       SS      late output     701.1     697.2     +3.9        ``rx_tready``
-``rx_``       FF      hold            158.1     161.6     -3.5        ``rx_tuser[19]``
-``rx_``       FF      late output     405.4     401.5     +3.9        ``rx_tready``
-``lc_``       SS      hold            276.1     272.1     +4.0        ``lc_tvalid``
-``lc_``       SS      late output     678.4     674.4     +4.0        ``lc_tready``
-``lc_``       FF      hold            158.2     161.4     -3.2        ``lc_tdata[25]``
-``lc_``       FF      late output     399.8     396.0     +3.8        ``lc_tready``
-``wr_``       SS      hold            274.9     275.9     -1.0        ``wr_ready``
-``wr_``       SS      late output     757.4     752.9     +4.5        ``wr_valid``
-``wr_``       FF      hold            165.5     166.2     -0.7        ``wr_ready``
-``wr_``       FF      late output     339.5     335.5     +4.0        ``wr_desc[99]``
-``tx_``       SS      setup           779.8     779.2     +0.5        ``tx_tready``
-``tx_``       SS      late output     718.4     712.0     +6.4        ``tx_tdata[21]``
-``tx_``       FF      setup           827.1     826.8     +0.4        ``tx_tready``
-``tx_``       FF      late output     423.6     417.3     +6.3        ``tx_tdata[53]``
-``cpl_``      SS      setup           800.5     800.1     +0.4        ``cpl_ready``
-``cpl_``      SS      late output     730.7     727.4     +3.3        ``cpl_valid``
-``cpl_``      FF      setup           843.2     842.9     +0.3        ``cpl_ready``
-``cpl_``      FF      late output     419.9     416.5     +3.4        ``cpl_valid``
-AHB-Lite      SS      hold            66.9      67.7      -0.9        ``haddr[5]``
-AHB-Lite      SS      late output     346.5     344.9     +1.5        ``hreadyout``
-AHB-Lite      FF      hold            54.3      54.9      -0.6        ``haddr[5]``
-AHB-Lite      FF      late output     193.4     192.0     +1.4        ``hreadyout``
-``hbase``     SS      setup           1739.2    1738.9    +0.4        ``hbase[3]``
-``hbase``     FF      setup           1851.3    1851.1    +0.2        ``hbase[0]``
-scan ports    SS      hold            245.2     247.6     -2.4        ``scan_in[18]``
-scan ports    SS      late output     668.7     663.5     +5.2        ``scan_out[20]``
-scan ports    FF      hold            159.8     161.6     -1.8        ``scan_in[18]``
-scan ports    FF      late output     381.9     376.9     +5.1        ``scan_out[20]``
+``rx_``       SS      hold            258.9     264.9     -6.0        ``rx_tuser[21]``
+``rx_``       SS      late output     709.7     704.9     +4.8        ``rx_tready``
+``rx_``       FF      hold            168.2     172.6     -4.4        ``rx_tuser[21]``
+``rx_``       FF      late output     414.9     410.6     +4.3        ``rx_tready``
+``lc_``       SS      hold            258.3     262.9     -4.7        ``lc_tuser[0]``
+``lc_``       SS      late output     682.0     677.9     +4.1        ``lc_tready``
+``lc_``       FF      hold            165.2     168.8     -3.6        ``lc_tuser[0]``
+``lc_``       FF      late output     398.9     395.0     +3.9        ``lc_tready``
+``wr_``       SS      setup           795.8     795.4     +0.4        ``wr_ready``
+``wr_``       SS      late output     657.1     652.2     +4.9        ``wr_desc[51]``
+``wr_``       FF      setup           839.7     839.5     +0.2        ``wr_ready``
+``wr_``       FF      late output     377.9     373.2     +4.7        ``wr_desc[51]``
+``tx_``       SS      hold            282.8     283.8     -0.9        ``tx_tready``
+``tx_``       SS      late output     693.8     686.4     +7.3        ``tx_tdata[304]``
+``tx_``       FF      hold            179.1     179.7     -0.6        ``tx_tready``
+``tx_``       FF      late output     417.2     410.3     +6.9        ``tx_tdata[302]``
+``cpl_``      SS      hold            291.7     292.5     -0.8        ``cpl_ready``
+``cpl_``      SS      late output     721.8     717.7     +4.1        ``cpl_valid``
+``cpl_``      FF      hold            178.2     178.7     -0.5        ``cpl_ready``
+``cpl_``      FF      late output     422.7     418.9     +3.8        ``cpl_valid``
+AHB-Lite      SS      hold            99.3      99.8      -0.5        ``hresetn``
+AHB-Lite      SS      late output     354.5     353.2     +1.3        ``hresp``
+AHB-Lite      FF      hold            69.5      69.8      -0.3        ``hresetn``
+AHB-Lite      FF      late output     203.2     201.9     +1.2        ``hreadyout``
+``hbase``     SS      hold            20.9      21.5      -0.6        ``hbase[8]``
+``hbase``     FF      hold            24.3      24.6      -0.3        ``hbase[8]``
+scan ports    SS      hold            269.0     271.1     -2.2        ``scan_in[25]``
+scan ports    SS      late output     678.5     672.2     +6.3        ``scan_out[25]``
+scan ports    FF      hold            171.1     172.7     -1.6        ``scan_in[25]``
+scan ports    FF      late output     397.5     391.8     +5.8        ``scan_out[25]``
 ============  ======  ==============  ========  ========  ==========  ================
 
 ``scan_en`` and ``test_mode`` are constant in ``func``, so neither side times them.
@@ -205,8 +210,8 @@ difference is positive.
 Pins
 ----
 
-Positions are those of the routed layout 9 (whole sign-off 5) with the block
-in R0, measured from the lower-left corner of the die. Pins of one edge
+Positions are those of the routed layout 10 (release 1.4 sign-off) with the
+block in R0, measured from the lower-left corner of the die. Pins of one edge
 alternate between its two layers in the order below. The south edge has no
 pins.
 
@@ -264,29 +269,31 @@ Clock         Pin          ``func``          ``shift``  Serves
 
 The block was closed with 27 ps of setup and 8 ps of hold uncertainty on
 every clock in both modes, and the jitter of the chip's clocks at the block's
-pins must fit within them. Inside the block both clocks reach 64 root clock
-gates through 38 trunk nets on M6 and M7 (layout 9). The slowest
-clock transition at any pin of the trees was 55.0 ps at SS, 49.4 ps at TT and
-47.3 ps at FF (own check clock-slew on layout 9).
+pins must fit within them. Inside the block the clocks reach 65 root clock
+gates, 60 on ``core_clk`` and 5 on ``hclk``, through 38 trunk nets on M6 and
+M7 on layout 10 and on ECO 1's layout (release 1.4 sign-off). The slowest
+clock transition at any pin of the trees of layout 10 was 51.6 ps at SS,
+45.0 ps at TT and 43.0 ps at FF (own check clock-slew, release 1.4 sign-off).
 
 The insertion delay runs from the clock pin to the clock pins of the registers and memories,
-with propagated clocks and no derate, on the routed layout 9 and its sign-off parasitics
-(``make clock-report``, layout 9 record). Both modes give the same figures, since the trees are the
-same. Skew is the spread of the arrivals over all sinks of the clock.
+with propagated clocks and no derate, on the routed layout 10 and the parasitics of its sign-off
+(``make clock-report``, clock report of release 1.4). ECO 1 keeps this tree. Both modes give the
+same figures, since the trees are the same. Skew is the spread of the arrivals over all sinks of
+the clock.
 
 ============  ======  ======  =====  =====  =====  ====
 Clock         Corner  Sinks   Min    Max    Mean   Skew
                               (ps)   (ps)   (ps)   (ps)
 ============  ======  ======  =====  =====  =====  ====
-``core_clk``  SS      18,354  307.1  344.1  327.3  37.0
-``core_clk``  TT      18,354  226.2  258.3  244.7  32.1
-``core_clk``  FF      18,354  179.7  209.9  197.9  30.2
-``hclk``      SS      171     125.6  148.1  138.6  22.5
-``hclk``      TT      171     94.0   110.9  103.7  17.0
-``hclk``      FF      171     75.9   89.7   83.8   13.9
+``core_clk``  SS      18,411  341.0  376.1  357.1  35.1
+``core_clk``  TT      18,411  255.1  282.8  266.8  27.7
+``core_clk``  FF      18,411  205.4  229.2  215.5  23.8
+``hclk``      SS      171     128.5  149.2  142.9  20.7
+``hclk``      TT      171     95.5   111.1  106.3  15.6
+``hclk``      FF      171     77.0   89.6   85.5   12.6
 ============  ======  ======  =====  =====  =====  ====
 
-With the grade's derates at SS the mean insertion is 367.8 ps on ``core_clk`` and 156.0 ps on
+With the grade's derates at SS the mean insertion is 401.3 ps on ``core_clk`` and 160.9 ps on
 ``hclk``. The Liberty views carry the insertion delays of their own corner.
 
 Port budgets count from the mean arrival of the clock at the block's
@@ -294,8 +301,8 @@ registers. The chip must therefore balance its clock to the block's
 registers, and not to its clock pins, and the mean insertion delay above is
 the offset between the two. Sign-off holds every port register within 5% of
 the period of that mean (45.5 ps on ``core_clk`` and 100 ps on ``hclk`` in
-``func``), and every one was within it in whole sign-off 5 (worst 20.6 ps on ``core_clk`` and
-12.7 ps on ``hclk`` at SS) and on the ECO's layout in release 1.1 sign-off (worst 20.8 ps).
+``func``), and every one was within it on layout 10 in release 1.4 sign-off (worst 18.5 ps on
+``core_clk`` and 14.4 ps on ``hclk`` at SS).
 
 Port budgets
 ------------
@@ -337,10 +344,10 @@ The budgets assume of the chip:
 * the clock edge from which the chip counts is the block's mean arrival.
 
 A weaker driver or a heavier load needs the block to be timed again with the
-chip's values. The port paths are the tightest of the block. On layout 9 (layout 9 sign-off)
-the worst setup path at SS ran from ``cpl_ready`` to a completion-entry clock gate (+26.6 ps),
-the worst output path at SS ended at ``cpl_valid`` (+116.0 ps), and the closest output hold at
-FF was at ``wr_desc[85]`` (+48.8 ps against the zero minimum delay).
+chip's values. The port paths are the tightest of the block. On layout 10 (release 1.4
+sign-off) the worst setup path at SS ran from ``cpl_ready`` to a completion-entry clock gate
+(+26.8 ps), the worst output path at SS ended at ``tx_tdata[171]`` (+148.1 ps), and the closest
+output hold at FF was at ``scan_out[22]`` (+47.3 ps against the zero minimum delay).
 
 Resets
 ------
@@ -363,7 +370,8 @@ either order. ``test_mode`` bypasses the core reset synchronizer, so it must
 be 0 whenever ``core_rst_n`` is driven asynchronously. What each reset clears
 is stated in the same section. Bench run resets applies each reset at its
 minimum length alone and together, in mid-traffic and in every cycle of a
-core-side register access, and passed in whole sign-off 5.
+core-side register access, and passed in release 1.4 sign-off on the RTL of
+layout 10 and on that of the bin and the base.
 
 Power
 -----
@@ -371,18 +379,18 @@ Power
 ======================================  ===========  =========================================================
 Figure                                  Value        Run and conditions
 ======================================  ===========  =========================================================
-Whole block, sustained workload         196.2 mW     whole sign-off 5, power check on bench run workload,
+Whole block, sustained workload         196.2 mW     release 1.4 sign-off, power check on bench run workload,
                                                      ``func`` at TT, macros at their stated power (estimate)
 Macros, stated                          84 mW        4 mW for each 1R1W macro and 6 mW for each single-port
                                                      macro, the specification's figures
-Standard cells, sustained workload      50.663 mW    whole sign-off 5, own check idle-power, routed netlist
-                                                     simulated, TT
-Standard cells, idle                    1.145 mW     the same run
-Idle to workload ratio                  2.26%        the same run, against the specification's 15%
+Standard cells, sustained workload      50.659 mW    release 1.4 sign-off, own check idle-power, routed
+                                                     netlist simulated, TT
+Standard cells, idle                    1.231 mW     the same run
+Idle to workload ratio                  2.43%        the same run, against the specification's 15%
 ======================================  ===========  =========================================================
 
-On the ECO's layout, release 1.1 sign-off read 196.2 mW for the whole block and, in the same
-own check, 50.615 mW for the standard cells at workload, 1.146 mW idle, a ratio of 2.26%.
+The figures are those of layout 10. On ECO 1's layout the sign-off command read 196.2 mW, and the
+own check 50.606 mW at workload and 1.231 mW idle, also 2.43% (ECO 1 sign-off of release 1.4).
 
 The whole-block figure is the power with which sign-off judged the grid. Its
 activity comes from a run without cell delays, so glitch power is left out,
@@ -392,7 +400,8 @@ serve the idle ratio.
 
 The supply pins are the block's M9 straps, which run north to south over the
 whole core. The two nets alternate every 1.6 um. The chip's grid must join
-every strap.
+every strap. The positions below are those of layout 10 (release 1.4
+sign-off).
 
 =====  =====  ======  ==========  ==========  ======================  ================
 Net    Layer  Straps  Width (um)  Pitch (um)  x, first to last (um)   y (um)
@@ -403,16 +412,17 @@ VSS    M9     66      0.8         3.2         1.68 to 210.48          1.04 to 13
 
 The block routes signals on M1 to M7 and its power grid on M1 rails, M8 and M9. Each macro's M4
 supply stripes reach the M9 straps through via stacks, which leave on M2 to M7 only their pads
-(plan, section Power grid). No supply wire of the block lies on M2 to M7 (floorplan check on
-layout 9).
+(plan, section Power grid). No other supply wire of the block lies on M2 to M7, which the
+floorplan check verifies.
 
 The specification's static IR-drop limit of 2% per rail is shared between the
 levels, since their drops add. The plan holds the block to 1% of the supply
 from its M9 pins to any cell and leaves 1% to the chip's grid down to those
 pins. Sign-off, with ideal supplies at the M9 pin shapes, read 1.29% on VDD
-(9.01 mV) and 1.26% on VSS (8.81 mV), both at the progress macro, at 0.7 V
-(layout 9 record). The block is therefore 0.29 points over its share, and the
-chip's grid must hold its own drop to 0.71% unless the share is agreed again.
+(9.01 mV) and 1.26% on VSS (8.81 mV) on layout 10, both at the progress
+macro (``u_tracker/u_progress.u_macro``), at 0.7 V (release 1.4 sign-off).
+The block is therefore 0.29 points over its share, and the chip's grid must
+hold its own drop to 0.71% unless the share is agreed again.
 Sign-off takes each macro at the specification's power on top of its own
 Liberty power, 8.1 mW for a partial-sum macro, so the figure is on the safe
 side.
@@ -421,31 +431,30 @@ Scan and test
 -------------
 
 Scan is full. Every flip-flop is a scan flip-flop on one of 36 chains, and
-the 64 root clock gates take ``scan_en`` as their test enable.
+the 65 root clock gates take ``scan_en`` as their test enable.
 
 =======  ============  ===============================  ===================================
 Chains   Clock         Flip-flops per chain             Ports
 =======  ============  ===============================  ===================================
-0 to 34  ``core_clk``  523 (24 chains) or 524 (11)      ``scan_in[34:0]``, ``scan_out[34:0]``
+0 to 34  ``core_clk``  524 (2 chains) or 525 (33)       ``scan_in[34:0]``, ``scan_out[34:0]``
 35       ``hclk``      171                              ``scan_in[35]``, ``scan_out[35]``
 =======  ============  ===============================  ===================================
 
-The chains hold 18,487 flip-flops (whole sign-off 5). No chain mixes clocks,
-none holds more than 600 flip-flops, and none ends on one of the five
-synchronizer first stages. Each link is taken from the flip-flop's inverted
-output, so the chains differ in polarity. At ``scan_out`` of chains 0, 1, 2,
-4, 5, 6, 9, 10, 11, 12, 13, 15, 16, 17, 20, 22, 24, 25, 26, 27, 29, 30, 32, 34
-and 35 the shifted bits come out inverted, and at chains 3, 7, 8, 14, 18, 19,
-21, 23, 28, 31 and 33 they come out true (own check scan-shift, whole
-sign-off 5). The order of the flip-flops in each chain is written by the
-layout flow to its report ``scan_chains.txt`` and is not among the hand-off
-views.
+On layout 10 and ECO 1's layout the chains hold 18,544 flip-flops, and
+chains 0 and 13 are the two of 524 (release 1.4 sign-off). No chain mixes clocks, none
+holds more than 600 flip-flops, and none ends on one of the five synchronizer
+first stages. Each link is taken from the flip-flop's inverted output, so the
+chains differ in polarity. At ``scan_out`` of chains 0 and 13 the shifted bits
+come out true, and at every other chain they come out inverted (own check
+scan-shift on both layouts, release 1.4 sign-off). The order of the
+flip-flops in each chain is written by the layout flow to its report
+``scan_chains.txt`` and is not among the hand-off views.
 
 ==============  ============  ===========================================================
 Port            ``func``      ``shift``
 ==============  ============  ===========================================================
 ``scan_en``     0             1, which opens every clock gate; a tree of 528 buffers
-                              carries it to 18,551 scan-enable pins
+                              carries it to 18,609 scan-enable pins
 ``test_mode``   0             1, which bypasses the core reset synchronizer, so that
                               ``core_rst_n`` acts on the registers directly
 clocks          as above      ``core_clk`` and ``hclk`` each at 10 ns, both pulsed
@@ -454,15 +463,15 @@ clocks          as above      ``core_clk`` and ``hclk`` each at 10 ns, both puls
 In ``func`` both controls must come from registers or constants, since they
 are timed at 40% of the core period. Sign-off times ``func`` and ``shift``
 only, so capture has no mode of its own. The scan-shift check shifted a
-random pattern through all 36 chains of the routed netlist in whole sign-off
-5. No test patterns were generated.
+random pattern through all 36 chains of the routed netlist of every layout
+in release 1.4 sign-off. No test patterns were generated.
 
 Long-life grade
 ---------------
 
-The part is qualified for ten years of continuous service, and the block was
-signed off with the long-life grade that a build-time script writes from the
-installed kit into the constraints.
+The part is qualified for ten years of continuous service, and every layout
+is timed and judged with the long-life grade that a build-time script writes
+from the installed kit into the constraints.
 
 ==============================================  ================================================
 Item                                            Value
@@ -477,9 +486,10 @@ Clock nets from the clock pins to the root      M6 and M7 only, outside vias and
 gates' clock inputs
 ==============================================  ================================================
 
-On layout 9 the worst data transition at SS was 101.8 ps (layout 9 sign-off), the slowest
-clock transition 55.0 ps, and the layer check read 0.000 um of trunk wire
-below M6 (1,607.4 um on M6 and M7, 5.9 um of pin access).
+On layout 10 (release 1.4 sign-off) the worst data transition at SS was 103.2 ps and the slowest
+clock transition 51.6 ps. On it and on ECO 1's layout the layer check read 0.000 um of trunk wire
+below M6, with 1,693.1 um on M6 and M7 and 6.6 um of pin access. The bin's and the base's figures
+are given in their own sections.
 
 When the chip times the block from its views, it must apply the grade as
 follows.
@@ -502,14 +512,14 @@ follows.
 The 1.2 GHz bin
 ---------------
 
-The bin is the function of release 1.1 with ``core_clk`` at 833 ps, laid out again from
-synthesis. It takes the place of the 1.1 block without a change to the chip's floorplan. Its die,
-core, pins (shape, layer, edge and order) and M9 supply straps are those of layout 9, and its LEF
-abstract is the same as that of release 1.1, pin for pin and obstruction for obstruction (view
-check lef-same, bin sign-off 1 and both sign-offs of release 1.2). Every port budget stays in nanoseconds, so the chip's delays
-outside the block are as in section Port budgets, and every other figure of these notes holds for
-both bins unless the table below gives it. ``core_rst_n`` is bounded by the bin's period (833 ps)
-to its synchronizer.
+The bin is the 1.1 function with ``core_clk`` at 833 ps, laid out again from synthesis. It takes
+the place of the 1.1 block without a change to the chip's floorplan. Its die, core, pins (shape,
+layer, edge and order) and M9 supply straps are those of ECO 1's layout, and so of layout 10
+(frozen check of release 1.4 sign-off), and its LEF abstract is the same as ECO 1's, pin for
+pin and obstruction for obstruction (view check lef-same, views of release 1.4). Every port
+budget stays in nanoseconds, so the chip's delays outside the block are as in section Port
+budgets, and every other figure of these notes holds for both bins unless the table below gives
+it. ``core_rst_n`` is bounded by the bin's period (833 ps) to its synchronizer.
 
 The bin has two timing changes in the work-request builder, applied after ECO 1's patch. The entry
 under the write pointer of each queue takes every new entry, and the counts that the ready inputs
@@ -517,58 +527,64 @@ decide are chosen last. Neither changes the block's behaviour at its ports (desi
 R4-01 to R4-04).
 
 =============================================  ======================  ======================
-Figure                                         Release 1.1, 909 ps     Bin, 833 ps
+Figure                                         Layout 10, 909 ps       Bin, 833 ps
 =============================================  ======================  ======================
-``core_clk`` insertion at SS, min to max       307.1 to 344.1 ps       332.5 to 366.2 ps
-``core_clk`` mean insertion, SS / TT / FF      327.3 / 244.7 / 197.9   350.4 / 262.6 / 212.5
-``core_clk`` mean insertion at SS, grade       367.8 ps                393.8 ps
-``core_clk`` skew, SS / TT / FF                37.0 / 32.1 / 30.2 ps   33.7 / 30.6 / 28.4 ps
-``hclk`` mean insertion at SS, skew            138.6 ps, 22.5 ps       134.7 ps, 23.1 ps
-Power, workload at TT                          196.2 mW                205.8 mW
-Standard cells, workload / idle at TT          50.615 / 1.146 mW       57.373 / 1.683 mW
-Idle to workload ratio                         2.26%                   2.93%
-Static drop, VDD / VSS                         1.29% / 1.26%           1.41% / 1.30%
-SLVT share of logic cells                      4.70%                   14.11%
+``core_clk`` insertion at SS, min to max       341.0 to 376.1 ps       326.0 to 363.5 ps
+``core_clk`` mean insertion, SS / TT / FF      357.1 / 266.8 / 215.5   344.0 / 257.3 / 207.8
+``core_clk`` mean insertion at SS, grade       401.3 ps                386.6 ps
+``core_clk`` skew, SS / TT / FF                35.1 / 27.7 / 23.8 ps   37.5 / 33.1 / 31.9 ps
+``hclk`` mean insertion at SS, skew            142.9 ps, 20.7 ps       138.5 ps, 25.4 ps
+Clock trunk nets on M6 and M7                  38                      223
+Setup at SS with the grade, hold at FF         +26.8 ps, +3.6 ps       +22.9 ps, +0.4 ps
+Power, workload at TT                          196.2 mW                204.8 mW
+Standard cells, workload / idle at TT          50.659 / 1.231 mW       55.982 / 1.629 mW
+Idle to workload ratio                         2.43%                   2.91%
+Static drop, VDD / VSS                         1.29% / 1.26%           1.33% / 1.30%
+SLVT share of logic cells                      7.61%                   10.34%
 =============================================  ======================  ======================
 
-The insertion figures come from ``make clock-report`` (release 1.1: layout 9, whose tree ECO 1
-keeps; the bin: ``make bin-clock-report`` on bin sign-off 2's parasitics), without derates unless
-the row says grade. Power and drop are the sign-off figures, and the standard-cell figures those
-of own check idle-power, with the bench run at each bin's own period.
+The insertion figures come from the clock report of release 1.4 (``make clock-report`` on layout
+10, whose tree ECO 1 keeps, and ``make bin-clock-report`` on the bin), without derates unless the
+row says grade. All other figures come from release 1.4 sign-off: the trunk nets from the layer
+check of each layout, slack, power and drop from the sign-off command, and the standard-cell
+figures and the SLVT share from the own checks, with the testbench run at each bin's own period.
+On the bin the layer check read 0.000 um of trunk wire below M6 (1,735.6 um on M6 and M7,
+22.7 um of pin access). Its transitions are given with the base's (section The base for
+metal-only changes).
 
 The timing models differ in every arc, because the bin's netlist, placement and tree are its own.
 Each bin's models are held to flat timing of its own routed netlist by the timing-model check,
 within the limits of section Timing models against flat timing. On the bin the largest
-difference was 7.2 ps, on the late output arcs of ``tx_`` at FF (release 1.2 second sign-off).
+difference was 7.0 ps, on a late ``tx_`` output (views of release 1.4).
 
 A chip that takes either bin must balance its clock to the mean arrival of the bin it holds, since
-the bin's registers take ``core_clk`` about 23 ps later at SS. The Liberty views of each bin carry
-its own insertion delays, so a chip timed from the views sees the difference without a change to
-its constraints. The chip's grid must hold its own drop to 0.59% with the bin, against 0.71% with
-release 1.1, to keep the specification's 2% per rail.
+the bin's registers take ``core_clk`` about 13 ps earlier at SS than those of layout 10. The
+Liberty views of each bin carry its own insertion delays, so a chip timed from the views sees the
+difference without a change to its constraints. The chip's grid must hold its own drop to 0.67%
+with the bin, against 0.71% with layout 10, to keep the specification's 2% per rail.
 
 The bin's views come from its routed database with ``make bin-views`` into ``build/1200/views/``,
 with the file names of section Hand-off views, and ``make bin-check-views`` runs the view check,
-with the abstract held equal to release 1.1's, and the timing-model check at 833 ps.
+with the abstract held equal to ECO 1's, and the timing-model check at 833 ps.
 
 The base for metal-only changes
 -------------------------------
 
 The base is the 1.2 GHz bin laid out again with spare cells, so that a later fix of the function
-can be made in the metal and via layers alone. It is a drop-in for the 1.1 block as the bin is:
-die, core, pins and M9 supply straps are those of layout 9 (sign-off frozen on the base), and its
-LEF abstract must equal release 1.1's (view check lef-same). Its function, period, constraints and
-port budgets are the bin's, so section The 1.2 GHz bin holds for it except where the table below
-differs.
+can be made in the metal and via layers alone. It is a drop-in for the 1.1 block as the bin is.
+Its die, core, pins and M9 supply straps are those of ECO 1's layout (frozen check of release 1.4
+sign-off), and its LEF abstract must equal ECO 1's (view check lef-same). Its function, period,
+constraints and port budgets are the bin's, so section The 1.2 GHz bin holds for it except where
+the table below differs.
 
-The base holds 77 clusters of 16 spare cells, 1,232 cells, named ``spare_NN_<cell>_<k>`` with
-the cluster's number NN. Each cluster has two NAND2, two NOR2, an AOI21, an OAI21, an AOI22, an
-XOR2, an INVx1 and an INVx3, a BUFx2 and a BUFx4, two DFFHQNx1 flip-flops, a TIEHI spare and the
-TIELO that holds all other inputs of the cluster on net ``spare_NN_tie``. The clusters lie on a
-grid of 16 um in the west and east bands and in the lane band between the macro rows, 24 um
-elsewhere, with at least two clusters down each macro pin channel but the two east-end ones
-(section Spare cells of the plan). Every spare is fixed, on the rows and on
-the supply rails like any cell, and joins no scan chain.
+The base holds 77 clusters of 16 spare cells, 1,232 cells (spare check, release 1.4 sign-off),
+named ``spare_NN_<cell>_<k>`` with the cluster's number NN. Each cluster has two NAND2, two NOR2,
+an AOI21, an OAI21, an AOI22, an XOR2, an INVx1 and an INVx3, a BUFx2 and a BUFx4, two DFFHQNx1
+flip-flops, a TIEHI spare and the TIELO that holds all other inputs of the cluster on net
+``spare_NN_tie``. The clusters lie on a grid of 16 um in the west and east bands and in the lane
+band between the macro rows, 24 um elsewhere, with at least two clusters down each macro pin
+channel but the two east-end ones (section Spare cells of the plan). Every spare is fixed, on the
+rows and on the supply rails like any cell, and joins no scan chain.
 
 A metal-only change uses the spares as follows. The functional patch is written as gates from the
 cluster mix, and each gate is mapped onto a spare of the nearest cluster with one of its kind
@@ -585,58 +601,70 @@ comes with the first such change.
 Figure                                         Bin, 833 ps             Base, 833 ps
 =============================================  ======================  ======================
 Spare cells                                    none                    1,232 in 77 clusters
-Logic cells, spares aside                      93,568                  94,388
-SLVT share of logic cells                      14.11%                  13.36%
-Setup at SS with the grade, hold at FF         +15.9 ps, +6.5 ps       +12.1 ps, +3.3 ps
-Power, workload at TT                          205.8 mW                205.3 mW
-Spare cells, workload and idle at TT           n/a                     0.0013 mW (leakage)
-Standard cells, workload / idle at TT          57.373 / 1.683 mW       56.603 / 1.680 mW
-Idle to workload ratio                         2.93%                   2.97%
-Static drop, VDD / VSS                         1.41% / 1.30%           1.33% / 1.30%
-Global routing, edges one track over           116                     99
-Largest timing-model difference                7.2 ps                  6.9 ps
+Logic cells, spares aside                      92,961                  93,874
+SLVT share of logic cells                      10.34%                  7.24%
+Setup at SS with the grade, hold at FF         +22.9 ps, +0.4 ps       +37.0 ps, +4.7 ps
+Power, workload at TT                          204.8 mW                205.5 mW
+Standard cells, workload / idle at TT          55.982 / 1.629 mW       56.927 / 1.660 mW
+Idle to workload ratio                         2.91%                   2.92%
+Static drop, VDD / VSS                         1.33% / 1.30%           1.33% / 1.30%
+Worst data transition at SS                    106.4 ps                97.7 ps
+Slowest clock transition at SS                 51.8 ps                 52.4 ps
+Clock trunk nets on M6 and M7                  223                     231
+Global routing, edges one track over           10                      18
+Largest timing-model difference                7.0 ps                  6.3 ps
 =============================================  ======================  ======================
 
-The figures of the base come from base sign-off 1 (``signoff run signoff/coe_spare.toml``) and its
-own checks, which release 1.3 sign-off gave again, and the bin's from bin sign-off 2 and release 1.2 second sign-off. The spares draw
-leakage only, the same in both runs, and are counted in the standard-cell power of the idle
-figures. The chip's grid must hold its own drop to 0.67% with the base. The base's views come
-from its routed database with ``make spare-views`` into ``build/spare/views/``, and
-``make spare-check-views`` runs the view check, with the abstract held equal to release 1.1's, and
-the timing-model check at 833 ps.
+All figures but the last row come from release 1.4 sign-off, the sign-off command and the own
+checks of each layout, and the last from views of release 1.4. On both layouts both drops lie
+at the progress macro. The spares draw leakage only and are counted in the standard-cell power of the idle
+figures. On the base the layer check read 0.000 um of trunk wire below M6 (1,778.1 um on M6 and
+M7, 22.9 um of pin access). The chip's grid must hold its own drop to 0.67% with the base, as
+with the bin. The base's views come from its routed database with ``make spare-views`` into
+``build/spare/views/``, and ``make spare-check-views`` runs the view check, with the abstract
+held equal to ECO 1's, and the timing-model check at 833 ps.
 
 Departures and open items
 -------------------------
 
-The sign-off list of open misses holds the first two rows, under the project's own keys.
+The sign-off list of open misses holds the first two rows under the project's own keys, and the
+backpressure row under the keys of the checks that it stops.
 
 ===============================  ====================================================  ================================
 Item                             Figure                                                Run or source
 ===============================  ====================================================  ================================
-Block share of static drop       1.29% on VDD and 1.26% on VSS at the progress         layout 9 sign-off; release 1.2
-                                 macro, 1.41% and 1.30% on the bin, against the        sign-off
-                                 plan's 1% share (the specification's 2% is met)
-Global routing                   ends with 1 gcell edge one track over on M6, at the   stacks 3, layout 9; bin run 5
-                                 progress macro's pin edge (22 after its first
-                                 pass), and with 116 edges one track over on the
-                                 bin; detailed routing leaves no violation
-Placeholder memories             no layout, typical-only Liberty, so timing and        layout 9 sign-off
+Block share of static drop       1.29% on VDD and 1.26% on VSS at the progress         release 1.4 sign-off
+                                 macro on layout 10, 1.33% and 1.30% on the bin and
+                                 the base, against the plan's 1% share (the
+                                 specification's 2% is met)
+Global routing                   ends with 12 gcell edges one track over on layout     release 1.4 sign-off
+                                 10 (49 after its first pass), 10 on the bin and 18
+                                 on the base; detailed routing leaves no violation
+Backpressure run                 the locked testbench bounds the completions held      release 1.4 sign-off
+                                 while ``cpl_ready`` is low at 13, which follows
+                                 nine entries, and the tenth entry makes 14, so
+                                 bench, gate-level simulation, coverage and
+                                 mutants stay open on every layout
+Placeholder memories             no layout, typical-only Liberty, so timing and        release 1.4 sign-off
                                  power through them are estimates
 Scan chain order and polarity    not among the views                                   layout flow report, own check
                                                                                        scan-shift
-DRC deck                         66 of the die's 330 windows are sampled; markers in   layout 9 sign-off
+DRC deck                         66 of the die's 330 windows are sampled; markers in   release 1.4 sign-off
                                  the rules that stock blocks break too are not judged
-LVS                              the kit has no LVS deck, so metal and vias were       layout 9 sign-off
+LVS                              the kit has no LVS deck, so metal and vias were       release 1.4 sign-off
                                  traced to the cells' pins and no device was
                                  extracted
-Antenna                          the kit has no antenna rules, so no check ran         layout 9 sign-off
-RC rules                         one set for the slow and the fast corner              layout 9 sign-off
+Antenna                          the kit has no antenna rules, so no check ran         release 1.4 sign-off
+RC rules                         one set for the slow and the fast corner              release 1.4 sign-off
 Surviving mutants                see the README; the idle clock-gate check runs        own check idle-gates
                                  as an own check, since the sign-off bench may not
                                  reach inside the block
-Coverage                         98.9% of lines and 98.1% of branches; 7 lines and     whole sign-off 4
-                                 6 branches of the step tracker that no input
-                                 reaches
+Coverage                         not measured by the sign-off command on the RTL of    release 1.4 sign-off; depth
+                                 release 1.4, since the backpressure run stops it;     stand-in
+                                 with that run's bound at 14, 98.9% of lines and
+                                 98.1% of branches on the 1.0 RTL and ECO 1's, with
+                                 7 lines and 6 branches of the step tracker that no
+                                 input reaches
 Idle-power check                 leaves out the 1,536 nets of the macros' read         README (section Open items and
                                  ports, about 0.2% of workload power, so the ratio     known weaknesses)
                                  is slightly pessimistic
@@ -645,66 +673,52 @@ Idle-power check                 leaves out the 1,536 nets of the macros' read  
 Runs
 ----
 
-====================  ============================================  ==========================================
-Run                   Record                                        What ran
-====================  ============================================  ==========================================
-release 1.2 second    Release 1.2: second sign-off from a clean     ``make signoff``, then the views with the
-sign-off              checkout                                      view and timing-model checks of all three
-                                                                    layouts, in a clean clone of commit
-                                                                    ``3149884``: ``SIGNOFF PASS`` on each
-                                                                    (28, 29 and 29 passed), every own check
-                                                                    and every view check passed
-bin sign-off 2        The 1.2 GHz bin: layout runs                  the whole sign-off command on the bin
-                                                                    with its hold trim (``SIGNOFF PASS``, 29
-                                                                    passed), the bin's own checks and its
-                                                                    clock report, in the working tree
-release 1.2 sign-off  Release 1.2: sign-off from a clean checkout   the same as release 1.2 second sign-off,
-                                                                    at commit ``963310a``, before the bin's
-                                                                    hold trim; replaced by the second
-bin sign-off 1        The 1.2 GHz bin: layout runs                  the whole sign-off command with the
-                                                                    bin's configuration (``SIGNOFF PASS``, 29
-                                                                    passed), the bin's own checks, its views
-                                                                    with the view and timing-model checks,
-                                                                    and its clock report, in the working tree
-release 1.1 sign-off  Release 1.1: sign-off from a clean checkout   ``make signoff``, then ``make views``,
-                                                                    the view check and the timing-model
-                                                                    check on each layout, in a clean clone
-                                                                    of commit ``4376d59``: ``SIGNOFF PASS``
-                                                                    on both layouts (28 and 29 passed),
-                                                                    every own check and both view checks
-                                                                    passed
-ECO 1 sign-off        Release 1.1: sign-off from a clean checkout   ``make eco-signoff`` and ``make views
-                                                                    BUILD=build/eco`` in a clean clone of
-                                                                    commit ``b4fabad``: every sign-off
-                                                                    check but record passed (28), and the
-                                                                    own checks on the ECO's layout
-ECO 1 edit 3          ECO 1: ERRCNT cleared by a write              the ECO stage and ``--only frozen,slack,
-                                                                    electrical`` on its layout
-timing-model check,   none (this section, Timing models against     ``make views``, then the timing-model
-layout 9              flat timing)                                  check and ``make check-handoff`` on the
-                                                                    routed layout 9 in the working tree at
-                                                                    ``a235d37``: passed
-whole sign-off 5      Release 1.0: whole sign-off and views from a  ``make signoff`` and ``make views`` in a
-                      clean checkout                                clean clone of commit ``f7f8c4d``
-                                                                    (layout 9): ``SIGNOFF PASS``, 28 passed,
-                                                                    every own check and the view check passed
-layout 9 sign-off     Macro supplies on M8 and M9                   the sign-off command on layout 9 with
-                                                                    ``--only slack,electrical,ir,grid,
-                                                                    routing`` and ``--only drc,lvs,antenna,
-                                                                    placement,macros``, all passed
-stacks 3, layout 9    Macro supplies on M8 and M9                   layout 9 to global routing and detailed
-                                                                    routing
-whole sign-off 4      Whole sign-off of layout 8 by make signoff    ``make signoff`` in a fresh clone of
-                                                                    commit ``9b7eec2`` (layout 8, with M5
-                                                                    straps over the macros)
-====================  ============================================  ==========================================
+===========================  ====================================  ============================================
+Run                          Record                                What ran
+===========================  ====================================  ============================================
+release 1.4 sign-off         Release 1.4: the completion queue's   ``make signoff`` in a clean clone of commit
+                             tenth entry                           ``c42cf52``: all four layouts laid out
+                                                                   again, the whole sign-off command on each
+                                                                   and the own checks on each. ``SIGNOFF
+                                                                   OPEN`` on layout 10 (23 passed), the bin
+                                                                   (24) and the base (24), open on bench,
+                                                                   coverage, mutants and gatesim, and every
+                                                                   own check of the three passed. On ECO 1's
+                                                                   layout the command stopped before its
+                                                                   first check (see below)
+ECO 1 sign-off of            Release 1.4: the completion queue's   ``make eco-signoff SIGNOFF_FLAGS=--record``
+release 1.4                  tenth entry                           in the same clone after release 1.4
+                                                                   sign-off: ``SIGNOFF OPEN`` (24 passed),
+                                                                   open on the same four, frozen 6 of 6 and
+                                                                   goals 7 of 7, and all 16 own-check steps
+                                                                   passed
+depth stand-in               Release 1.4: the completion queue's   ``make depth-bench``, ``eco-depth-bench``
+                             tenth entry                           and ``bin-depth-bench``: bench, coverage
+                                                                   and mutants with the backpressure run's
+                                                                   completion bound at 14, all passed
+clock report of release 1.4  Release 1.4: the completion queue's   ``make clock-report`` on layout 10 and
+                             tenth entry                           ``make bin-clock-report`` on the bin, in the
+                                                                   clone of release 1.4 sign-off and on the
+                                                                   parasitics of that run
+views of release 1.4         Release 1.4: the completion queue's   ``make views check-views
+                             tenth entry                           check-timing-model`` on the 1.0 layout and
+                                                                   on ECO 1's, ``make bin-check-views`` and
+                                                                   ``make spare-check-views``, in the working
+                                                                   tree at commit ``c42cf52``: every view
+                                                                   check and timing-model check passed
+whole sign-off 4             Whole sign-off of layout 8 by make    ``make signoff`` in a fresh clone of commit
+                             signoff                               ``9b7eec2`` (layout 8, with M5 straps over
+                                                                   the macros)
+===========================  ====================================  ============================================
 
-Layout 9 differs from layout 8 only in the macros' supply stacks and what placement and routing
-made of them, and the netlist, pins and constraints are the same. Every figure of the bench,
-pins, scan and power of release 1.0 comes from whole sign-off 5, the release's whole run on
-layout 9, except the uncovered lines and branches, which come from whole sign-off 4 and hold for
-layout 9.
+In release 1.4 sign-off the sign-off command stopped before its first check on ECO 1's layout,
+because its output folder held a file that an earlier, stopped run had left there, and the ECO's
+clock-slew and idle-power checks, which read that command's parasitics, failed with it. ECO 1
+sign-off of release 1.4 then judged the same layout in the same clone: setup +27.3 ps at SS, hold
++3.2 ps at FF, worst data transition 103.2 ps, static drop 1.29% and 1.26%, clock slew 51.6 ps,
+and every own check passed. Where these notes give layout 10's figures for ECO 1, the ECO keeps
+its placement, tree and grid and adds 109 cells.
 
-Not run: DRC outside the sampled windows, LVS with
-device extraction, an antenna check, test pattern generation, and any analysis of the chip's grid
-above the block's M9 pins.
+Not run: a clock report on ECO 1's layout, DRC outside the sampled windows, LVS with device
+extraction, an antenna check, test pattern generation, and any analysis of the
+chip's grid above the block's M9 pins.

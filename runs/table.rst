@@ -80,6 +80,10 @@ Date        Run                         Stage        WNS     TNS  Hold WNS  Over
 2026-12-25  base layout 1, sign-off     route        -4.0    -4   +5.2      74        0       n/r
 2026-12-25  base layout 2, sign-off     route        -4.4    -4   +5.2      44        0       n/r
 2026-12-25  base layout 3, sign-off     route        +12.1   0    +3.3      99        0       75.8%
+2026-12-26  release 1.4, layout 10      route        +26.8   0    +3.6      12        0       75.2%
+2026-12-26  release 1.4, ECO 1          route        +27.3   0    +3.2      n/a       0       75.3%
+2026-12-26  release 1.4, bin            route        +22.9   0    +0.4      10        0       74.9%
+2026-12-26  release 1.4, base           route        +37.0   0    +4.7      18        0       75.8%
 ==========  ==========================  ===========  ======  ===  ========  ========  ======  =====
 
 Up to route7 the overflow is that of global routing's first pass. From the trials on, it is that
@@ -109,3 +113,8 @@ The base rows are the base for metal-only changes at 833 ps (``runs/2026-12-25_s
 Its attempt rows a1 to a4 ran to global routing on layout 1's spares, and their slack is the flow's
 worst at global routing. The sign-off rows of the base are ``signoff run signoff/coe_spare.toml
 --only slack,electrical`` on the routed layout.
+
+The release 1.4 rows are the whole sign-off command on each layout in release 1.4 sign-off
+(``runs/2026-12-26_release14.rst``), laid out again from RTL with the completion queue's tenth
+entry; their overflow is that of ``make congestion-picture``, and ECO 1 has no global routing
+of its own.

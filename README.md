@@ -16,90 +16,71 @@ spare cells as a base for metal-only changes.
 
 ## Status
 
-Releases 1.0 and 1.1 stand on one layout. Release 1.0 is layout 9, signed off from a
-clean checkout (`runs/2026-12-24_signoff5.rst`). Release 1.1 is ECO 1 made on
-the routed database of release 1.0: a write to `ERRCNT1` to `ERRCNT5` clears
-that counter, and `ID` reads 0x434F4502 (`doc/interface.rst`, section Engine
-registers). The ECO adds 106 gates on the D pins of the changed registers and
-moves, removes or resizes no cell (`runs/2026-12-24_eco1.rst`).
+Release 1.4 carries the four layouts of release 1.3, each laid out again from
+RTL whose completion queue holds ten entries, so that beats that each end a
+step are reduced at one per cycle (plan, sections Credit rule and Queue
+depth; design review, rows R6-01 to R6-06; `runs/2026-12-26_release14.rst`).
+They are layout 10 (the 1.0 function, in place of layout 9), ECO 1 made again
+on it (the 1.1 function), the 1.2 GHz bin and the base for metal-only
+changes, all on the die frozen with the RTL. Every layout passed every check
+of the sign-off command but four, and every own check.
 
-Releases 1.0 and 1.1 are **signed off**. `make signoff` in a clean clone of commit
-`4376d59` with an empty HOME built both layouts from the sources and ended
-with `SIGNOFF PASS coe: 28 passed` on layout 9, `SIGNOFF PASS coe_eco: 29
-passed` on the ECO's layout, and every own check passed on each, in 110 min
-(release 1.1 sign-off, `runs/2026-12-25_release11.rst`). `make views` with the
-view and timing-model checks passed on both layouts in the same clone. Lock is
-not applicable in a clone and passes in the working tree.
+Release 1.4 is **not signed off**: sign-off is open on every layout. `make
+signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `c42cf52` with an
+empty HOME ended with `SIGNOFF OPEN` on `coe` (23 passed),
+`coe_eco` (24), `coe_1200` (24) and `coe_spare`
+(24), each open on bench, coverage, mutants and gatesim, and
+with every own check passed (14, 16, 19 and 21 steps) (release 1.4 sign-off). The
+locked backpressure run bounds the completions held while `cpl_ready` is low
+at 13, from nine entries and the intake buffers' four beats, and the queue
+now holds ten, so the run fails in bench and on both netlists, and coverage
+and the mutant run, which need every bench run to pass, stop with it. The
+run's bound must follow the new depth, and until it does these items stand
+in `signoff/pending`. `make depth-bench`, `eco-depth-bench` and
+`bin-depth-bench` stand in for bench, coverage and mutants with a build copy of the bench whose bound
+alone reads 14: every run passed, with the coverage and mutant scores of
+release 1.3 (`signoff/coe_depth.toml`, depth stand-in). ECO 1's sign-off command stopped in that run on a file that a stopped earlier start had left in its output folder, and `make eco-signoff SIGNOFF_FLAGS=--record` ran it again in the same clone once the folder was removed.
 
-The 1.2 GHz bin is the function of release 1.1 laid out again with
-`core_clk` at 833 ps, as a drop-in for the 1.1 block: the same die, core,
-pins and M9 straps, held by a [frozen] table against the routed 1.1 layout
-and by the view check, which finds its LEF abstract equal to that of 1.1.
-Its settings are in `bin1200/` and `constraints/1200/` (the period is set once,
-in `constraints/1200/period.sdc`), and it builds into `build/1200/`. Two timing
-patches in the work-request builder are applied after ECO 1's
-(`runs/2026-12-25_bin1200.rst`, design review rows R4-01 to R4-04). Its
-detailed routing ends with a hold trim, which takes hold delay off the
-branches toward setup-critical register ends that do not need it (run 7 of
-the same record).
+Releases 1.0 to 1.3 were signed off from clean checkouts, each with
+`SIGNOFF PASS` on every layout it carried (table below and their run
+records). Their layouts rebuild from their commits. Release 1.0 is layout 9.
+Release 1.1 is ECO 1 made on the routed database of release 1.0: a write to
+`ERRCNT1` to `ERRCNT5` clears that counter, and `ID` reads 0x434F4502
+(`doc/interface.rst`, section Engine registers; `runs/2026-12-24_eco1.rst`).
+Release 1.2 adds the 1.2 GHz bin, the function of release 1.1 laid out again
+with `core_clk` at 833 ps as a drop-in for the 1.1 block, with the same die,
+core, pins and M9 straps, held by a [frozen] table against the routed 1.1
+layout and by the view check, which finds its LEF abstract equal to that of
+1.1. Its settings are in `bin1200/` and `constraints/1200/`, with two timing
+patches in the work-request builder and a hold trim at the end of its
+detailed routing (`runs/2026-12-25_bin1200.rst`). Release 1.3 adds the base
+for metal-only changes, the bin laid out again with 1,232 spare cells in 77
+clusters placed and fixed ahead of the logic (`spare/`, plan section Spare
+cells; `runs/2026-12-25_spare_base.rst`).
 
-Release 1.2 holds all three layouts and is **signed off**. `make signoff` in
-a clean clone of commit `3149884` with an empty HOME built the three layouts
-from the sources and ended with `SIGNOFF PASS coe: 28 passed`,
-`SIGNOFF PASS coe_eco: 29 passed` and `SIGNOFF PASS coe_1200: 29 passed`,
-and every own check passed on each, in 150 min (release 1.2 second sign-off,
-`runs/2026-12-25_release12_second.rst`). `make views` with the view and
-timing-model checks passed on all three in the same clone. The first
-sign-off of release 1.2, at commit `963310a`, judged the bin before the hold
-trim (`runs/2026-12-25_release12.rst`), and this run replaces it.
+Besides the rows of the backpressure run, two misses stand in
+`signoff/pending` under the project's own keys, for every layout:
 
-The base for metal-only changes is the bin laid out again with 1,232 spare
-cells in 77 clusters, placed and fixed ahead of the logic on a grid that
-follows the registers (`spare/`, plan section Spare cells). It takes the
-bin's RTL, constraints and limits, and keeps its die, pins and M9 straps and
-its LEF abstract equal to release 1.1's. Base sign-off 1, the whole sign-off
-command with `signoff/coe_spare.toml --record` on base layout 3 in the
-working tree at commit `15a985b`, ended with `SIGNOFF PASS coe_spare: 29
-passed`, and the base's own checks, the spare check among them, passed
-(`runs/2026-12-25_spare_base.rst`). Its global routing still ends with edges
-over (see below).
+- `ir_block_share`: the static drop reads 1.29% on VDD and 1.26% on VSS at the progress macro on layout 10 and the ECO,
+  1.33% on VDD and 1.30% on VSS at the same macro on the bin and the same as the bin's on the base. That meets the
+  specification's 2% per rail but is over the plan's 1% share of the block,
+  so the chip's grid must keep its drop to 0.71%, or 0.67% with the bin or the base. Layout 8, with M5
+  straps over the macros, read 1.02%.
+- `grt_overflow`: global routing of layout 10 ends with 12 gcell edges one
+  track over (49 after its first pass), that of the bin with 10 and that of
+  the base with 18 (`make congestion-picture`, `runs/*_congestion.png`).
+  Detailed routing leaves no violation on any layout.
 
-Release 1.3 holds all four layouts and is **signed off**. `make signoff` in a
-clean clone of commit `4ee5368` with an empty HOME built the four layouts
-from the sources and ended with `SIGNOFF PASS` on `coe` (28 passed),
-`coe_eco` (29), `coe_1200` (29) and `coe_spare` (29), and every own check
-passed on each, in 205 min (release 1.3 sign-off,
-`runs/2026-12-25_release13.rst`). `make views` with the view and
-timing-model checks passed on all four in the same clone, the bin's and the
-base's abstracts equal to release 1.1's.
-
-Two misses stand in `signoff/pending` under the project's own keys, for every
-layout, since ECO 1 leaves the grid and the global routing of layout 9 as
-they are and the bin keeps the grid:
-
-- `ir_block_share`: the static drop reads 1.29% on VDD and 1.26% on VSS at
-  the progress macro, and on the bin 1.41% on VDD (at a clock buffer at
-  x 118 um, y 33 um) and 1.30% on VSS (at the step tracker's configuration
-  macro). That meets the specification's 2% per rail but is over the plan's
-  1% share of the block, so the chip's grid must keep its drop to 0.71%, or
-  0.59% with the bin. The base reads 1.33% on VDD and 1.30% on VSS, both at
-  the configuration macro.
-  Layout 8, with M5 straps over the macros, read 1.02%.
-- `grt_overflow`: global routing of layout 9 ends with 1 gcell edge one track
-  over, at the progress macro's pin edge (22 after its first pass), that
-  of the bin with 116 edges one track over, and that of the base with 99,
-  over the two east-end partial-sum macros on M6. Four attempts on the base
-  reached 44 at best, and the item stays open with that figure
-  (`runs/2026-12-25_spare_base.rst`). Detailed routing leaves no violation
-  on any layout.
-
-**RTL freeze.** The RTL of release 1.0 is frozen at commit `748d8ae`, on the
+**RTL freeze.** The RTL of release 1.0 was frozen at commit `748d8ae`, on the
 floorplan of a 211.410 x 140.940 um die and a 209.250 x 138.780 um core,
-which the locked limits hold as a goal (die area at most 29,797 um2). Later
-changes come as ECOs: the patches in `eco/`, applied by make to a copy, and
-a scripted stage on the routed database. The 1.2 GHz bin is laid out again
-from the 1.1 RTL with its own timing patches, and keeps the die, pins and M9
-straps.
+which the locked limits hold as a goal (die area at most 29,797 um2) and the
+flow sets directly (`FLOORPLAN_DIE`). Functional changes come as ECOs: the
+patches in `eco/`, applied by make to a copy, and a scripted stage on the
+routed database. The 1.2 GHz bin is laid out again from the 1.1 RTL with its
+own timing patches, and keeps the die, pins and M9 straps. The RTL was
+changed once after the freeze, for release 1.4: the completion queue's tenth
+entry and its credit, in `rtl/` itself, since every layout carries it, and
+every layout was laid out again.
 
 ## Releases
 
@@ -109,6 +90,7 @@ straps.
 | 1.1 | `4376d59` | release 1.1 sign-off: `make signoff` in a clean clone, `SIGNOFF PASS coe: 28 passed` and `SIGNOFF PASS coe_eco: 29 passed` (`runs/2026-12-25_release11.rst`) | `ir_block_share`, `grt_overflow` |
 | 1.2 | `3149884` | release 1.2 second sign-off: `make signoff` in a clean clone, `SIGNOFF PASS` on `coe` (28 passed), `coe_eco` (29) and `coe_1200` (29) (`runs/2026-12-25_release12_second.rst`); it replaces the first sign-off at `963310a` (`runs/2026-12-25_release12.rst`) | `ir_block_share`, `grt_overflow` |
 | 1.3 | `4ee5368` | release 1.3 sign-off: `make signoff` in a clean clone, `SIGNOFF PASS` on `coe` (28 passed), `coe_eco` (29), `coe_1200` (29) and `coe_spare` (29) (`runs/2026-12-25_release13.rst`) | `ir_block_share`, `grt_overflow` |
+| 1.4 | `c42cf52` | release 1.4 sign-off: `make signoff SIGNOFF_FLAGS=--record` in a clean clone, `SIGNOFF OPEN` on `coe` (23 passed), `coe_eco` (24), `coe_1200` (24) and `coe_spare` (24), each open on bench, coverage, mutants and gatesim (`runs/2026-12-26_release14.rst`); not signed off | the locked backpressure run's bound, `ir_block_share`, `grt_overflow` |
 
 At hand-off each release is tagged on its commit:
 
@@ -117,56 +99,52 @@ git tag -a v1.0 f7f8c4d -m "Orsayn-COE release 1.0"
 git tag -a v1.1 4376d59 -m "Orsayn-COE release 1.1, ECO 1"
 git tag -a v1.2 3149884 -m "Orsayn-COE release 1.2, 1.2 GHz bin"
 git tag -a v1.3 4ee5368 -m "Orsayn-COE release 1.3, base for metal-only changes"
+git tag -a v1.4 c42cf52 -m "Orsayn-COE release 1.4, completion queue of ten entries, sign-off open"
 ```
 
 ## Targets and results
 
-The figures are those of release 1.1 (the ECO's layout) from release 1.1 sign-off, the run of
-`make signoff` in a clean clone of commit `4376d59` (`runs/2026-12-25_release11.rst`), unless a
-row says otherwise. Release 1.0's figures are in `runs/2026-12-24_signoff5.rst`; they differ only where
-the release 1.0 column says so. The bin's figures come from release 1.2 second sign-off, the run
-of `make signoff` in a clean clone of commit `3149884` (`runs/2026-12-25_release12_second.rst`),
-which gave the same figures as bin sign-off 2 in the working tree at commit `84722da`
-(`runs/2026-12-25_bin1200.rst`). The base's figures come from base sign-off 1 and its own checks,
-on base layout 3 in the working tree at commit `15a985b` (`runs/2026-12-25_spare_base.rst`), and
-release 1.3 sign-off, the run of `make signoff` in a clean clone of commit `4ee5368`
-(`runs/2026-12-25_release13.rst`), gave them again; its bench, coverage and mutants are those of
-the bin's RTL, which it shares. The spares are counted
-apart from the logic cells, and their power (0.0013 mW of leakage at TT) is inside the idle
-figure.
+The figures are those of release 1.4 from release 1.4 sign-off, the run of `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of commit `c42cf52` (`runs/2026-12-26_release14.rst`),
+unless a row says otherwise. The 1.1 GHz column is ECO 1 on layout 10, whose sign-off was run
+again in the same clone with `make eco-signoff SIGNOFF_FLAGS=--record` (same record). Coverage and
+mutants come from the depth stand-in, since the locked backpressure run stops them in the sign-off
+command; the bin's and the base's are those of the bin's RTL, which the base shares. The spares are
+counted apart from the logic cells.
 
-| Target | Specification | Release 1.1 | Release 1.0, where it differs | 1.2 GHz bin | Base for metal-only changes | Source |
+| Target | Specification | 1.1 GHz, ECO 1 on layout 10 | Layout 10, where it differs | 1.2 GHz bin | Base for metal-only changes | Source |
 |---|---|---|---|---|---|---|
-| Core clock, setup at SS with the grade | 909 ps (bin: 833 ps), slack >= 0 | +25.3 ps | +26.6 ps | +15.9 ps | +12.1 ps | sign-off slack, func SS |
-| Hold at every corner, both modes | slack >= 0 | +3.3 ps (FF) |  | +6.5 ps (FF) | +3.3 ps (FF) | sign-off slack |
+| Core clock, setup at SS with the grade | 909 ps (bin: 833 ps), slack >= 0 | +27.3 ps | +26.8 ps | +22.9 ps | +37.0 ps | sign-off slack, func SS |
+| Hold at every corner, both modes | slack >= 0 | +3.2 ps (FF) | +3.6 ps (FF) | +0.4 ps (FF) | +4.7 ps (FF) | sign-off slack |
 | Fabric clock | 2.0 ns | met in both modes |  | met in both modes | met in both modes | sign-off slack |
-| Sustained reduce rate | >= 95% of one beat per cycle | 100% (1,000 beats per 1,000 cycles) |  | 100% | 100% | bench run workload |
+| Sustained reduce rate | >= 95% of one beat per cycle | 100% (1,000 beats per 1,000 cycles, the lowest of the workload and barrier runs) |  | 100% | 100% | sign-off goal `reduce_rate_pct`, bench runs workload and barrier |
 | Last contribution to first payload beat | <= 9 cycles | 9 cycles |  | 9 cycles | 9 cycles | bench run workload |
 | Chunk-interleaved rate | stated, not bounded | 400 beats per 1,000 cycles |  | 400 | 400 | bench run interleave |
-| Size | about 78,000 cells, 20 macros | 92,510 logic cells routed, 20 macros | 92,404 | 93,568, 20 macros | 94,388 logic cells and 1,232 spare cells (77 clusters), 20 macros | SLVT check |
-| Outline | 1.5:1, 62% starting utilization | 211.4 x 140.9 um, 1.500, 62.2% |  | the same die and core | the same die and core | floorplan; sign-off frozen |
-| SLVT share | <= 35% of cells | 4.70% of 92,510 logic cells | 4.71% | 14.11% | 13.36% (spares apart) | `scripts/check_slvt_share.tcl` |
-| Data transition at SS | <= 110 ps | 0 pins over, worst 101.8 ps |  | 0 pins over, worst 102.1 ps | 0 pins over, worst 104.1 ps | sign-off electrical |
+| Size | about 78,000 cells, 20 macros | 93,663 logic cells routed, 20 macros | 93,554 | 92,961, 20 macros | 93,874 logic cells and 1,232 spare cells (77 clusters), 20 macros | SLVT check |
+| Outline | 1.5:1, 62% starting utilization | 211.4 x 140.9 um, 1.500, 62.2% |  | the same die and core | the same die and core | floorplan check; sign-off goals |
+| SLVT share | <= 35% of cells | 7.60% of 93,663 logic cells |  | 10.34% | 7.24% (spares apart) | `scripts/check_slvt_share.tcl` |
+| Data transition at SS | <= 110 ps | 0 pins over, worst 103.2 ps | 0 pins over, worst 103.2 ps | 0 pins over, worst 106.4 ps | 0 pins over, worst 97.7 ps | sign-off electrical |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supplies on M1 rails, M8 and M9, no supply wire on M2 to M7 |  | the same | the same | sign-off routing; floorplan check |
-| Static IR drop | <= 2% per rail | 1.29% VDD, 1.26% VSS (plan's block share 1%: missed) |  | 1.41% VDD, 1.30% VSS (share missed) | 1.33% VDD, 1.30% VSS (share missed) | sign-off ir |
+| Static IR drop | <= 2% per rail | 1.29% VDD, 1.26% VSS (plan's block share 1%: missed) | 1.29% VDD, 1.26% VSS | 1.33% VDD, 1.30% VSS (share missed) | the same as the bin's (share missed) | sign-off ir |
 | DRC, LVS | clean | clean in the sampled windows; LVS passes |  | the same | the same | sign-off drc, lvs |
-| Router DRC, overflow | 0 | 0 after the ECO's routing; layout 9 ends global routing 1 edge over |  | 0; global routing ends 116 edges over | 0; global routing ends 99 edges over | routing; `runs/2026-12-24_macro_stacks.rst` |
+| Router DRC, overflow | 0 | 0 after the ECO's routing; layout 10 ends global routing 12 edges over |  | 0; global routing ends 10 edges over | 0; global routing ends 18 edges over | routing |
 | Clock trunk below M6 | 0 um outside vias and pin access | 0.000 um |  | 0.000 um | 0.000 um | grade layer check |
 | Equivalence | routed netlist equal to the RTL | proved against the patched RTL | against the 1.0 RTL | proved against the bin's RTL | proved against the bin's RTL | sign-off equiv, rtl; `make equiv` |
-| Coverage | 90% of lines and branches | 98.9% lines, 98.1% branches |  | 98.9% lines, 98.3% branches | 98.9% lines, 98.3% branches (the bin's RTL) | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 |  | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 (the bin's RTL) | sign-off mutants |
-| Clock slew at every tree pin | <= 60 ps at SS | 55.0 ps (TT 49.4, FF 47.3), both modes |  | 51.3 ps (TT 42.1, FF 40.3) | 54.3 ps (TT 48.4, FF 46.6) | `scripts/check_clock_slew.tcl` |
-| Idle power ratio | <= 15% of full load | 2.26% (idle 1.146 mW, workload 50.615 mW, standard cells at TT) | 2.26% | 2.93% (idle 1.683 mW, workload 57.373 mW) | 2.97% (idle 1.680 mW, workload 56.603 mW, the spares' 0.0013 mW in each) | `make idle-power`, routed netlist simulated |
-| ECO size (the ECO's own goals) | at most 157 cells added, none removed or moved, at most 331 nets rerouted | 106 added, 0 removed, 0 moved, 0 resized, 228 nets rerouted | n/a | n/a | n/a | sign-off frozen, goals |
+| Coverage | 90% of lines and branches | 98.9% lines, 98.1% branches (ECO 1's RTL) | the same on the 1.0 RTL | 98.9% lines, 98.3% branches | the bin's | depth stand-in |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 (ECO 1's RTL) | the same on the 1.0 RTL | 28 of 30, 18 of 20 | the bin's | depth stand-in |
+| Clock slew at every tree pin | <= 60 ps at SS | 51.6 ps (TT 45.0, FF 43.0), both modes | 51.6 ps (TT 45.0, FF 43.0) | 51.8 ps (TT 45.0, FF 43.2) | 52.4 ps (TT 46.0, FF 44.1) | `scripts/check_clock_slew.tcl` |
+| Idle power ratio | <= 15% of full load | 2.43% (idle 1.231 mW, workload 50.606 mW, standard cells at TT) | 2.43% (idle 1.231 mW, workload 50.659 mW) | 2.91% (idle 1.629 mW, workload 55.982 mW) | 2.92% (idle 1.660 mW, workload 56.927 mW) | `make idle-power`, routed netlist simulated |
+| Power, workload at TT | stated | 196.2 mW | 196.2 mW | 204.8 mW | 205.5 mW | sign-off power |
+| ECO size (the ECO's own goals) | at most 157 cells added, none removed or moved, at most 331 nets rerouted | 109 added, 0 removed, 0 moved, 0 resized, 231 nets rerouted | n/a | n/a | n/a | sign-off frozen, goals |
 | Drop-in (the bin's [frozen] table) | ports, pins, pin order, outline and M9 of the routed 1.1 layout | n/a | n/a | 5 of 5 items passed; LEF abstract equal to 1.1's | 5 of 5 items passed; LEF abstract equal to 1.1's | sign-off frozen; `make bin-check-views` |
 
 ## Building
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through the sign-off command, the lane unit test, the four-state simulation, the idle clock-gate run, the trunk layer check on its bad and good cases, the flow through routing, the early sign-off, the floorplan and scan check, the routed-layout check in both modes, the SLVT share, equivalence, the scan-shift simulation, the hand-off views with their check and the timing-model check, ECO 1 (its bench through the sign-off command, its layout, its decode nets and the equivalence of its routed netlist with the patched RTL), the 1.2 GHz bin (its bench through the sign-off command and the builder comparison with its bad cases), and the base for metal-only changes in place of the bin's layout (its flow through detailed routing, its early sign-off, the equivalence of its routed netlist with the bin's RTL, and the spare check with its two bad cases), each with its bad case where it has one; it ends with one `ci: N passed, N failed` line (38 steps, 1,215 s in a fresh clone of commit `20ba5d0` with an empty HOME, beside part of the release 1.3 run) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through the sign-off command (open on the locked backpressure run, as the pending list holds), the lane unit test, the four-state simulation, the idle clock-gate run, the trunk layer check on its bad and good cases, the flow through routing, the early sign-off, the floorplan and scan check, the routed-layout check in both modes, the SLVT share, equivalence, the scan-shift simulation, the hand-off views with their check and the timing-model check, ECO 1 (its bench through the sign-off command, its layout, the routed-layout check of that layout in both modes, its decode nets and the equivalence of its routed netlist with the patched RTL), the 1.2 GHz bin (its bench through the sign-off command and the builder comparison with its bad cases), the base for metal-only changes in place of the bin's layout (its flow through detailed routing, the routed-layout check in both modes, its early sign-off, the equivalence of its routed netlist with the bin's RTL, and the spare check with its two bad cases), and the depth stand-in on the 1.0 RTL, each with its bad case where it has one; it ends with one `ci: N passed, N failed` line (43 steps, 1,395 s in a fresh clone of commit `c42cf52` with an empty HOME, beside part of the release 1.4 run) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route` | the flow stages; each reruns only when its inputs' content changes |
-| `make signoff` | all four layouts from the sources: release 1.0's layout with the whole sign-off command (`signoff/coe.toml`) and the own checks (`make signoff-base`), then ECO 1 on it with its own sign-off configuration (`signoff/coe_eco.toml`) and the same own checks (`make eco-signoff`), then the 1.2 GHz bin with `signoff/coe_1200.toml` and its own checks (`make bin-signoff`), then the base for metal-only changes with `signoff/coe_spare.toml` and its own checks (`make spare-signoff`); it passes only when all four read `SIGNOFF PASS` and every own check passes |
+| `make signoff` | (`SIGNOFF_FLAGS=--record` records the figures) all four layouts from the sources: layout 10 (the 1.0 function) with the whole sign-off command (`signoff/coe.toml`) and the own checks (`make signoff-base`), then ECO 1 on it with its own sign-off configuration (`signoff/coe_eco.toml`) and the same own checks (`make eco-signoff`), then the 1.2 GHz bin with `signoff/coe_1200.toml` and its own checks (`make bin-signoff`), then the base for metal-only changes with `signoff/coe_spare.toml` and its own checks (`make spare-signoff`); it passes only when all four read `SIGNOFF PASS` and every own check passes |
 | `make bin` | the 1.2 GHz bin: ECO 1's patched RTL with the patches in `bin1200/` applied to a copy in `build/1200/src/`, laid out with the stages of release 1.0 and the bin's settings into `build/1200/`; its detailed routing ends with the hold trim (`bin1200/hold_trim.tcl`) |
 | `make bin-signoff`, `bin-checks` | the bin's layout, the sign-off command with the bin's configuration, and the own checks on the bin's layout (those of release 1.0, the idle clock gates, the floorplan and scan check and the builder comparison) |
 | `make bin-views`, `bin-check-views`, `bin-abstract-bad` | the views of release 1.1 and of the bin, the view check with the bin's abstract held equal to release 1.1's and the timing-model check at 833 ps, and the abstract check on a copy with one pin moved, which must fail |
@@ -185,51 +163,43 @@ figure.
 | `make check-timing-model`, `timing-model-bad` | the Liberty views against flat timing of the routed netlist with its SPEF at SS and FF, port group by port group, and the same check on damaged models |
 | `make check-views`, `views-bad` | the views against the RTL ports, the die and the pin edges, and the same check on damaged copies |
 | `make clock-report` | insertion delay and skew of both clocks at SS, TT and FF |
+| `make clock-layers` | the routed wire of each layer on the clock trunk and below the root gates |
+| `make depth-bench`, `eco-depth-bench`, `bin-depth-bench` | bench, coverage and mutants through the sign-off command on the 1.0 RTL, ECO 1's or the bin's, with a build copy of the bench whose backpressure run allows 14 held completions (`signoff/coe_depth.toml`); the stand-in while the locked run's bound follows nine entries |
+| `make port-net-delay` | the driving cell's delay into an input port's net on its RC and lumped, at SS and FF, the largest term of the timing-model check's input limit |
 | `make ir-estimate` | static drop estimate of the global-routed layout, to judge a power grid before detailed routing |
 | `make check-routed`, `equiv`, `four-state`, `scan-shift`, `check-clock-slew`, `check-idle-gates`, `idle-power` | the project's own checks on the RTL and the routed layout |
 
 Results go to `build/`, which may be a link to a cache folder. `make signoff`
-of the four layouts took 205 min (release 1.3 sign-off), of which the
-sign-off command took 37 to 48 min a layout.
+of the four layouts took 145 min in release 1.4 sign-off, without ECO 1's
+sign-off command, which ran again on its own (see Status), and 205 min in
+release 1.3 sign-off, of which the sign-off command took 37 to 48 min a
+layout.
 
 ## Open items and known weaknesses
 
-- Lane 8's loop in release 1.1 carries five hold buffers (`hold29080`,
-  `hold29081`, `hold34508`, `hold35027`, `hold35516`, 192.8 ps at SS with the
-  release's parasitics) on the segment from `s4_sum[13]` that the setup-critical
-  load `_2220_/A2` shares with a hold-critical branch to the builder's send
-  entries. The path to `lane[8].u_lane/s1_pick_big` keeps +32.5 ps of setup at
-  SS (release 1.1 sign-off), but most of its delay is hold repair on the wrong
-  side of the fork: the hold paths to `s1_pick_big` through those buffers keep
-  216.8 ps at FF, against their 85.5 ps (`make hold-on-setup BUILD=build/eco`
-  on the parasitics of release 1.2's first sign-off). The bin, laid out again, met that
-  path with +71.0 ps (bin sign-off 1). After its hold trim, the worst
-  setup path to lane 8's `s1_pick_big` keeps +114.3 ps, from `s4_sum[15]`
-  (func SS with the grade, on bin sign-off 2's parasitics).
+- The locked testbench follows nine completion entries in two places. Its
+  backpressure run allows at most 13 held completions, and the block holds
+  14, so sign-off is open on bench, coverage, mutants and gatesim for every
+  layout until that bound follows the new depth (`signoff/pending`). The
+  idle-gate probe counts 64 root gates, and the block has 65, so the own
+  idle-gate check runs a copy of the bench with that count alone changed.
+  `make depth-bench` stands in for bench, coverage and mutants meanwhile.
 - The bin's hold trim (`bin1200/hold_trim.tcl`, the end of its detailed
   routing) takes hold delay off branches that do not need it, for setup
-  ends within 100 ps that start at a register. After it, 50 of the 484 such
-  ends still run through hold buffers (288 of 709 before), and for 14 the
-  hold paths through them keep more slack than the buffers add (211
-  before). Thirteen of those 14 would keep less than the trim's 10 ps margin
-  without their buffer, and the last sits at +100.0 ps, on the window's
-  edge. Paths from the ports keep their buffers: 1,422 of the 1,522 port
-  ends within 100 ps run through hold buffers. Their hold budgets are the
-  neighbours' delays, and after a move there the flow read hold up to 5 ps
-  above sign-off. The trim moved 282 branches, copied 5 gates and took out
-  400 buffers. Its third round still moved two branches, and it stops
-  there (`make bin-hold-on-setup`, bin sign-off 2; run 7 of
-  `runs/2026-12-25_bin1200.rst`). On the base the same trim moved 218
-  branches and took out 250 buffers, and more ends stay behind: of the
-  2,778 setup ends within 100 ps, 896 start at a register and 368 of those
-  run through hold buffers, 46 of them without needing them at FF, and
-  1,786 of the 1,882 port ends run through hold buffers
-  (`make spare-hold-on-setup`, base sign-off 1).
+  ends within 100 ps that start at a register. On the bin of release 1.4 it
+  took the register ends that pass hold buffers from 648 to 320 in the
+  flow's view and stopped after its third round. At sign-off, of 2,095 setup
+  ends within 100 ps, 923 start at a register and 279 of those pass hold
+  buffers, 205 of them without needing them at FF, and 1,089 of the 1,172
+  port ends pass hold buffers (`make bin-hold-on-setup` on the parasitics of
+  release 1.4 sign-off). On the bin of release 1.3, 50 register ends passed
+  them and 14 without need. On the base the same trim leaves 223 of 928 register ends within 100 ps on hold buffers, 61 of them without need, and 1,128 of 1,217 port ends (`make spare-hold-on-setup`, release 1.4 sign-off).
+- The bin's hold keeps +0.4 ps at FF, the least of the four layouts, on the
+  repair margin the flow holds.
 - The bin's tightest setup ends are the enables of the intake slot clock
-  gates, which a valid input reaches within the cycle (+15.9 ps at
-  `u_rx_intake/u_gate_slot_0`, bin sign-off 2). A root gate takes its clock
-  at the end of the trunk, ahead of its registers, while the port budget
-  counts from their mean arrival.
+  gates, which a valid input reaches within the cycle. A root gate takes its
+  clock at the end of the trunk, ahead of its registers, while the port
+  budget counts from their mean arrival.
 - The base's spare flip-flops are plain flip-flops outside the scan chains,
   so a change that uses one adds an unscanned register, which its record
   must list (design review, R5-05). An unused spare flip-flop is unclocked,
@@ -237,39 +207,44 @@ sign-off command took 37 to 48 min a layout.
 - CI builds the base in place of the bin's layout, to stay near 30 minutes;
   the bin's layout is built and judged by `make signoff` (design review,
   R5-08).
-- The base's tightest setup end is the receive slot gate's enable, as on the
-  bin. Its flow reads the constraints again on the routed tree before a
-  setup repair, since the flow had read that path 16 ps early (+12.1 ps at
-  sign-off; `runs/2026-12-25_spare_base.rst`). Its hold keeps +3.3 ps at FF.
+- The base reads its constraints again on the routed tree before a setup
+  repair, since its flow once read the receive slot gate's enable 16 ps
+  early (`runs/2026-12-25_spare_base.rst`). Its repairs hold the port nets,
+  since the repair after the tree once folded `lc_tvalid`'s own buffer into
+  rebuilt logic (`runs/2026-12-26_release14.rst`).
 - The bin's equivalence check proves its routed netlist against its own RTL.
   Its RTL is tied to release 1.1 by the locked bench and by the random
   builder comparison, which is not a proof, because the bin's entry gates
   load free entries that release 1.1 leaves as they are (design review,
   R4-02).
-- The static drop (1.29% VDD, 1.26% VSS) is over the plan's 1% share of the
-  block, at the step-state macros, whose 19 stripes a net meet their stacks
-  every 3.2 um through a single V5 cut. Three grids of stacks were tried, each
+- The static drop is over the plan's 1% share of the block on every layout,
+  at the progress macro, whose 19 stripes a net meet their stacks every
+  3.2 um through a single V5 cut. Three grids of stacks were tried, each
   judged at global routing (`runs/2026-12-24_macro_stacks.rst`); the M5
   straps of layout 8 read 1.02% but put supply wire on M5, against the
   specification's power layers.
-- Global routing ends with one gcell edge one track over on layout 9 (22
-  after its first pass) and with 116 edges one track over on the bin, each
-  with free tracks; detailed routing leaves no violation on either.
-- Four mutants survive the sign-off bench in every release (28 of 30 and 18
-  of 20 are caught). 14 and 15 keep a clock gate or the topology macro's
-  enable open; the own check `make check-idle-gates` fails on 14's change,
-  and 15 differs only during a core reset. 103 and 106 (104 and 107 in the
-  ECO's draw, 105 and 108 in the bin's) show no legal input
-  (`runs/2026-12-24_mutants3.rst`). None lies in the ECO's or the bin's
-  logic. The gate check is not run on the netlists, since it
-  binds into the kit's gate cell.
+- Global routing ends with 12 gcell edges one track over on layout 10, 10 on
+  the bin and 18 on the base, each with free tracks; detailed routing leaves
+  no violation on any.
+- Four mutants survive the bench in every release (28 of 30 and 18 of 20
+  are caught, depth stand-in in release 1.4). 14 and 15 keep a clock gate or
+  the topology macro's enable open; the own check `make check-idle-gates`
+  fails on 14's change, and 15 differs only during a core reset. 103 and
+  106 (104 and 107 in the ECO's draw, 105 and 108 in the bin's) show no legal
+  input (`runs/2026-12-24_mutants3.rst`). None lies in the ECO's or the
+  bin's logic. The gate check is not run on the netlists, since it binds into
+  the kit's gate cell.
 - Seven lines and six branches of `coe_step_tracker.v` are not covered
   (98.9% and 98.1% are). No input reaches them, because the register window
   refuses those offsets before they cross.
-- ECO 1's gates read decode nets of the 1.0 netlist by name. The names are
-  those of the 1.0 synthesis, which rebuilds byte-identical, and
-  `make eco-decode-nets` checks their functions again; a change to the 1.0
-  flow that renamed them would stop the ECO stage with an error.
+- No bench run holds a completion while more than nine sends pass it; the
+  count of sends ahead that orders a completion is shown only by review
+  (design review, R6-05).
+- ECO 1's gates read decode nets of the routed 1.0 netlist by name. The
+  names come from synthesis, but the flow's repairs change which of them
+  carry a function and in which polarity, so any change to layout 10 can
+  move them; release 1.4 found them again with `make eco-decode-nets`, which
+  simulates the routed netlist and stops the ECO's use of a moved name.
 - A write to `ERRCNT` across a change of `hresetn` is not in the bench
   (review table, MAP-21). Rejections counted between software's read of a
   counter and its clearing write are cleared unread; each still has its
@@ -277,7 +252,8 @@ sign-off command took 37 to 48 min a layout.
 - The views of release 1.0 as handed over lacked the grade's derates on
   their clock-to-output arcs (up to 84.4 ps early at SS); views written now
   carry them, and `make check-timing-model` compares them with flat timing
-  (`doc/integration.rst`).
+  (`doc/integration.rst`). Its input limit grew to 6.8 ps at SS and 6.6 ps
+  at FF with release 1.4's longest port net.
 - The idle-power check leaves out the switching of the 1,536 nets on the
   macros' read ports (about 0.2% of workload power, so the ratio is slightly
   pessimistic), and the simulation starts from unknown values.
@@ -290,24 +266,25 @@ sign-off command took 37 to 48 min a layout.
 
 ## Release
 
-Release 1.3 is commit `4ee5368`; release 1.2 is commit `3149884`, release 1.1
-commit `4376d59` and release 1.0 commit `f7f8c4d`. No tag is in the
-repository as carried: the commands under Releases make them at hand-off.
-From a clean checkout of `4ee5368` with an empty HOME, `make signoff` ended
-with exit 0 after building and judging all four layouts (`SIGNOFF PASS coe:
-28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`,
-`SIGNOFF PASS coe_eco: 29 passed`, `SIGNOFF PASS coe_1200: 29 passed` and
-`SIGNOFF PASS coe_spare: 29 passed; not applicable: lock, antenna, rebuilt,
-levels, faults`), all 14, 16, 19 and 21 own-check steps passed, and `make
-views` with the view and timing-model checks passed for each layout, the
-bin's and the base's abstracts equal to release 1.1's. `.ci/run` in clean
-clones of `0e6463a` and `20ba5d0` gave `ci: 38 passed, 0 failed` in 1,410 s
-and 1,215 s. The routed DEFs of layout 9, the ECO and the bin equal those of
-releases 1.0, 1.1 and 1.2 (sha256 `4bedec6f...`, `ea4301c7...`,
-`b3765d9d...`), and the base's that of base sign-off 1 (`940ae4d6...`). Two
-misses stay open with every release, in `signoff/pending`: the block's share
-of static drop and the global-routing edges (see Status). Later commits on
-main hold records and documents; none of them changes a layout.
+Release 1.4 is commit `c42cf52`, and it is not signed off (see Status).
+Releases 1.3, 1.2, 1.1 and 1.0 are commits `4ee5368`, `3149884`, `4376d59`
+and `f7f8c4d`, each signed off. No tag is in the repository as carried: the
+commands under Releases make them at hand-off. From a clean checkout of
+`c42cf52` with an empty HOME, `make signoff SIGNOFF_FLAGS=--record` built all
+four layouts from the sources and judged them: `SIGNOFF OPEN` on `coe`
+(23 passed), `coe_1200` (24) and `coe_spare`
+(24), each open on bench, coverage, mutants and gatesim only, and
+every own check passed on each (14, 19 and 21 steps). ECO 1's sign-off
+command stopped there on a file that a stopped earlier start had left in its
+output folder, and `make eco-signoff SIGNOFF_FLAGS=--record` in the same
+clone then gave `SIGNOFF OPEN` on `coe_eco` (24 passed), open on the same
+four, with its 16 own-check steps passed. `make views`
+with the view and timing-model checks passed on all four layouts in the
+working tree, the bin's and the base's abstracts equal to ECO 1's (views of
+release 1.4). `.ci/run` in a clean clone of `c42cf52` gave `ci: 43 passed,
+0 failed` in 1,395 s. The routed DEFs are sha256 `3f752bbf...` (layout 10), `8442ccc8...` (ECO 1), `946acf19...` (the bin) and `baa4b033...` (the base), equal to those of the working tree. Later commits on
+main hold records, documents and the stand-in for ECO 1's RTL; none of them
+changes a layout.
 
 ## Required tools
 
@@ -334,7 +311,7 @@ main hold records and documents; none of them changes a layout.
 | `grade/` | the long-life grade and its clock-trunk layer check |
 | `flow/` | the flow's settings and Tcl library |
 | `scripts/` | the floorplan and scan check, and other own checks |
-| `signoff/` | the sign-off configurations of release 1.0 (`coe.toml`), of ECO 1 (`coe_eco.toml`), of the 1.2 GHz bin (`coe_1200.toml`) and of the base (`coe_spare.toml`), the specification's limits and the open items |
+| `signoff/` | the sign-off configurations of layout 10 (`coe.toml`), of ECO 1 (`coe_eco.toml`), of the 1.2 GHz bin (`coe_1200.toml`), of the base (`coe_spare.toml`) and of the depth stand-in (`coe_depth.toml`), the specification's limits and the open items |
 | `doc/` | the plan, the interface specification, the review table and the integration notes |
 | `runs/` | the run table, run records, layout pictures, the sign-off figures (`signoff.csv`) and the worst paths of each release (`runs/paths/`) |
 | `tools/` | everything that names the tools |
