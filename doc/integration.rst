@@ -706,9 +706,6 @@ views of release 1.4         Release 1.4: the completion queue's   ``make views 
                                                                    ``make spare-check-views``, in the working
                                                                    tree at commit ``c42cf52``: every view
                                                                    check and timing-model check passed
-whole sign-off 4             Whole sign-off of layout 8 by make    ``make signoff`` in a fresh clone of commit
-                             signoff                               ``9b7eec2`` (layout 8, with M5 straps over
-                                                                   the macros)
 ===========================  ====================================  ============================================
 
 In release 1.4 sign-off the sign-off command stopped before its first check on ECO 1's layout,
