@@ -142,7 +142,7 @@ counted apart from the logic cells.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through the sign-off command (open on the locked backpressure run, as the pending list holds), the lane unit test, the four-state simulation, the idle clock-gate run, the trunk layer check on its bad and good cases, the flow through routing, the early sign-off, the floorplan and scan check, the routed-layout check in both modes, the SLVT share, equivalence, the scan-shift simulation, the hand-off views with their check and the timing-model check, ECO 1 (its bench through the sign-off command, its layout, the routed-layout check of that layout in both modes, its decode nets and the equivalence of its routed netlist with the patched RTL), the 1.2 GHz bin (its bench through the sign-off command and the builder comparison with its bad cases), the base for metal-only changes in place of the bin's layout (its flow through detailed routing, the routed-layout check in both modes, its early sign-off, the equivalence of its routed netlist with the bin's RTL, and the spare check with its two bad cases), and the depth stand-in on the 1.0 RTL, each with its bad case where it has one; it ends with one `ci: N passed, N failed` line (43 steps, 1,395 s in a fresh clone of commit `c42cf52` with an empty HOME, beside part of the release 1.4 run) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through the sign-off command (open on the locked backpressure run, as the pending list holds), the lane unit test, the four-state simulation, the idle clock-gate run, the trunk layer check on its bad and good cases, the flow through routing, the early sign-off, the floorplan and scan check, the routed-layout check in both modes, the SLVT share, equivalence, the scan-shift simulation, the hand-off views with their check and the timing-model check, ECO 1 (its bench through the sign-off command, its layout, the routed-layout check of that layout in both modes, its decode nets and the equivalence of its routed netlist with the patched RTL), the 1.2 GHz bin (its bench through the sign-off command and the builder comparison with its bad cases), the base for metal-only changes in place of the bin's layout (its flow through detailed routing, the routed-layout check in both modes, its early sign-off, the equivalence of its routed netlist with the bin's RTL, and the spare check with its two bad cases), and the depth stand-in on the 1.0 RTL, each with its bad case where it has one; it ends with one `ci: N passed, N failed` line (43 steps, 1,395 s in a fresh clone of commit `c42cf52` with an empty HOME, beside part of the release 1.4 run, and 1,459 s in one of `f94cec5`, which adds only records, documents and the ECO's depth stand-in) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route` | the flow stages; each reruns only when its inputs' content changes |
 | `make signoff` | (`SIGNOFF_FLAGS=--record` records the figures) all four layouts from the sources: layout 10 (the 1.0 function) with the whole sign-off command (`signoff/coe.toml`) and the own checks (`make signoff-base`), then ECO 1 on it with its own sign-off configuration (`signoff/coe_eco.toml`) and the same own checks (`make eco-signoff`), then the 1.2 GHz bin with `signoff/coe_1200.toml` and its own checks (`make bin-signoff`), then the base for metal-only changes with `signoff/coe_spare.toml` and its own checks (`make spare-signoff`); it passes only when all four read `SIGNOFF PASS` and every own check passes |
 | `make bin` | the 1.2 GHz bin: ECO 1's patched RTL with the patches in `bin1200/` applied to a copy in `build/1200/src/`, laid out with the stages of release 1.0 and the bin's settings into `build/1200/`; its detailed routing ends with the hold trim (`bin1200/hold_trim.tcl`) |
