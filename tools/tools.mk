@@ -63,8 +63,8 @@ run_gate_bench = $(SIMULATOR_EXE) sim -nospecify --seed 1 --threads 1 --build-th
 
 # the top-level testbench's idle run on the RTL, or on a copy of it, with the probe bound into every clock gate cell;
 # the bench prints BENCH PASS or BENCH FAIL, which the caller reads
-run_idle_gates = $(SIMULATOR_EXE) sim +define+COE_GATE_PROBE --seed 1 --threads 4 --build-threads 4 -I $(2)/tb \
-  $(wildcard tb/cells/*.v) $(wildcard macros/*.v) $(1) $(2)/model/coe_model.sv $(2)/tb/coe_tb.sv \
+run_idle_gates = $(SIMULATOR_EXE) sim +define+COE_GATE_PROBE --seed 1 --threads 4 --build-threads 4 -I $(BENCH_SOURCES)/tb \
+  $(wildcard tb/cells/*.v) $(wildcard macros/*.v) $(1) $(BENCH_SOURCES)/model/coe_model.sv $(BENCH_SOURCES)/tb/coe_tb.sv \
   --top coe_tb +test=idle
 
 # the work-request builder of two releases side by side on random traffic; $(1) the two renamed copies, $(2) the
