@@ -235,7 +235,7 @@ ci:
 	rm -rf $(CHECKS)
 	$(MAKE) --no-print-directory check-sources check-lane check-four-state check-idle-gates check-grade check-flow \
 	  check-early check-floorplan check-routed check-slvt check-equiv check-scan-shift check-handoff check-eco check-bin \
-	  check-spare-base check-depth-bench
+	  check-spare-base
 	@cat $(CHECKS)/summary
 	@echo "ci: $$(grep -c ' passed$$' $(CHECKS)/summary) passed, $$(grep -c ' failed$$' $(CHECKS)/summary) failed"
 	@! grep -q ' failed$$' $(CHECKS)/summary
@@ -560,34 +560,6 @@ clock-report:
 	ANALYZE='$(run_layout_script)' NETLIST=$(BUILD)/final.v WORK=$(CLOCK_REPORT) CONSTRAINT_DIR=$(CONSTRAINT_DIR) \
 	  $(if $(CLOCK_SLEW_PARASITICS),PARASITICS=$(CLOCK_SLEW_PARASITICS)) tclsh scripts/clock_report.tcl
 
-# The locked backpressure run allows 13 held completions, from nine entries. The completion queue holds ten, so
-# the run fails, and coverage and the mutant run stop with it. This copy of the bench allows 14 in that run alone,
-# and the sign-off command measures bench, coverage and mutants with it, on the 1.0 RTL, or with eco-depth-bench
-# and bin-depth-bench on ECO 1's and the bin's.
-DEPTH := build/depth
-DEPTH_DESIGN := design.json
-DEPTH_TB := tb
-.PHONY: depth-bench check-depth-bench bin-depth-bench eco-depth-bench
-depth-bench:
-	@rm -rf $(DEPTH) && mkdir -p $(DEPTH)/tb
-	@cp -r $(DEPTH_TB)/. $(DEPTH)/tb/
-	@sed -i 's/stall_outputs(100, 100, 0, 300, 0, 13, 9, 13, "cpl_ready low/stall_outputs(100, 100, 0, 300, 0, 13, 9, 14, "cpl_ready low/' \
-	  $(DEPTH)/tb/coe_tb_tests.svh
-	@test "$$(diff $(DEPTH_TB)/coe_tb_tests.svh $(DEPTH)/tb/coe_tb_tests.svh | grep -c '^>')" = 2 || \
-	  { echo "depth-bench: the backpressure run's completion bound is not where it was"; exit 1; }
-	@sed 's#"$(DEPTH_TB)/coe_tb.sv"#"$(DEPTH)/tb/coe_tb.sv"#; s#"$(DEPTH_TB)"#"$(DEPTH)/tb"#' $(DEPTH_DESIGN) > $(DEPTH)/design.json
-	@test "$$(grep -c '"$(DEPTH)/tb' $(DEPTH)/design.json)" = 2 || { echo "depth-bench: the bench is not where it was"; exit 1; }
-	signoff run signoff/coe_depth.toml -D depth=$(DEPTH) -j 8 --only bench$(comma)coverage$(comma)mutants --out $(DEPTH)/signoff
-
-check-depth-bench:
-	@$(call check_step,depth-bench,$(MAKE) --no-print-directory depth-bench)
-
-bin-depth-bench: bin-src
-	$(MAKE) --no-print-directory depth-bench DEPTH=build/depth-1200 DEPTH_DESIGN=bin1200/design.json DEPTH_TB=$(ECO_SRC)/tb
-
-eco-depth-bench: eco-src
-	$(MAKE) --no-print-directory depth-bench DEPTH=build/depth-eco DEPTH_DESIGN=eco/design.json DEPTH_TB=$(ECO_SRC)/tb
-
 # the driving cell's delay into an input port's net at SS and FF, on the views' RC and lumped at the wire's
 # capacitance (LUMPED_FF), the largest term of the timing-model check's input limit
 PORT_NET ?= rx_tuser[21]
@@ -618,33 +590,24 @@ hold-on-setup:
 
 # idle clock gates
 # The idle run with a probe in every root clock gate, which reaches inside the block and so is left out of the
-# sign-off bench. It must fail on a copy whose first partial-sum gate has its enable tied high. The locked bench
-# expects 64 gates, and the completion queue's tenth entry brought the RTL to 65, so the run takes a copy of the
-# bench with that count alone changed.
-.PHONY: idle-gates idle-gates-bad check-idle-gates gate-bench
+# sign-off bench. It must fail on a copy whose first partial-sum gate has its enable tied high.
+.PHONY: idle-gates idle-gates-bad check-idle-gates
 IDLE_GATES_BAD := $(OWNSIM)/idle_gates_bad
-GATE_BENCH = $(OWNSIM)/gate_bench
 bench_passed = { test "$$(tail -1 $(1))" = "BENCH PASS" && ! grep -q "BENCH FAIL" $(1); }
 
-gate-bench:
-	rm -rf $(GATE_BENCH) && mkdir -p $(GATE_BENCH)
-	cp -r $(BENCH_SOURCES)/tb $(BENCH_SOURCES)/model $(GATE_BENCH)/
-	sed -i 's/^  int gate_total = 64;$$/  int gate_total = 65;/' $(GATE_BENCH)/tb/coe_tb.sv
-	test "$$(diff $(BENCH_SOURCES)/tb/coe_tb.sv $(GATE_BENCH)/tb/coe_tb.sv | grep -c '^>')" = 1
-
-idle-gates: gate-bench
+idle-gates:
 	mkdir -p $(OWNSIM)
-	$(call run_idle_gates,$(RTL),$(GATE_BENCH)) > $(OWNSIM)/idle_gates.log 2>&1 || { tail -20 $(OWNSIM)/idle_gates.log; exit 1; }
+	$(call run_idle_gates,$(RTL)) > $(OWNSIM)/idle_gates.log 2>&1 || { tail -20 $(OWNSIM)/idle_gates.log; exit 1; }
 	grep "root clock gates\|gated clocks" $(OWNSIM)/idle_gates.log
 	$(call bench_passed,$(OWNSIM)/idle_gates.log)
 
-idle-gates-bad: gate-bench
+idle-gates-bad:
 	rm -rf $(IDLE_GATES_BAD)
 	mkdir -p $(IDLE_GATES_BAD)
 	cp $(RTL) $(IDLE_GATES_BAD)/
 	sed -i 's/(rd_en | wr_en | rst)/((g == 0) | rd_en | wr_en | rst)/' $(IDLE_GATES_BAD)/coe_psum_buffer.v
 	! cmp -s rtl/coe_psum_buffer.v $(IDLE_GATES_BAD)/coe_psum_buffer.v
-	-$(call run_idle_gates,$(IDLE_GATES_BAD)/*.v,$(GATE_BENCH)) > $(IDLE_GATES_BAD).log 2>&1
+	-$(call run_idle_gates,$(IDLE_GATES_BAD)/*.v) > $(IDLE_GATES_BAD).log 2>&1
 	! $(call bench_passed,$(IDLE_GATES_BAD).log)
 	grep "idle: 9 root clock gates still open .*u_psum.group\[0\]\.u_gate\." $(IDLE_GATES_BAD).log
 

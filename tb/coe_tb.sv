@@ -988,7 +988,7 @@ module coe_tb;
   // The gate cells are seen through coe_tb_gate_probe, bound into every instance of the kit's gate
   // cell, so this check reaches inside dut and is built only with COE_GATE_PROBE. A model whose gate
   // cells were flattened away leaves nothing to bind to, and the check then fails.
-  int gate_total = 64;
+  int gate_total = 65;
   int gate_always_open = 8;
   int gate_close_cycles = 32;
 

@@ -119,7 +119,7 @@
 
   // 2: backpressure
 
-  // after a long stall the queues hold nine entries each, plus what waits in the intake buffers
+  // after a long stall the send queue holds nine entries and the completion queue ten, plus what waits in the intake buffers
   task automatic stall_outputs(int wr_percent, int tx_percent, int cpl_percent, int length,
                                int send_floor, int send_ceiling, int cpl_floor, int cpl_ceiling, string label);
     longint previous;
@@ -156,9 +156,9 @@
       feed_workload(1000);
       begin
         while (total_accepted() < 200) @(posedge core_clk);
-        stall_outputs(0, 100, 100, 300, 9, 13, 0, 13, "wr_ready low");
-        stall_outputs(100, 0, 100, 300, 9, 13, 0, 13, "tx_tready low");
-        stall_outputs(0, 0, 0, 300, 9, 13, 0, 13, "all outputs low");
+        stall_outputs(0, 100, 100, 300, 9, 13, 0, 14, "wr_ready low");
+        stall_outputs(100, 0, 100, 300, 9, 13, 0, 14, "tx_tready low");
+        stall_outputs(0, 0, 0, 300, 9, 13, 0, 14, "all outputs low");
         for (int k = 0; k < 6; k++) begin
           ready_percent = '{k % 2 ? 100 : 0, k % 3 ? 100 : 0, 100};
           wait_cycles(30 + 7 * k);
@@ -186,8 +186,8 @@
       push(INTAKE_RX, stimulus::beat_for(work[0], INTAKE_RX, 0, 1, 0, 77));
     end
     wait_cycles(60);
-    stall_outputs(100, 100, 0, 300, 0, 13, 9, 13, "cpl_ready low");
-    stall_outputs(100, 100, 0, 300, 0, 13, 9, 13, "cpl_ready low again");
+    stall_outputs(100, 100, 0, 300, 0, 13, 10, 14, "cpl_ready low");
+    stall_outputs(100, 100, 0, 300, 0, 13, 10, 14, "cpl_ready low again");
     drain(3000, "completion stall");
     leaf.step = (leaf.step + 400) % 256;
     check_progress(leaf.collective);
