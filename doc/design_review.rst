@@ -85,16 +85,17 @@ base sign-off 1        The base for metal-only changes: layout runs    the whole
                                                                        base's own checks on base layout 3, in
                                                                        the working tree
 release 1.4 sign-off   Release 1.4: the completion queue's tenth       ``make signoff`` in a clean clone of
-                       entry                                           commit ``0ee54d5``: all four layouts
+                       entry                                           commit ``c42cf52``: all four layouts
                                                                        laid out again, the whole sign-off
                                                                        command on each and the own checks on
-                                                                       each
-depth stand-in         Release 1.4: the completion queue's tenth       ``make depth-bench`` and
-                       entry                                           ``make bin-depth-bench``: bench,
-                                                                       coverage and mutants through the
-                                                                       sign-off command with the backpressure
-                                                                       run's completion bound at 14, on the
-                                                                       1.0 RTL and the bin's
+                                                                       each; open on the locked backpressure
+                                                                       run, which then followed nine
+                                                                       completion entries
+release 1.4 second     Release 1.4: second sign-off from a clean       ``make signoff`` in a clean clone of
+sign-off               checkout                                        commit ``5bf5105``: all four layouts,
+                                                                       the whole sign-off command on each
+                                                                       (``SIGNOFF PASS``, 27, 28, 28 and 28
+                                                                       passed) and the own checks on each
 CI at ``02913f4``      none (README, section Status)                   ``make ci`` in a fresh clone of commit
                                                                        ``02913f4``, the same layout: 18 of 18
                                                                        steps passed, the floorplan check among
@@ -762,10 +763,10 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
      - medium
      - The completion queue has ten entries and its credit counts below ten.
        The send queue keeps nine (plan, sections Credit rule and Queue
-       depth). The backpressure run's bound of 9 to 13 held completions
-       follows nine entries and stands in the pending list.
+       depth). The locked backpressure run allows 14 held completions and
+       expects at least 10 with ``cpl_ready`` low.
      - bench run barrier (one-chunk windows, at least 950 per 1,000 cycles)
-     - fixed, 1,000 per 1,000 cycles in release 1.4 sign-off
+     - fixed, 1,000 per 1,000 cycles in release 1.4 second sign-off
    * - R6-02
      - Ten entries keep the full rate only if a completion is presented in
        the cycle after its send transfers. Presented one cycle later, it
@@ -774,7 +775,7 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
      - The plan states when the completion is presented and that no
        register may be added there. The RTL presents it so.
      - bench run barrier, which fails below 950 per 1,000 cycles
-     - stated in the plan, passed in release 1.4 sign-off
+     - stated in the plan, passed in release 1.4 second sign-off
    * - R6-03
      - The plan's root-gate table added up to 48 gates of ``core_clk``
        while its text gave 59 (60 with the new entry), and the text gave
@@ -812,5 +813,5 @@ CI at ``02913f4``      none (README, section Status)                   ``make ci
      - All four layouts are laid out again from the sources, ECO 1 is made
        again on the new 1.0 layout, and the spare check and global routing
        are repeated on the new base.
-     - release 1.4 sign-off
+     - release 1.4 second sign-off
      - fixed

@@ -84,11 +84,11 @@ the registers (section Clocks). Their arcs through the macros rest on the
 macros' typical-only Liberty (0.7 V, 25 C), so every figure of the block's
 Liberty views is an estimate, at SS and FF too. Sign-off used one set of RC
 rules for the slow and the fast corner, so the SS and FF SPEF of a layout are
-the same (release 1.4 sign-off).
+the same (release 1.4 second sign-off).
 
 The macros are the kit's placeholder memories, which have no layout. The GDS
 holds them as empty cells, and sign-off DRC and LVS took them as their LEF
-pins (release 1.4 sign-off).
+pins (release 1.4 second sign-off).
 
 The views of ECO 1's layout, which carry the 1.1 function, come from its
 routed database with ``make views BUILD=build/eco`` into ``build/eco/views/``,
@@ -210,7 +210,7 @@ difference is positive.
 Pins
 ----
 
-Positions are those of the routed layout 10 (release 1.4 sign-off) with the
+Positions are those of the routed layout 10 (release 1.4 second sign-off) with the
 block in R0, measured from the lower-left corner of the die. Pins of one edge
 alternate between its two layers in the order below. The south edge has no
 pins.
@@ -271,9 +271,9 @@ The block was closed with 27 ps of setup and 8 ps of hold uncertainty on
 every clock in both modes, and the jitter of the chip's clocks at the block's
 pins must fit within them. Inside the block the clocks reach 65 root clock
 gates, 60 on ``core_clk`` and 5 on ``hclk``, through 38 trunk nets on M6 and
-M7 on layout 10 and on ECO 1's layout (release 1.4 sign-off). The slowest
+M7 on layout 10 and on ECO 1's layout (release 1.4 second sign-off). The slowest
 clock transition at any pin of the trees of layout 10 was 51.6 ps at SS,
-45.0 ps at TT and 43.0 ps at FF (own check clock-slew, release 1.4 sign-off).
+45.0 ps at TT and 43.0 ps at FF (own check clock-slew, release 1.4 second sign-off).
 
 The insertion delay runs from the clock pin to the clock pins of the registers and memories,
 with propagated clocks and no derate, on the routed layout 10 and the parasitics of its sign-off
@@ -301,7 +301,7 @@ registers. The chip must therefore balance its clock to the block's
 registers, and not to its clock pins, and the mean insertion delay above is
 the offset between the two. Sign-off holds every port register within 5% of
 the period of that mean (45.5 ps on ``core_clk`` and 100 ps on ``hclk`` in
-``func``), and every one was within it on layout 10 in release 1.4 sign-off (worst 18.5 ps on
+``func``), and every one was within it on layout 10 in release 1.4 second sign-off (worst 18.5 ps on
 ``core_clk`` and 14.4 ps on ``hclk`` at SS).
 
 Port budgets
@@ -344,7 +344,7 @@ The budgets assume of the chip:
 * the clock edge from which the chip counts is the block's mean arrival.
 
 A weaker driver or a heavier load needs the block to be timed again with the
-chip's values. The port paths are the tightest of the block. On layout 10 (release 1.4
+chip's values. The port paths are the tightest of the block. On layout 10 (release 1.4 second
 sign-off) the worst setup path at SS ran from ``cpl_ready`` to a completion-entry clock gate
 (+26.8 ps), the worst output path at SS ended at ``tx_tdata[171]`` (+148.1 ps), and the closest
 output hold at FF was at ``scan_out[22]`` (+47.3 ps against the zero minimum delay).
@@ -370,7 +370,7 @@ either order. ``test_mode`` bypasses the core reset synchronizer, so it must
 be 0 whenever ``core_rst_n`` is driven asynchronously. What each reset clears
 is stated in the same section. Bench run resets applies each reset at its
 minimum length alone and together, in mid-traffic and in every cycle of a
-core-side register access, and passed in release 1.4 sign-off on the RTL of
+core-side register access, and passed in release 1.4 second sign-off on the RTL of
 layout 10 and on that of the bin and the base.
 
 Power
@@ -379,18 +379,18 @@ Power
 ======================================  ===========  =========================================================
 Figure                                  Value        Run and conditions
 ======================================  ===========  =========================================================
-Whole block, sustained workload         196.2 mW     release 1.4 sign-off, power check on bench run workload,
+Whole block, sustained workload         196.2 mW     release 1.4 second sign-off, power check on bench run workload,
                                                      ``func`` at TT, macros at their stated power (estimate)
 Macros, stated                          84 mW        4 mW for each 1R1W macro and 6 mW for each single-port
                                                      macro, the specification's figures
-Standard cells, sustained workload      50.659 mW    release 1.4 sign-off, own check idle-power, routed
+Standard cells, sustained workload      50.659 mW    release 1.4 second sign-off, own check idle-power, routed
                                                      netlist simulated, TT
 Standard cells, idle                    1.231 mW     the same run
 Idle to workload ratio                  2.43%        the same run, against the specification's 15%
 ======================================  ===========  =========================================================
 
 The figures are those of layout 10. On ECO 1's layout the sign-off command read 196.2 mW, and the
-own check 50.606 mW at workload and 1.231 mW idle, also 2.43% (ECO 1 sign-off of release 1.4).
+own check 50.606 mW at workload and 1.231 mW idle, also 2.43% (release 1.4 second sign-off).
 
 The whole-block figure is the power with which sign-off judged the grid. Its
 activity comes from a run without cell delays, so glitch power is left out,
@@ -400,7 +400,7 @@ serve the idle ratio.
 
 The supply pins are the block's M9 straps, which run north to south over the
 whole core. The two nets alternate every 1.6 um. The chip's grid must join
-every strap. The positions below are those of layout 10 (release 1.4
+every strap. The positions below are those of layout 10 (release 1.4 second
 sign-off).
 
 =====  =====  ======  ==========  ==========  ======================  ================
@@ -420,7 +420,7 @@ levels, since their drops add. The plan holds the block to 1% of the supply
 from its M9 pins to any cell and leaves 1% to the chip's grid down to those
 pins. Sign-off, with ideal supplies at the M9 pin shapes, read 1.29% on VDD
 (9.01 mV) and 1.26% on VSS (8.81 mV) on layout 10, both at the progress
-macro (``u_tracker/u_progress.u_macro``), at 0.7 V (release 1.4 sign-off).
+macro (``u_tracker/u_progress.u_macro``), at 0.7 V (release 1.4 second sign-off).
 The block is therefore 0.29 points over its share, and the chip's grid must
 hold its own drop to 0.71% unless the share is agreed again.
 Sign-off takes each macro at the specification's power on top of its own
@@ -441,12 +441,12 @@ Chains   Clock         Flip-flops per chain             Ports
 =======  ============  ===============================  ===================================
 
 On layout 10 and ECO 1's layout the chains hold 18,544 flip-flops, and
-chains 0 and 13 are the two of 524 (release 1.4 sign-off). No chain mixes clocks, none
+chains 0 and 13 are the two of 524 (release 1.4 second sign-off). No chain mixes clocks, none
 holds more than 600 flip-flops, and none ends on one of the five synchronizer
 first stages. Each link is taken from the flip-flop's inverted output, so the
 chains differ in polarity. At ``scan_out`` of chains 0 and 13 the shifted bits
 come out true, and at every other chain they come out inverted (own check
-scan-shift on both layouts, release 1.4 sign-off). The order of the
+scan-shift on both layouts, release 1.4 second sign-off). The order of the
 flip-flops in each chain is written by the layout flow to its report
 ``scan_chains.txt`` and is not among the hand-off views.
 
@@ -464,7 +464,7 @@ In ``func`` both controls must come from registers or constants, since they
 are timed at 40% of the core period. Sign-off times ``func`` and ``shift``
 only, so capture has no mode of its own. The scan-shift check shifted a
 random pattern through all 36 chains of the routed netlist of every layout
-in release 1.4 sign-off. No test patterns were generated.
+in release 1.4 second sign-off. No test patterns were generated.
 
 Long-life grade
 ---------------
@@ -486,7 +486,7 @@ Clock nets from the clock pins to the root      M6 and M7 only, outside vias and
 gates' clock inputs
 ==============================================  ================================================
 
-On layout 10 (release 1.4 sign-off) the worst data transition at SS was 103.2 ps and the slowest
+On layout 10 (release 1.4 second sign-off) the worst data transition at SS was 103.2 ps and the slowest
 clock transition 51.6 ps. On it and on ECO 1's layout the layer check read 0.000 um of trunk wire
 below M6, with 1,693.1 um on M6 and M7 and 6.6 um of pin access. The bin's and the base's figures
 are given in their own sections.
@@ -515,7 +515,7 @@ The 1.2 GHz bin
 The bin is the 1.1 function with ``core_clk`` at 833 ps, laid out again from synthesis. It takes
 the place of the 1.1 block without a change to the chip's floorplan. Its die, core, pins (shape,
 layer, edge and order) and M9 supply straps are those of ECO 1's layout, and so of layout 10
-(frozen check of release 1.4 sign-off), and its LEF abstract is the same as ECO 1's, pin for
+(frozen check of release 1.4 second sign-off), and its LEF abstract is the same as ECO 1's, pin for
 pin and obstruction for obstruction (view check lef-same, views of release 1.4). Every port
 budget stays in nanoseconds, so the chip's delays outside the block are as in section Port
 budgets, and every other figure of these notes holds for both bins unless the table below gives
@@ -545,7 +545,7 @@ SLVT share of logic cells                      7.61%                   10.34%
 
 The insertion figures come from the clock report of release 1.4 (``make clock-report`` on layout
 10, whose tree ECO 1 keeps, and ``make bin-clock-report`` on the bin), without derates unless the
-row says grade. All other figures come from release 1.4 sign-off: the trunk nets from the layer
+row says grade. All other figures come from release 1.4 second sign-off: the trunk nets from the layer
 check of each layout, slack, power and drop from the sign-off command, and the standard-cell
 figures and the SLVT share from the own checks, with the testbench run at each bin's own period.
 On the bin the layer check read 0.000 um of trunk wire below M6 (1,735.6 um on M6 and M7,
@@ -572,12 +572,12 @@ The base for metal-only changes
 
 The base is the 1.2 GHz bin laid out again with spare cells, so that a later fix of the function
 can be made in the metal and via layers alone. It is a drop-in for the 1.1 block as the bin is.
-Its die, core, pins and M9 supply straps are those of ECO 1's layout (frozen check of release 1.4
+Its die, core, pins and M9 supply straps are those of ECO 1's layout (frozen check of release 1.4 second
 sign-off), and its LEF abstract must equal ECO 1's (view check lef-same). Its function, period,
 constraints and port budgets are the bin's, so section The 1.2 GHz bin holds for it except where
 the table below differs.
 
-The base holds 77 clusters of 16 spare cells, 1,232 cells (spare check, release 1.4 sign-off),
+The base holds 77 clusters of 16 spare cells, 1,232 cells (spare check, release 1.4 second sign-off),
 named ``spare_NN_<cell>_<k>`` with the cluster's number NN. Each cluster has two NAND2, two NOR2,
 an AOI21, an OAI21, an AOI22, an XOR2, an INVx1 and an INVx3, a BUFx2 and a BUFx4, two DFFHQNx1
 flip-flops, a TIEHI spare and the TIELO that holds all other inputs of the cluster on net
@@ -615,7 +615,7 @@ Global routing, edges one track over           10                      18
 Largest timing-model difference                7.0 ps                  6.3 ps
 =============================================  ======================  ======================
 
-All figures but the last row come from release 1.4 sign-off, the sign-off command and the own
+All figures but the last row come from release 1.4 second sign-off, the sign-off command and the own
 checks of each layout, and the last from views of release 1.4. On both layouts both drops lie
 at the progress macro. The spares draw leakage only and are counted in the standard-cell power of the idle
 figures. On the base the layer check read 0.000 um of trunk wire below M6 (1,778.1 um on M6 and
@@ -627,44 +627,36 @@ held equal to ECO 1's, and the timing-model check at 833 ps.
 Departures and open items
 -------------------------
 
-The sign-off list of open misses holds the first two rows under the project's own keys, and the
-backpressure row under the keys of the checks that it stops.
+The sign-off list of open misses holds the first two rows under the project's own keys.
 
 ===============================  ====================================================  ================================
 Item                             Figure                                                Run or source
 ===============================  ====================================================  ================================
-Block share of static drop       1.29% on VDD and 1.26% on VSS at the progress         release 1.4 sign-off
+Block share of static drop       1.29% on VDD and 1.26% on VSS at the progress         release 1.4 second sign-off
                                  macro on layout 10, 1.33% and 1.30% on the bin and
                                  the base, against the plan's 1% share (the
                                  specification's 2% is met)
-Global routing                   ends with 12 gcell edges one track over on layout     release 1.4 sign-off
+Global routing                   ends with 12 gcell edges one track over on layout     release 1.4 second sign-off
                                  10 (49 after its first pass), 10 on the bin and 18
                                  on the base; detailed routing leaves no violation
-Backpressure run                 the locked testbench bounds the completions held      release 1.4 sign-off
-                                 while ``cpl_ready`` is low at 13, which follows
-                                 nine entries, and the tenth entry makes 14, so
-                                 bench, gate-level simulation, coverage and
-                                 mutants stay open on every layout
-Placeholder memories             no layout, typical-only Liberty, so timing and        release 1.4 sign-off
+Placeholder memories             no layout, typical-only Liberty, so timing and        release 1.4 second sign-off
                                  power through them are estimates
 Scan chain order and polarity    not among the views                                   layout flow report, own check
                                                                                        scan-shift
-DRC deck                         66 of the die's 330 windows are sampled; markers in   release 1.4 sign-off
+DRC deck                         66 of the die's 330 windows are sampled; markers in   release 1.4 second sign-off
                                  the rules that stock blocks break too are not judged
-LVS                              the kit has no LVS deck, so metal and vias were       release 1.4 sign-off
+LVS                              the kit has no LVS deck, so metal and vias were       release 1.4 second sign-off
                                  traced to the cells' pins and no device was
                                  extracted
-Antenna                          the kit has no antenna rules, so no check ran         release 1.4 sign-off
-RC rules                         one set for the slow and the fast corner              release 1.4 sign-off
+Antenna                          the kit has no antenna rules, so no check ran         release 1.4 second sign-off
+RC rules                         one set for the slow and the fast corner              release 1.4 second sign-off
 Surviving mutants                see the README; the idle clock-gate check runs        own check idle-gates
                                  as an own check, since the sign-off bench may not
                                  reach inside the block
-Coverage                         not measured by the sign-off command on the RTL of    release 1.4 sign-off; depth
-                                 release 1.4, since the backpressure run stops it;     stand-in
-                                 with that run's bound at 14, 98.9% of lines and
-                                 98.1% of branches on the 1.0 RTL and ECO 1's, with
-                                 7 lines and 6 branches of the step tracker that no
-                                 input reaches
+Coverage                         98.9% of lines and 98.1% of branches on the 1.0       release 1.4 second sign-off
+                                 RTL and ECO 1's; 7 lines and 6 branches of the
+                                 step tracker are not covered, since no input
+                                 reaches them
 Idle-power check                 leaves out the 1,536 nets of the macros' read         README (section Open items and
                                  ports, about 0.2% of workload power, so the ratio     known weaknesses)
                                  is slightly pessimistic
@@ -676,26 +668,17 @@ Runs
 ===========================  ====================================  ============================================
 Run                          Record                                What ran
 ===========================  ====================================  ============================================
+release 1.4 second sign-off  Release 1.4: second sign-off from a   ``make signoff SIGNOFF_FLAGS=--record`` in a
+                             clean checkout                        clean clone of commit ``5bf5105``: all four
+                                                                   layouts laid out again, the whole sign-off
+                                                                   command on each and the own checks on each.
+                                                                   ``SIGNOFF PASS`` on layout 10 (27 passed),
+                                                                   ECO 1 (28), the bin (28) and the base (28),
+                                                                   and every own check passed
 release 1.4 sign-off         Release 1.4: the completion queue's   ``make signoff`` in a clean clone of commit
-                             tenth entry                           ``c42cf52``: all four layouts laid out
-                                                                   again, the whole sign-off command on each
-                                                                   and the own checks on each. ``SIGNOFF
-                                                                   OPEN`` on layout 10 (23 passed), the bin
-                                                                   (24) and the base (24), open on bench,
-                                                                   coverage, mutants and gatesim, and every
-                                                                   own check of the three passed. On ECO 1's
-                                                                   layout the command stopped before its
-                                                                   first check (see below)
-ECO 1 sign-off of            Release 1.4: the completion queue's   ``make eco-signoff SIGNOFF_FLAGS=--record``
-release 1.4                  tenth entry                           in the same clone after release 1.4
-                                                                   sign-off: ``SIGNOFF OPEN`` (24 passed),
-                                                                   open on the same four, frozen 6 of 6 and
-                                                                   goals 7 of 7, and all 16 own-check steps
-                                                                   passed
-depth stand-in               Release 1.4: the completion queue's   ``make depth-bench``, ``eco-depth-bench``
-                             tenth entry                           and ``bin-depth-bench``: bench, coverage
-                                                                   and mutants with the backpressure run's
-                                                                   completion bound at 14, all passed
+                             tenth entry                           ``c42cf52``, on the same layouts, open on
+                                                                   the locked backpressure run, which then
+                                                                   followed nine completion entries
 clock report of release 1.4  Release 1.4: the completion queue's   ``make clock-report`` on layout 10 and
                              tenth entry                           ``make bin-clock-report`` on the bin, in the
                                                                    clone of release 1.4 sign-off and on the
@@ -708,12 +691,7 @@ views of release 1.4         Release 1.4: the completion queue's   ``make views 
                                                                    check and timing-model check passed
 ===========================  ====================================  ============================================
 
-In release 1.4 sign-off the sign-off command stopped before its first check on ECO 1's layout,
-because its output folder held a file that an earlier, stopped run had left there, and the ECO's
-clock-slew and idle-power checks, which read that command's parasitics, failed with it. ECO 1
-sign-off of release 1.4 then judged the same layout in the same clone: setup +27.3 ps at SS, hold
-+3.2 ps at FF, worst data transition 103.2 ps, static drop 1.29% and 1.26%, clock slew 51.6 ps,
-and every own check passed. Where these notes give layout 10's figures for ECO 1, the ECO keeps
+Where these notes give layout 10's figures for ECO 1, the ECO keeps
 its placement, tree and grid and adds 109 cells.
 
 Not run: a clock report on ECO 1's layout, DRC outside the sampled windows, LVS with device

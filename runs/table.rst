@@ -84,6 +84,10 @@ Date        Run                         Stage        WNS     TNS  Hold WNS  Over
 2026-12-26  release 1.4, ECO 1          route        +27.3   0    +3.2      n/a       0       75.3%
 2026-12-26  release 1.4, bin            route        +22.9   0    +0.4      10        0       74.9%
 2026-12-26  release 1.4, base           route        +37.0   0    +4.7      18        0       75.8%
+2026-12-26  1.4 second, layout 10       route        +26.8   0    +3.6      12        0       75.2%
+2026-12-26  1.4 second, ECO 1           route        +27.3   0    +3.2      n/a       0       75.3%
+2026-12-26  1.4 second, bin             route        +22.9   0    +0.4      10        0       74.9%
+2026-12-26  1.4 second, base            route        +37.0   0    +4.7      18        0       75.8%
 ==========  ==========================  ===========  ======  ===  ========  ========  ======  =====
 
 Up to route7 the overflow is that of global routing's first pass. From the trials on, it is that
@@ -118,3 +122,7 @@ The release 1.4 rows are the whole sign-off command on each layout in release 1.
 (``runs/2026-12-26_release14.rst``), laid out again from RTL with the completion queue's tenth
 entry; their overflow is that of ``make congestion-picture``, and ECO 1 has no global routing
 of its own.
+
+The 1.4 second rows are the whole sign-off command on each layout in release 1.4 second sign-off
+(``runs/2026-12-26_release14_second.rst``), on the same routed DEFs as the release 1.4 rows, whose
+overflow they repeat.

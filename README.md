@@ -22,27 +22,19 @@ step are reduced at one per cycle (plan, sections Credit rule and Queue
 depth; design review, rows R6-01 to R6-06; `runs/2026-12-26_release14.rst`).
 They are layout 10 (the 1.0 function, in place of layout 9), ECO 1 made again
 on it (the 1.1 function), the 1.2 GHz bin and the base for metal-only
-changes, all on the die frozen with the RTL. Every layout passed every check
-of the sign-off command but four, and every own check.
+changes, all on the die frozen with the RTL.
 
-Release 1.4 is **not signed off**: sign-off is open on every layout. `make
-signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `c42cf52` with an
-empty HOME ended with `SIGNOFF OPEN` on `coe` (23 passed),
-`coe_eco` (24), `coe_1200` (24) and `coe_spare`
-(24), each open on bench, coverage, mutants and gatesim, and
-with every own check passed (14, 16, 19 and 21 steps) (release 1.4 sign-off). The
-locked backpressure run bounds the completions held while `cpl_ready` is low
-at 13, from nine entries and the intake buffers' four beats, and the queue
-now holds ten, so the run fails in bench and on both netlists, and coverage
-and the mutant run, which need every bench run to pass, stop with it. The
-run's bound must follow the new depth, and until it does these items stand
-in `signoff/pending`. `make depth-bench`, `eco-depth-bench` and
-`bin-depth-bench` stand in for bench, coverage and mutants with a build copy of the bench whose bound
-alone reads 14: every run passed, with the coverage and mutant scores of
-release 1.3 (`signoff/coe_depth.toml`, depth stand-in). ECO 1's sign-off command stopped in that run on a file that a stopped earlier start had left in its output folder, and `make eco-signoff SIGNOFF_FLAGS=--record` ran it again in the same clone once the folder was removed.
+Release 1.4 is signed off. `make signoff SIGNOFF_FLAGS=--record` in a clean
+clone of commit `5bf5105` with an empty HOME ended with `SIGNOFF PASS` on
+`coe` (27 passed), `coe_eco` (28), `coe_1200` (28) and `coe_spare` (28),
+and every own check passed (14, 16, 19 and 21 steps) (release 1.4 second
+sign-off; `runs/2026-12-26_release14_second.rst`). The locked testbench
+follows the ten-entry completion queue: its backpressure run allows 14 held
+completions and expects at least 10 with `cpl_ready` low, and its gate probe
+counts 65 root gates.
 
-Releases 1.0 to 1.3 were signed off from clean checkouts, each with
-`SIGNOFF PASS` on every layout it carried (table below and their run
+Releases 1.0 to 1.3 were signed off from clean checkouts in the same way,
+each with `SIGNOFF PASS` on every layout it carried (table below and their run
 records). Their layouts rebuild from their commits. Release 1.0 is layout 9.
 Release 1.1 is ECO 1 made on the routed database of release 1.0: a write to
 `ERRCNT1` to `ERRCNT5` clears that counter, and `ID` reads 0x434F4502
@@ -58,8 +50,8 @@ for metal-only changes, the bin laid out again with 1,232 spare cells in 77
 clusters placed and fixed ahead of the logic (`spare/`, plan section Spare
 cells; `runs/2026-12-25_spare_base.rst`).
 
-Besides the rows of the backpressure run, two misses stand in
-`signoff/pending` under the project's own keys, for every layout:
+Two misses stand in `signoff/pending` under the project's own keys, for
+every layout:
 
 - `ir_block_share`: the static drop reads 1.29% on VDD and 1.26% on VSS at the progress macro on layout 10 and the ECO,
   1.33% on VDD and 1.30% on VSS at the same macro on the bin and the same as the bin's on the base. That meets the
@@ -90,7 +82,7 @@ every layout was laid out again.
 | 1.1 | `4376d59` | release 1.1 sign-off: `make signoff` in a clean clone, `SIGNOFF PASS coe: 28 passed` and `SIGNOFF PASS coe_eco: 29 passed` (`runs/2026-12-25_release11.rst`) | `ir_block_share`, `grt_overflow` |
 | 1.2 | `3149884` | release 1.2 second sign-off: `make signoff` in a clean clone, `SIGNOFF PASS` on `coe` (28 passed), `coe_eco` (29) and `coe_1200` (29) (`runs/2026-12-25_release12_second.rst`); it replaces the first sign-off at `963310a` (`runs/2026-12-25_release12.rst`) | `ir_block_share`, `grt_overflow` |
 | 1.3 | `4ee5368` | release 1.3 sign-off: `make signoff` in a clean clone, `SIGNOFF PASS` on `coe` (28 passed), `coe_eco` (29), `coe_1200` (29) and `coe_spare` (29) (`runs/2026-12-25_release13.rst`) | `ir_block_share`, `grt_overflow` |
-| 1.4 | `c42cf52` | release 1.4 sign-off: `make signoff SIGNOFF_FLAGS=--record` in a clean clone, `SIGNOFF OPEN` on `coe` (23 passed), `coe_eco` (24), `coe_1200` (24) and `coe_spare` (24), each open on bench, coverage, mutants and gatesim (`runs/2026-12-26_release14.rst`); not signed off | the locked backpressure run's bound, `ir_block_share`, `grt_overflow` |
+| 1.4 | `5bf5105` | release 1.4 second sign-off: `make signoff SIGNOFF_FLAGS=--record` in a clean clone, `SIGNOFF PASS` on `coe` (27 passed), `coe_eco` (28), `coe_1200` (28) and `coe_spare` (28) (`runs/2026-12-26_release14_second.rst`); it replaces the first sign-off at `c42cf52`, open on the backpressure run of the locked testbench that then followed nine completion entries (`runs/2026-12-26_release14.rst`) | `ir_block_share`, `grt_overflow` |
 
 At hand-off each release is tagged on its commit:
 
@@ -99,18 +91,16 @@ git tag -a v1.0 f7f8c4d -m "Orsayn-COE release 1.0"
 git tag -a v1.1 4376d59 -m "Orsayn-COE release 1.1, ECO 1"
 git tag -a v1.2 3149884 -m "Orsayn-COE release 1.2, 1.2 GHz bin"
 git tag -a v1.3 4ee5368 -m "Orsayn-COE release 1.3, base for metal-only changes"
-git tag -a v1.4 c42cf52 -m "Orsayn-COE release 1.4, completion queue of ten entries, sign-off open"
+git tag -a v1.4 5bf5105 -m "Orsayn-COE release 1.4, completion queue of ten entries"
 ```
 
 ## Targets and results
 
-The figures are those of release 1.4 from release 1.4 sign-off, the run of `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone of commit `c42cf52` (`runs/2026-12-26_release14.rst`),
-unless a row says otherwise. The 1.1 GHz column is ECO 1 on layout 10, whose sign-off was run
-again in the same clone with `make eco-signoff SIGNOFF_FLAGS=--record` (same record). Coverage and
-mutants come from the depth stand-in, since the locked backpressure run stops them in the sign-off
-command; the bin's and the base's are those of the bin's RTL, which the base shares. The spares are
-counted apart from the logic cells.
+The figures are those of release 1.4 from release 1.4 second sign-off, the run of `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of commit `5bf5105` (`runs/2026-12-26_release14_second.rst`),
+unless a row says otherwise. The 1.1 GHz column is ECO 1 on layout 10. Coverage and mutants of the
+bin and the base are those of the bin's RTL, which the base shares. The spares are counted apart
+from the logic cells.
 
 | Target | Specification | 1.1 GHz, ECO 1 on layout 10 | Layout 10, where it differs | 1.2 GHz bin | Base for metal-only changes | Source |
 |---|---|---|---|---|---|---|
@@ -130,8 +120,8 @@ counted apart from the logic cells.
 | Router DRC, overflow | 0 | 0 after the ECO's routing; layout 10 ends global routing 12 edges over |  | 0; global routing ends 10 edges over | 0; global routing ends 18 edges over | routing |
 | Clock trunk below M6 | 0 um outside vias and pin access | 0.000 um |  | 0.000 um | 0.000 um | grade layer check |
 | Equivalence | routed netlist equal to the RTL | proved against the patched RTL | against the 1.0 RTL | proved against the bin's RTL | proved against the bin's RTL | sign-off equiv, rtl; `make equiv` |
-| Coverage | 90% of lines and branches | 98.9% lines, 98.1% branches (ECO 1's RTL) | the same on the 1.0 RTL | 98.9% lines, 98.3% branches | the bin's | depth stand-in |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 (ECO 1's RTL) | the same on the 1.0 RTL | 28 of 30, 18 of 20 | the bin's | depth stand-in |
+| Coverage | 90% of lines and branches | 98.9% lines, 98.1% branches (ECO 1's RTL) | the same on the 1.0 RTL | 98.9% lines, 98.3% branches | the bin's | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 (ECO 1's RTL) | the same on the 1.0 RTL | 28 of 30, 18 of 20 | the bin's | sign-off mutants |
 | Clock slew at every tree pin | <= 60 ps at SS | 51.6 ps (TT 45.0, FF 43.0), both modes | 51.6 ps (TT 45.0, FF 43.0) | 51.8 ps (TT 45.0, FF 43.2) | 52.4 ps (TT 46.0, FF 44.1) | `scripts/check_clock_slew.tcl` |
 | Idle power ratio | <= 15% of full load | 2.43% (idle 1.231 mW, workload 50.606 mW, standard cells at TT) | 2.43% (idle 1.231 mW, workload 50.659 mW) | 2.91% (idle 1.629 mW, workload 55.982 mW) | 2.92% (idle 1.660 mW, workload 56.927 mW) | `make idle-power`, routed netlist simulated |
 | Power, workload at TT | stated | 196.2 mW | 196.2 mW | 204.8 mW | 205.5 mW | sign-off power |
@@ -142,7 +132,7 @@ counted apart from the logic cells.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through the sign-off command (open on the locked backpressure run, as the pending list holds), the lane unit test, the four-state simulation, the idle clock-gate run, the trunk layer check on its bad and good cases, the flow through routing, the early sign-off, the floorplan and scan check, the routed-layout check in both modes, the SLVT share, equivalence, the scan-shift simulation, the hand-off views with their check and the timing-model check, ECO 1 (its bench through the sign-off command, its layout, the routed-layout check of that layout in both modes, its decode nets and the equivalence of its routed netlist with the patched RTL), the 1.2 GHz bin (its bench through the sign-off command and the builder comparison with its bad cases), the base for metal-only changes in place of the bin's layout (its flow through detailed routing, the routed-layout check in both modes, its early sign-off, the equivalence of its routed netlist with the bin's RTL, and the spare check with its two bad cases), and the depth stand-in on the 1.0 RTL, each with its bad case where it has one; it ends with one `ci: N passed, N failed` line (43 steps, 1,395 s in a fresh clone of commit `c42cf52` with an empty HOME, beside part of the release 1.4 run, and 1,459 s in one of `f94cec5`, which adds only records, documents and the ECO's depth stand-in) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through the sign-off command, the lane unit test, the four-state simulation, the idle clock-gate run, the trunk layer check on its bad and good cases, the flow through routing, the early sign-off, the floorplan and scan check, the routed-layout check in both modes, the SLVT share, equivalence, the scan-shift simulation, the hand-off views with their check and the timing-model check, ECO 1 (its bench through the sign-off command, its layout, the routed-layout check of that layout in both modes, its decode nets and the equivalence of its routed netlist with the patched RTL), the 1.2 GHz bin (its bench through the sign-off command and the builder comparison with its bad cases), and the base for metal-only changes in place of the bin's layout (its flow through detailed routing, the routed-layout check in both modes, its early sign-off, the equivalence of its routed netlist with the bin's RTL, and the spare check with its two bad cases), each with its bad case where it has one; it ends with one `ci: N passed, N failed` line (42 steps, 1,265 s in a fresh clone of commit `5bf5105` with an empty HOME, beside part of the release 1.4 second sign-off) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route` | the flow stages; each reruns only when its inputs' content changes |
 | `make signoff` | (`SIGNOFF_FLAGS=--record` records the figures) all four layouts from the sources: layout 10 (the 1.0 function) with the whole sign-off command (`signoff/coe.toml`) and the own checks (`make signoff-base`), then ECO 1 on it with its own sign-off configuration (`signoff/coe_eco.toml`) and the same own checks (`make eco-signoff`), then the 1.2 GHz bin with `signoff/coe_1200.toml` and its own checks (`make bin-signoff`), then the base for metal-only changes with `signoff/coe_spare.toml` and its own checks (`make spare-signoff`); it passes only when all four read `SIGNOFF PASS` and every own check passes |
 | `make bin` | the 1.2 GHz bin: ECO 1's patched RTL with the patches in `bin1200/` applied to a copy in `build/1200/src/`, laid out with the stages of release 1.0 and the bin's settings into `build/1200/`; its detailed routing ends with the hold trim (`bin1200/hold_trim.tcl`) |
@@ -164,26 +154,17 @@ counted apart from the logic cells.
 | `make check-views`, `views-bad` | the views against the RTL ports, the die and the pin edges, and the same check on damaged copies |
 | `make clock-report` | insertion delay and skew of both clocks at SS, TT and FF |
 | `make clock-layers` | the routed wire of each layer on the clock trunk and below the root gates |
-| `make depth-bench`, `eco-depth-bench`, `bin-depth-bench` | bench, coverage and mutants through the sign-off command on the 1.0 RTL, ECO 1's or the bin's, with a build copy of the bench whose backpressure run allows 14 held completions (`signoff/coe_depth.toml`); the stand-in while the locked run's bound follows nine entries |
 | `make port-net-delay` | the driving cell's delay into an input port's net on its RC and lumped, at SS and FF, the largest term of the timing-model check's input limit |
 | `make ir-estimate` | static drop estimate of the global-routed layout, to judge a power grid before detailed routing |
 | `make check-routed`, `equiv`, `four-state`, `scan-shift`, `check-clock-slew`, `check-idle-gates`, `idle-power` | the project's own checks on the RTL and the routed layout |
 
 Results go to `build/`, which may be a link to a cache folder. `make signoff`
-of the four layouts took 145 min in release 1.4 sign-off, without ECO 1's
-sign-off command, which ran again on its own (see Status), and 205 min in
-release 1.3 sign-off, of which the sign-off command took 37 to 48 min a
+of the four layouts took 185 min in release 1.4 second sign-off, and 205 min
+in release 1.3 sign-off, of which the sign-off command took 37 to 48 min a
 layout.
 
 ## Open items and known weaknesses
 
-- The locked testbench follows nine completion entries in two places. Its
-  backpressure run allows at most 13 held completions, and the block holds
-  14, so sign-off is open on bench, coverage, mutants and gatesim for every
-  layout until that bound follows the new depth (`signoff/pending`). The
-  idle-gate probe counts 64 root gates, and the block has 65, so the own
-  idle-gate check runs a copy of the bench with that count alone changed.
-  `make depth-bench` stands in for bench, coverage and mutants meanwhile.
 - The bin's hold trim (`bin1200/hold_trim.tcl`, the end of its detailed
   routing) takes hold delay off branches that do not need it, for setup
   ends within 100 ps that start at a register. On the bin of release 1.4 it
@@ -227,7 +208,7 @@ layout.
   the bin and 18 on the base, each with free tracks; detailed routing leaves
   no violation on any.
 - Four mutants survive the bench in every release (28 of 30 and 18 of 20
-  are caught, depth stand-in in release 1.4). 14 and 15 keep a clock gate or
+  are caught in release 1.4 second sign-off). 14 and 15 keep a clock gate or
   the topology macro's enable open; the own check `make check-idle-gates`
   fails on 14's change, and 15 differs only during a core reset. 103 and
   106 (104 and 107 in the ECO's draw, 105 and 108 in the bin's) show no legal
@@ -266,25 +247,21 @@ layout.
 
 ## Release
 
-Release 1.4 is commit `c42cf52`, and it is not signed off (see Status).
-Releases 1.3, 1.2, 1.1 and 1.0 are commits `4ee5368`, `3149884`, `4376d59`
-and `f7f8c4d`, each signed off. No tag is in the repository as carried: the
-commands under Releases make them at hand-off. From a clean checkout of
-`c42cf52` with an empty HOME, `make signoff SIGNOFF_FLAGS=--record` built all
-four layouts from the sources and judged them: `SIGNOFF OPEN` on `coe`
-(23 passed), `coe_1200` (24) and `coe_spare`
-(24), each open on bench, coverage, mutants and gatesim only, and
-every own check passed on each (14, 19 and 21 steps). ECO 1's sign-off
-command stopped there on a file that a stopped earlier start had left in its
-output folder, and `make eco-signoff SIGNOFF_FLAGS=--record` in the same
-clone then gave `SIGNOFF OPEN` on `coe_eco` (24 passed), open on the same
-four, with its 16 own-check steps passed. `make views`
-with the view and timing-model checks passed on all four layouts in the
-working tree, the bin's and the base's abstracts equal to ECO 1's (views of
-release 1.4). `.ci/run` in a clean clone of `c42cf52` gave `ci: 43 passed,
-0 failed` in 1,395 s. The routed DEFs are sha256 `3f752bbf...` (layout 10), `8442ccc8...` (ECO 1), `946acf19...` (the bin) and `baa4b033...` (the base), equal to those of the working tree. Later commits on
-main hold records, documents and the stand-in for ECO 1's RTL; none of them
-changes a layout.
+Release 1.4 is commit `5bf5105`, signed off. Releases 1.3, 1.2, 1.1 and 1.0
+are commits `4ee5368`, `3149884`, `4376d59` and `f7f8c4d`, each signed off.
+No tag is in the repository as carried: the commands under Releases make
+them at hand-off. From a clean checkout of `5bf5105` with an empty HOME,
+`make signoff SIGNOFF_FLAGS=--record` built all four layouts from the
+sources and judged them: `SIGNOFF PASS` on `coe` (27 passed), `coe_eco`
+(28), `coe_1200` (28) and `coe_spare` (28), and every own check passed on
+each (14, 16, 19 and 21 steps) (release 1.4 second sign-off). The routed
+DEFs are sha256 `3f752bbf...` (layout 10), `8442ccc8...` (ECO 1),
+`946acf19...` (the bin) and `baa4b033...` (the base), equal to those of
+the working tree. `make views` with the view and timing-model checks passed
+on all four layouts in the working tree on the same DEFs, the bin's and
+the base's abstracts equal to ECO 1's (views of release 1.4). `.ci/run` in a
+clean clone of `5bf5105` gave `ci: 42 passed, 0 failed` in 1,265 s. Later
+commits on main hold records and documents; none of them changes a layout.
 
 ## Required tools
 
@@ -311,7 +288,7 @@ changes a layout.
 | `grade/` | the long-life grade and its clock-trunk layer check |
 | `flow/` | the flow's settings and Tcl library |
 | `scripts/` | the floorplan and scan check, and other own checks |
-| `signoff/` | the sign-off configurations of layout 10 (`coe.toml`), of ECO 1 (`coe_eco.toml`), of the 1.2 GHz bin (`coe_1200.toml`), of the base (`coe_spare.toml`) and of the depth stand-in (`coe_depth.toml`), the specification's limits and the open items |
+| `signoff/` | the sign-off configurations of layout 10 (`coe.toml`), of ECO 1 (`coe_eco.toml`), of the 1.2 GHz bin (`coe_1200.toml`) and of the base (`coe_spare.toml`), the specification's limits and the open items |
 | `doc/` | the plan, the interface specification, the review table and the integration notes |
 | `runs/` | the run table, run records, layout pictures, the sign-off figures (`signoff.csv`) and the worst paths of each release (`runs/paths/`) |
 | `tools/` | everything that names the tools |
